@@ -1,0 +1,378 @@
+Interface
+=========
+
+This manual gives everything that is seen at the ports and registers of
+``pmu_top`` and ``pmu_tile``. A testbench that drives only the ports must be
+able to check every result against it. Cycle numbers count rising edges of
+``clk``. "Cycle c" is the clock period that ends with edge c+1, so a signal
+that is high in cycle c is sampled at edge c+1.
+
+The tile has one parameter, ``COUNTERS`` (N). N is a multiple of 8 from 48
+to 96, and the top instantiates every tile with the default. Each of the 8
+lane groups holds N/8 counters. Figures below are for N = 96 unless a
+formula is given.
+
+Counting
+--------
+
+Lane k (0 to 127) of a tile is ``ev_inc[2k+1:2k]``. Its value in a cycle is
+the number of events in that cycle, 0 to 3. Lane k belongs to group k/16.
+
+Counter c (0 to N-1) belongs to group g = c / (N/8), with index j = c mod
+(N/8) inside the group. It counts lane 16g + s, where s is its 4-bit lane
+select.
+
+Every counter is a 32-bit accumulator that wraps at 2^32. An event in cycle
+c is counted under the configuration (lane select, group enable, tile
+enable) that the tile holds at edge c+2. A counter adds the increment of
+its lane only while its group is enabled and the tile is enabled, and adds
+0 otherwise.
+
+Snapshots
+---------
+
+A take loads every counter into its shadow and restarts the counter in the
+same edge. Nothing is lost: an event is reported in exactly one snapshot.
+
+At the top, a trigger in cycle t is a cycle in which ``trig_in`` is 1, or
+the cycle after a write of 1 to TRIGGER bit 0 completes, or a timer
+expiry. It is ignored while CTRL.TRIG_EN is 0. The trigger unit decides at
+edge t+1:
+
+* take, if no snapshot is in flight;
+* skip, if a snapshot is in flight.
+
+A take in cycle t reports, for every counter, the events of cycles t0+1
+to t, where t0 is the cycle of the previous take (or the end of reset).
+Events from cycle t+1 on go to the next snapshot. The shadows load at edge
+t+4 in every tile. The bench reports this distance as
+``trigger_load_cycles`` = 4.
+
+A snapshot is in flight from the decision edge of its take until the
+receiver has accepted the last beat of all eight packets. IN_FLIGHT clears
+one edge after that acceptance, so a trigger in the cycle of the last
+acceptance is still a skip.
+
+At a tile's own pins, ``trig`` high in cycle u loads the shadows at edge
+u+3 and reports the events of cycles up to u-1 at the tile's
+``ev_inc``. ``trig_skip`` high in cycle u counts one skip. Both high counts
+as a skip. A take that reaches a tile while its previous packet has not
+yet left it completely is also counted as a skip, and no load happens.
+
+Skip count and overflow
+-----------------------
+
+Each tile holds a skip count (8 bits, saturating at 255) and an overflow
+flag. Both are copied into the header of the snapshot at its load edge and
+cleared on that same edge. The header therefore reports:
+
+* skip count: the skips counted after the previous load edge, up to and
+  including the cycle before this load edge;
+* overflow: 1 if any accumulator of the tile wrapped in an add at an edge
+  after the previous load edge and before this load edge.
+
+A skip or a wrap during a drain therefore belongs to the next snapshot, in
+every tile alike.
+
+Ring packets
+------------
+
+After a load each tile sends one packet of N/2 + 1 beats: one header beat,
+then N/2 count beats. ``last`` is 1 on the final count beat only.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - tile number (``tile_id`` pins)
+   * - 7:3
+     - 0
+   * - 15:8
+     - N
+   * - 31:16
+     - tile sequence number: loads of this tile since reset, 0 for the first
+   * - 39:32
+     - skip count
+   * - 40
+     - overflow flag
+   * - 63:41
+     - 0
+
+Count beat b (1 to N/2) carries counter 2b-2 in bits 31:0 and counter 2b-1
+in bits 63:32.
+
+The ring is valid/credit. A beat is transferred in every cycle in which
+``ring_out_valid`` is 1. The sender sends only while it holds a credit, and
+the receiver returns one credit by a one-cycle pulse on its credit output
+for each beat that leaves its input buffer. After reset a sender holds as
+many credits as the receiver's buffer has entries (``RING_DEPTH``, 4). All
+ring outputs come from registers, and every ring input goes straight into a
+register.
+
+A node forwards packets from upstream and inserts its own packet between
+them. At a packet boundary its own pending packet goes first. Packets are
+never interleaved. At the top the ring runs from tile 0 to tile 7, and the
+receiver takes tile 7's output. Tile 0's ring input is tied idle. The
+packets of one snapshot therefore reach the receiver in the order tile 7,
+tile 6, down to tile 0.
+
+The drain of one snapshot, counted at the receiver from the cycle in which
+it accepts the first header beat to the cycle in which it accepts the last
+count beat, both included, is 8 x (N/2 + 1) = 392 cycles when nothing
+stalls the ring, and must not exceed 400.
+
+Records
+-------
+
+Each packet becomes one header record and N/8 count records, 256 bits
+each, in the order that the beats arrive. A snapshot is 8 x (1 + N/8) = 104
+records.
+
+.. list-table:: Header record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - header beat as received
+   * - 127:64
+     - timestamp of the take
+   * - 159:128
+     - snapshot number: takes since reset, 0 for the first
+   * - 160
+     - timestamp valid
+   * - 255:161
+     - 0
+
+Count record r (1 to N/8) holds count beats 4r-3 to 4r in bits 63:0,
+127:64, 191:128 and 255:192, so bits 32i+31:32i hold counter 8r-8+i.
+
+The timestamp is the value of the time counter as seen in the ``clk``
+domain at the take's decision edge. The time counter counts ``tref_clk``
+edges from 0 after ``tref_rst_n`` is released. It reaches the ``clk``
+domain through a two-stage synchronizer, so a timestamp lies between the
+counter value 3 ``tref_clk`` cycles before the decision edge and the value
+at it. Timestamps of successive valid records never decrease.
+Timestamp valid is 0 when the time reference is in reset or has not been
+counting since its reset for at least two ``tref_clk`` edges.
+
+Record FIFO and memory buffer
+-----------------------------
+
+Records wait in a 128-record FIFO. The AXI writer copies them, in order,
+into a circular buffer in memory at BUF_BASE of BUF_SIZE bytes. Both are
+multiples of 512 bytes (16 records). WR_PTR and RD_PTR are byte offsets
+into the buffer. The writer never writes a record that would make WR_PTR
+reach RD_PTR, so at most BUF_SIZE - 32 bytes hold unread records. Software
+reads records from RD_PTR up to WR_PTR and then writes the new RD_PTR.
+
+The writer only issues INCR bursts of 32-byte beats (``awsize`` 5,
+``awlen`` 0 to 15), which never cross a 512-byte boundary. ``awid`` is 0,
+``awcache`` is 0011, ``awprot`` is 000 and ``wstrb`` is all ones. Up to 4
+bursts may be outstanding. Write data follows the order of the addresses.
+WR_PTR advances by the burst's size when its write response arrives. A
+response other than OKAY sets IRQ_STATUS.AXI_ERR and counts in
+AXI_ERR_COUNT, and the writer goes on. The data of that burst are counted
+as written.
+
+When the FIFO is full the receiver withholds credits, so the ring stops
+and the snapshot stays in flight. Later triggers are skipped and counted.
+No record is dropped. A take while the FIFO is full, with no snapshot in
+flight, loads the shadows as usual, and its packets wait in the tiles.
+
+Registers
+---------
+
+All registers are 32 bits wide and accept only 32-bit accesses (``hsize``
+2). A narrower access receives the two-cycle ERROR response and changes
+nothing. An address outside the map reads 0 and ignores writes, with an
+OKAY response. Reads of top registers insert one wait state. Writes insert
+none. Accesses to the tile window insert up to 8 wait states, and more
+while the tiles are still in reset. Bursts are accepted as a series of
+single transfers.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x504D5501
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 TRIG_EN (accept triggers), bit 1 TIMER_EN, bit 2 WRITER_EN
+   * - 0x008
+     - TRIGGER
+     - WO
+     - 
+     - writing 1 to bit 0 requests one trigger
+   * - 0x00C
+     - INTERVAL
+     - RW
+     - 0
+     - timer period in ``clk`` cycles (2 or more); the timer gives a
+       trigger every INTERVAL cycles while TIMER_EN is 1
+   * - 0x010
+     - STATUS
+     - RO
+     -
+     - bit 0 IN_FLIGHT, 1 TIME_VALID, 2 FIFO_EMPTY, 3 FIFO_FULL,
+       4 BUF_FULL (the next record has no room), 5 TILES_READY
+   * - 0x014
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - bit 0 SNAPSHOT (the last record of a snapshot entered the FIFO),
+       1 SKIP (a trigger was skipped), 2 AXI_ERR
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - same bits; ``irq`` is 1 while any enabled status bit is 1
+   * - 0x01C
+     - SNAP_COUNT
+     - RO
+     - 0
+     - takes since reset
+   * - 0x020
+     - SKIP_COUNT
+     - RO
+     - 0
+     - skipped triggers since reset, saturating
+   * - 0x024
+     - LAST_DRAIN
+     - RO
+     - 0
+     - drain cycles of the last completed snapshot, counted as above
+   * - 0x028
+     - BUF_BASE_LO
+     - RW
+     - 0
+     - buffer address bits 31:9 in bits 31:9; bits 8:0 read 0
+   * - 0x02C
+     - BUF_BASE_HI
+     - RW
+     - 0
+     - buffer address bits 39:32 in bits 7:0
+   * - 0x030
+     - BUF_SIZE
+     - RW
+     - 0
+     - buffer size in bytes, bits 8:0 read 0; 0 stops the writer. A write
+       clears WR_PTR and RD_PTR
+   * - 0x034
+     - WR_PTR
+     - RO
+     - 0
+     - offset of the next record to be acknowledged
+   * - 0x038
+     - RD_PTR
+     - RW
+     - 0
+     - offset up to which software has read; bits 4:0 read 0
+   * - 0x03C
+     - TIME_LO
+     - RO
+     -
+     - time bits 31:0 as seen in the ``clk`` domain; a read captures
+       TIME_HI
+   * - 0x040
+     - TIME_HI
+     - RO
+     -
+     - time bits 63:32 captured by the last read of TIME_LO
+   * - 0x044
+     - AXI_ERR_COUNT
+     - RO
+     - 0
+     - write responses other than OKAY, saturating
+
+The tile window starts at 0x1000. Register a (0 to 63) of tile t is at
+0x1000 + 0x100 t + 4a, and reaches the tile as ``cfg_addr`` = a.
+
+.. list-table:: Tile registers
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0 to N/8-1
+     - LANE_SEL0 to LANE_SEL11
+     - RW
+     - j of each counter
+     - LANE_SELk bits 4i+3:4i hold the select of counter 8k+i
+   * - 16
+     - GROUP_EN
+     - RW
+     - 0xFF
+     - bit g enables group g
+   * - 17
+     - TILE_CTRL
+     - RW
+     - 0
+     - bit 0 TILE_EN
+   * - 18
+     - TILE_INFO
+     - RO
+     -
+     - bits 2:0 tile number, bits 15:8 N
+   * - 19
+     - TILE_STATUS
+     - RO
+     - 0
+     - bits 15:0 sequence number of the next snapshot, 23:16 skip count,
+       24 overflow flag, 25 draining
+
+TILE_EN stops only the increments. A disabled tile still takes triggers,
+sends its packet with zero counts and forwards ring traffic, so every
+snapshot has eight packets.
+
+At a tile's pins, a write is ``cfg_sel`` and ``cfg_wr`` high in one cycle
+with ``cfg_addr`` and ``cfg_wdata``, taken at the next edge. A read is
+``cfg_sel`` high with ``cfg_wr`` low. ``cfg_rdata`` then holds the
+register in the next cycle, and 0 in every cycle that follows no read.
+
+A tile register write reaches the tile within 3 cycles of the end of its
+AHB data phase. The order between such a write and events or triggers in
+those 3 cycles is free.
+
+Resets
+------
+
+``rst_n`` is synchronous to ``clk``: it is asserted and released on
+``clk`` edges and timed as an input with the AHB budget. It must stay low
+for at least 8 ``clk`` cycles while ``clk`` runs. It resets every ``clk``
+register of the top and the tiles. The AHB front end and the AXI valid
+outputs take it directly: ``ahb_hreadyout`` is 1 and ``axi_awvalid`` and
+``axi_wvalid`` are 0 from the first edge at which ``rst_n`` is sampled low,
+and the slave accepts an address phase in the first cycle after
+``rst_n`` is sampled high. The rest of the top leaves reset one edge later
+and the tiles two edges later, and the slave inserts wait states on the
+tile window until then. Events in the cycles before the tiles leave reset
+are not counted. The time counter runs on.
+
+``tref_rst_n`` is asynchronous. It must stay low for at least 4
+``tref_clk`` cycles while ``tref_clk`` runs. It restarts the time counter
+from 0. The time valid flag falls one ``tref_clk`` cycle before the counter
+is cleared, and rises two cycles after the counter restarts. Records in the
+meantime have timestamp valid 0. Nothing in the ``clk`` domain is reset.
+
+Scan
+----
+
+``scan_en`` is 0 in normal operation. In shift mode both clocks run at 100
+MHz and ``scan_en`` is 1. The tile has 8 chains and the top 16, from
+``scan_in`` to ``scan_out``. Chains are stitched in the layout, and in the
+RTL ``scan_out`` is 0.
