@@ -12,6 +12,104 @@ to 96, and the top instantiates every tile with the default. Each of the 8
 lane groups holds N/8 counters. Figures below are for N = 96 unless a
 formula is given.
 
+Ports
+-----
+
+.. list-table:: ``pmu_top`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - main clock, 1.5 GHz
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - reset, active low, synchronous
+   * - ``tref_clk``
+     - in
+     -
+     - time reference, 100 MHz, asynchronous to ``clk``
+   * - ``tref_rst_n``
+     - in
+     - none
+     - time reference reset, active low, asynchronous
+   * - ``ev_inc[2047:0]``
+     - in
+     - ``clk``
+     - event lanes, tile t on bits 256t+255:256t
+   * - ``trig_in``
+     - in
+     - ``clk``
+     - trigger, one trigger for each cycle in which it is 1
+   * - ``ahb_*``
+     - in, out
+     - ``clk``
+     - AHB-Lite slave (``hsel``, ``haddr[15:0]``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hburst``, ``hprot``, ``hwdata``, ``hready`` in;
+       ``hreadyout``, ``hresp``, ``hrdata`` out); ``hburst`` and ``hprot``
+       are not used
+   * - ``axi_*``
+     - in, out
+     - ``clk``
+     - AXI4 write master (``aw``, ``w`` and ``b`` channels, 256-bit data,
+       40-bit address, 4-bit ID)
+   * - ``irq``
+     - out
+     - ``clk``
+     - interrupt, active high, level
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - ``clk``
+     - scan
+
+.. list-table:: ``pmu_tile`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - clock and synchronous reset, active low
+   * - ``ev_inc[255:0]``
+     - in
+     - event lanes, lane k on bits 2k+1:2k
+   * - ``trig``, ``trig_skip``
+     - in
+     - take and skip from the trigger unit
+   * - ``cfg_sel``, ``cfg_wr``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
+     - in
+     - register access
+   * - ``cfg_rdata[31:0]``
+     - out
+     - read data, 0 when not read
+   * - ``tile_id[2:0]``
+     - in
+     - tile number, tied at the top
+   * - ``ring_in_valid``, ``ring_in_last``, ``ring_in_data[63:0]``
+     - in
+     - ring from upstream
+   * - ``ring_in_credit``
+     - out
+     - credit to upstream
+   * - ``ring_out_valid``, ``ring_out_last``, ``ring_out_data[63:0]``
+     - out
+     - ring to downstream
+   * - ``ring_out_credit``
+     - in
+     - credit from downstream
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - scan
+
+Every tile port is timed on ``clk``. All ports of both levels are scalars
+or packed vectors.
+
 Counting
 --------
 
@@ -49,15 +147,18 @@ t+4 in every tile. The bench reports this distance as
 ``trigger_load_cycles`` = 4.
 
 A snapshot is in flight from the decision edge of its take until the
-receiver has accepted the last beat of all eight packets. IN_FLIGHT clears
-one edge after that acceptance, so a trigger in the cycle of the last
-acceptance is still a skip.
+receiver has accepted the last beat of all eight packets. The receiver
+accepts a beat at the edge that ends the cycle in which the beat is on tile
+7's ring output. If the last beat of the eighth packet is accepted at edge
+a, IN_FLIGHT is 0 from edge a+1 on. A trigger in the cycle that ends with
+edge a+1 is therefore still a skip, and one in the next cycle is a take.
 
 At a tile's own pins, ``trig`` high in cycle u loads the shadows at edge
 u+3 and reports the events of cycles up to u-1 at the tile's
 ``ev_inc``. ``trig_skip`` high in cycle u counts one skip. Both high counts
-as a skip. A take that reaches a tile while its previous packet has not
-yet left it completely is also counted as a skip, and no load happens.
+as a skip. A take at the tile's pins in any cycle up to and including the
+cycle in which the last beat of its previous packet is on ``ring_out`` is
+also counted as a skip, and no load happens.
 
 Skip count and overflow
 -----------------------
@@ -109,7 +210,11 @@ the receiver returns one credit by a one-cycle pulse on its credit output
 for each beat that leaves its input buffer. After reset a sender holds as
 many credits as the receiver's buffer has entries (``RING_DEPTH``, 4). All
 ring outputs come from registers, and every ring input goes straight into a
-register.
+register. A beat launched at edge e is written into the receiver's buffer
+at edge e+1, can leave it at edge e+2 with its credit pulse launched on the
+same edge, and that credit, sampled at edge e+3, pays for a beat launched
+at edge e+4. The round trip of one hop is therefore 4 cycles, equal to the
+buffer depth, so a hop can carry a beat in every cycle.
 
 A node forwards packets from upstream and inserts its own packet between
 them. At a packet boundary its own pending packet goes first. Packets are
@@ -154,7 +259,8 @@ domain at the take's decision edge. The time counter counts ``tref_clk``
 edges from 0 after ``tref_rst_n`` is released. It reaches the ``clk``
 domain through a two-stage synchronizer, so a timestamp lies between the
 counter value 3 ``tref_clk`` cycles before the decision edge and the value
-at it. Timestamps of successive valid records never decrease.
+at it. Between two resets of the time reference, timestamps of successive
+valid records never decrease.
 Timestamp valid is 0 when the time reference is in reset or has not been
 counting since its reset for at least two ``tref_clk`` edges.
 
@@ -170,8 +276,10 @@ reads records from RD_PTR up to WR_PTR and then writes the new RD_PTR.
 
 The writer only issues INCR bursts of 32-byte beats (``awsize`` 5,
 ``awlen`` 0 to 15), which never cross a 512-byte boundary. ``awid`` is 0,
-``awcache`` is 0011, ``awprot`` is 000 and ``wstrb`` is all ones. Up to 4
-bursts may be outstanding. Write data follows the order of the addresses.
+``awcache`` is 0011, ``awprot`` is 000, ``wstrb`` is all ones and
+``bready`` is always 1. Up to 4 bursts may be outstanding. Write data
+follows the order of the addresses, and a burst's data may start before
+its address is accepted.
 WR_PTR advances by the burst's size when its write response arrives. A
 response other than OKAY sets IRQ_STATUS.AXI_ERR and counts in
 AXI_ERR_COUNT, and the writer goes on. The data of that burst are counted
@@ -185,13 +293,21 @@ flight, loads the shadows as usual, and its packets wait in the tiles.
 Registers
 ---------
 
-All registers are 32 bits wide and accept only 32-bit accesses (``hsize``
-2). A narrower access receives the two-cycle ERROR response and changes
-nothing. An address outside the map reads 0 and ignores writes, with an
-OKAY response. Reads of top registers insert one wait state. Writes insert
-none. Accesses to the tile window insert up to 8 wait states, and more
-while the tiles are still in reset. Bursts are accepted as a series of
-single transfers.
+All registers are 32 bits wide. Every access with ``hsize`` other than 2,
+at any address, receives the two-cycle ERROR response and changes nothing.
+A 32-bit access to an address outside the map reads 0 and ignores writes,
+with an OKAY response. Reads insert one wait state and writes none, except
+in the tile window: there a write inserts none once the tiles are out of
+reset and reaches the tile one edge after its data phase, and a read
+inserts up to 8 wait states. While the tiles are still in reset, tile
+window accesses wait. Bursts are accepted as a series of single transfers.
+
+When hardware sets an IRQ_STATUS bit in the same cycle in which software
+clears it, the bit stays set. The timer gives its first trigger INTERVAL
+cycles after TIMER_EN is set, and an INTERVAL below 2 gives a trigger in
+every cycle. A write to BUF_SIZE while bursts are outstanding leaves their
+responses out of WR_PTR, so software must clear WRITER_EN and wait for
+idle before it changes the buffer.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -220,8 +336,8 @@ single transfers.
      - INTERVAL
      - RW
      - 0
-     - timer period in ``clk`` cycles (2 or more); the timer gives a
-       trigger every INTERVAL cycles while TIMER_EN is 1
+     - timer period in ``clk`` cycles; the timer gives a trigger every
+       INTERVAL cycles while TIMER_EN is 1
    * - 0x010
      - STATUS
      - RO
@@ -336,8 +452,8 @@ The tile window starts at 0x1000. Register a (0 to 63) of tile t is at
        24 overflow flag, 25 draining
 
 TILE_EN stops only the increments. A disabled tile still takes triggers,
-sends its packet with zero counts and forwards ring traffic, so every
-snapshot has eight packets.
+sends its packet, which reports only what was counted while the tile was
+enabled, and forwards ring traffic, so every snapshot has eight packets.
 
 At a tile's pins, a write is ``cfg_sel`` and ``cfg_wr`` high in one cycle
 with ``cfg_addr`` and ``cfg_wdata``, taken at the next edge. A read is

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it and recomputing its budgets.
+Each row below is a fault that was shown with a failing case, and the
+specification carries its fix. Rows R11 to R13 are later cases, which the
+specification now covers as well. A bench run is written as
+``LEVEL:TEST``, the run of the tile's or the top's testbench with
+``+test=TEST``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 26 15 15
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - At sign-off
+   * - R1
+     - A group's clock gate powers up closed and stays closed during
+       reset, so its accumulators keep random values and the first
+       snapshot reports garbage (X in four-state simulation).
+     - high
+     - Each clock gate's enable includes the reset of its domain, and the
+       minimum reset length covers the gate's latch.
+     - ``tile:reset``, ``top:reset_clk``, ``top:reset_both``
+     - gatesim, from three random starts and from all ones
+   * - R2
+     - Behind a two-stage reset synchronizer the AHB slave is still in
+       reset at the master's first address phase. The write is lost with
+       an OKAY response, and the AXI valids stay high for two edges into
+       reset.
+     - high
+     - ``rst_n`` is the fabric's reset, taken directly by the AHB front
+       end and the AXI valid outputs. The tile window waits for the
+       tiles' reset stage.
+     - ``top:reset_clk``
+     - bench, gatesim
+   * - R3
+     - A time-reference reset at a count of 2^40 changes two Gray bits and
+       the valid flag on one edge, and the ``clk`` side can decode 2^41-1
+       marked valid.
+     - medium
+     - The valid flag falls one ``tref_clk`` cycle before the counter
+       clears and rises after it restarts. A maximum delay below one
+       ``clk`` period holds the Gray bits together.
+     - ``top:reset_tref``, ``top:reset_both``
+     - crossings (synchronizer structure), constrained (maximum delay)
+   * - R4
+     - A skip at cycle 202 of a drain is reported by the tiles that build
+       their header after it and not by the others, so the tiles disagree
+       on the snapshot.
+     - medium
+     - The skip count and the overflow flag are copied into the header on
+       the load edge and cleared on it.
+     - ``tile:skip``, ``top:skip``, message model variant ``late_header``
+     - bench
+   * - R5
+     - A disabled group whose lanes fire 3 restarts at 3 on each load, so
+       its counters report 3 in every later snapshot.
+     - medium
+     - L1 is forced to 0 while the group is disabled.
+     - ``tile:config``, ``top:config``
+     - bench
+   * - R6
+     - An input register, the decision, T2, T3 and the shadow make five
+       registers, so the trigger reaches the shadows in 5 cycles, over
+       the limit of 4.
+     - medium
+     - The decision register samples ``trig_in`` directly, leaving four
+       registers from pin to shadow.
+     - ``top:workload``
+     - goals (``bench_trigger_load_cycles`` at most 4)
+   * - R7
+     - A byte write to the tile window writes all 32 bits, so the other
+       counters of that select word take stale data.
+     - medium
+     - The tile window accepts 32-bit accesses only and answers narrower
+       ones with ERROR.
+     - ``top:registers``
+     - bench
+   * - R8
+     - Groups 4 to 7 need about 2,140 um2 of cells in the 2,581 um2
+       south-east quadrant, 83% before the ring logic.
+     - high
+     - Quadrants of about equal cell area. The group placement of R13
+       replaces the split of groups 4 to 7.
+     - ``check_tile_floorplan`` (quadrant fill)
+     - not checked (placement reports the whole core's utilization)
+   * - R9
+     - A plain 300 ps input delay against the top's clock port ignores the
+       380 to 480 ps of insertion delay to the lane registers, so all
+       2,048 lanes fail hold.
+     - medium
+     - Port budgets count from the mean clock arrival at the port
+       registers at both levels, with a minimum input delay of 0.
+     - sign-off timing of the tile and the top, hold at the fast corner
+     - sdc, clocks, slack
+   * - R10
+     - Registering ring data and credit at both ends of a hop makes the
+       round trip 5 cycles against 4 credits. Each hop idles one cycle in
+       five, and the drain grows to about 490 cycles.
+     - medium
+     - The input buffer is at least as deep as the credit round trip,
+       which is held at 4 cycles.
+     - ``tile:peak``, ``tile:ring``, ``top:workload``, pipeline model
+       variants ``shallow`` and ``late_credit``
+     - goals (``bench_drain_cycles`` at most 400)
+   * - R11
+     - A disabled tile leaves the in-flight flag set for ever. Four
+       packets arrive, the receiver waits for eight, and every later
+       trigger is skipped.
+     - high
+     - The tile enable stops only the increments. A disabled tile still
+       takes triggers, sends its packet and forwards ring traffic.
+     - ``tile:config``, ``top:config``
+     - bench
+   * - R12
+     - ``rst_n`` is listed as asynchronous among the top's ports but timed
+       as synchronous with no synchronizer. A release inside the setup
+       window of a 1.5 GHz edge lets the AHB front end and the rest of
+       the top leave reset in different cycles.
+     - high
+     - ``rst_n`` is synchronous to ``clk``, asserted and released on its
+       edges and constrained with an input delay. Only ``tref_rst_n`` is
+       asynchronous.
+     - ``top:reset_clk``
+     - sdc, constrained, crossings
+   * - R13
+     - Splitting groups 4 to 7 (counters in the south-east quadrant,
+       shadows in the north-west) brings 1,536 accumulator bits and the
+       ring, about 1,603 wires, through the 44.5 um edge below the notch,
+       where M4 and M6 have about 1,622 tracks before straps. The loads of
+       one T3 also lie about 100 um apart.
+     - high
+     - Each group keeps its counters beside its shadows, groups 0 to 4 in
+       the west half and 5 to 7 in the south-east quadrant (about 62% and
+       71% local fill, estimate).
+     - ``check_tile_floorplan`` (group regions)
+     - routing, slack of the tile
+
+No fault was found in the drain of 392 beats at N = 96, the 104 records
+of a snapshot in the 128-record FIFO, the AXI writer's load of about a
+fifth, the pin counts against the tile and top edges, the counter loop,
+the trigger hop to the farthest tile, the IR split and the skew budget,
+whose estimate of 100 to 115 ps leaves little margin.

@@ -1,0 +1,644 @@
+Specification
+=============
+
+Melilite-PMU is the performance-monitor sampling network of a data-center
+GPU. Each of the eight shader clusters has a monitor tile (``pmu_tile``)
+that counts events from the cluster's 128 event lanes in 96 counters. On a
+global trigger each tile copies all of its counters into shadow registers
+and restarts them in the same cycle, and then drains the shadows onto a
+ring that joins the eight tiles. The top level (``pmu_top``) receives the
+ring, tags each snapshot with a 64-bit timestamp from the asynchronous time
+reference, packs the data into 256-bit records, buffers them in an SRAM
+FIFO and writes them to a circular buffer in memory over AXI4. Software
+configures the network over AHB-Lite.
+
+In normal operation software sets the lane selects, the memory buffer and
+a trigger source, and then reads records from memory and advances RD_PTR.
+A trigger every 512 cycles is sustained. A trigger that arrives while the
+previous snapshot is still in flight is skipped and counted, and its
+events roll into the next snapshot, so no event is lost. The ports,
+registers, packets and records are defined in the interface manual
+(Interface), which the testbench follows. This document describes the
+structure behind them and derives the main sizes and margins.
+
+The block is implemented on ASAP7 at 1.5 GHz with OpenROAD-flow-scripts.
+The tile is hardened once and placed eight times.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Placed cells (estimate)
+     - ``cells`` in the limits
+   * - Tile
+     - ``pmu_tile``
+     - ``u_tile0`` to ``u_tile7``
+     - 36,000 each
+     - 72,000
+   * - Top
+     - ``pmu_top``
+     - 1
+     - 22,000 of its own
+     - 44,000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Registers
+   * - ``clk``
+     - 666.667 ps (1.5 GHz)
+     - 10 ns
+     - tiles, ring, AHB slave, trigger, receiver, packer, FIFO, AXI writer
+   * - ``tref_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - time counter and its reset synchronizer (top only)
+
+Two modes are closed. In ``func`` ``scan_en`` is 0. In ``shift`` the
+tester drives both clock ports at 100 MHz with ``scan_en`` at 1. There is
+no capture mode to close. Both modes are timed with 20 ps setup and 8 ps
+hold uncertainty and 5% on-chip variation, at the slow corner (SS, 0.63 V,
+100 C, maximum RC) and at the fast corner (FF, minimum RC).
+
+Tile
+----
+
+The tile has one parameter, ``COUNTERS`` (N), which is 96. N must be a
+multiple of 8 and must not exceed 96 (see Drain and counter count below).
+The 128 lanes form 8 groups of 16, and each group holds N/8 counters (12
+at N = 96). Each counter selects one lane of its group through a 4-bit
+lane select.
+
+Counting pipeline
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Contents
+   * - L0
+     - lane register
+     - ``ev_inc[255:0]``, captured beside the south edge
+   * - L1
+     - increment register
+     - per counter, the 2-bit increment of its selected lane (16:1
+       select), 0 while its group or the tile is disabled
+   * - L2
+     - accumulator
+     - 32 bits per counter, ``acc <= load ? inc : acc + inc``
+   * - S
+     - shadow
+     - 32 bits per counter, ``shadow <= acc`` on the load edge, shifted
+       during the drain
+
+The accumulator loop holds only the 32-bit add and the restart
+multiplexer, because the lane select is registered in L1. On the load
+edge the shadow takes the accumulator's old value and the accumulator
+restarts with that cycle's increment, so no event is lost. A disabled
+group's increment is 0, so from its next load on it restarts at 0 and
+reports 0. An accumulator wraps at 2^32 and sets the tile's sticky
+overflow flag.
+
+The tile enable (TILE_CTRL.TILE_EN) forces L1 to 0 in all groups and
+stops nothing else. A disabled tile still takes triggers, sends its packet
+and forwards ring traffic, so every snapshot has eight packets. Its
+packets report what the tile counted while it was enabled.
+
+Trigger registers
+~~~~~~~~~~~~~~~~~
+
+The trigger reaches the tile on two pins, ``trig`` (take) and
+``trig_skip`` (skip). They are registered at the west edge (T2), and T2
+drives one register for each counter (T3). Each T3 drives the 64 load
+selects of its counter, 32 in the shadow and 32 in the accumulator's
+restart multiplexer, and the shadows load on the next edge. The T3
+registers hold equal values, so synthesis must be told to keep them.
+
+A take that arrives while the tile is still draining (see Ring node) is
+counted as a skip, and nothing is loaded. The skip count (8
+bits, saturating) and the overflow flag are copied into the header
+register on the load edge and cleared on the same edge. A skip or a wrap
+during a drain therefore belongs to the next snapshot in all tiles alike.
+
+Clock gates
+~~~~~~~~~~~
+
+Each group has two clock gates (ICGx*_ASAP7), 16 in a tile. The
+accumulator gate is open while the group counts, in the cycle before a
+load edge and during reset. The shadow gate is open before a load edge,
+while the tile drains and during reset. The test pin of each gate is on
+``scan_en``.
+
+The accumulator gate's enable is taken from the copy of the group and tile
+enables that travels with L1. An enable taken from the configuration
+register itself would close the gate one cycle early and drop the last
+increment before a disable.
+
+Drain
+~~~~~
+
+After a load the tile sends one packet of N/2 + 1 beats, a header beat
+and N/2 count beats (Interface, Ring packets). The shadows form a 64-bit
+shift chain of N/2 stages, one counter pair to a stage, that runs from
+group 7 to group 0. The ring node sends the header register first, and
+then the pair at the group 0 end of the chain, and the chain moves one
+stage for each count beat sent. The chain keeps each drain wire between
+neighbouring pairs, where a multiplexer would bring all 3,072 shadow bits
+to one place.
+
+Ring node
+~~~~~~~~~
+
+The ring is valid/credit with ``RING_DEPTH`` = 4. Each ring input is
+written straight into the node's 4-entry input buffer, and each ring
+output comes from the node's output register. The node forwards packets
+from upstream and inserts its packet between them. Because all tiles load
+on the same edge and send their own packets first, the receiver sees tile
+7's packet first and tile 0's last. The node keeps these rules:
+
+#. At a packet boundary a pending packet of its own goes first, also while
+   upstream beats wait in the input buffer.
+#. Once a packet has started, the node sends only beats of that packet
+   until its ``last`` beat. It does not fill a cycle in which the
+   forwarded packet's next beat is late with a beat of its own.
+#. A beat leaves the input buffer only on an edge that loads it into the
+   output register. A beat can enter and another leave the buffer on the
+   same edge, and a full buffer is never written, so it needs no bypass.
+#. The credit output register is set by the edge that takes a beat out of
+   the input buffer, not by the edge that writes it.
+#. The credit counter adds a returned credit and subtracts a sent beat on
+   the same edge when both occur. A pulse sampled on ``ring_out_credit``
+   at edge e can pay for a beat sent at edge e+1.
+#. The tile is draining from its load edge until the edge on which its
+   last count beat leaves the output register. A take whose load edge
+   falls in that time, that edge included, is a skip.
+
+With these rules the credit round trip of a hop is 4 cycles, equal to the
+buffer depth (see Ring credits below). The rules, the in-flight rules of
+the trigger unit and the receiver's rules below were settled with the two
+protocol models, which are described with their checks, faulty variants
+and runs in the ring model manual (Ring protocol model).
+
+Configuration
+~~~~~~~~~~~~~
+
+The top writes and reads tile registers over ``cfg_sel``, ``cfg_wr``,
+``cfg_addr`` and ``cfg_wdata``, and ``cfg_rdata`` returns the selected
+register one cycle after a read (Interface, Registers). The tile holds the
+N lane selects, eight to a word, the group enables and the tile enable.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``pmu_ahb_slave``
+     - AHB-Lite slave, top registers and the tile configuration window
+   * - ``pmu_trigger``
+     - trigger sources (``trig_in`` pin, TRIGGER write, interval timer),
+       the take or skip decision and the broadcast to the tiles
+   * - ``pmu_timebase``
+     - 64-bit time counter on ``tref_clk`` and its Gray-coded crossing
+       into ``clk``
+   * - ``pmu_ring_rx``
+     - ring receiver from tile 7, with a 4-entry buffer and credits
+   * - ``pmu_packer``
+     - 256-bit records from ring beats, with the timestamp of the take
+   * - ``pmu_record_fifo``
+     - 128 x 256 record FIFO of four ``fakeregfile_128x64`` SRAMs behind a
+       wrapper
+   * - ``pmu_axi_writer``
+     - AXI4 write master into the circular buffer in memory
+
+AHB slave
+~~~~~~~~~
+
+The slave's address-phase registers and ``ahb_hreadyout`` take ``rst_n``
+directly, so the slave accepts an access in the first cycle after reset.
+The slave accepts 32-bit accesses only and answers a narrower one with
+the two-cycle ERROR response, because a tile register write always
+carries all 32 bits. Tile accesses insert wait states, and more while the
+tiles are still in reset. The tiles drive 0 on ``cfg_rdata`` except after
+their own read, so the eight read buses can be combined by OR.
+
+Trigger
+~~~~~~~
+
+The trigger unit has one decision register for each tile. All eight
+sample ``trig_in`` (or an internal source) and the in-flight flag in the
+same cycle, so they always agree, and synthesis must keep them apart. A
+take is sent only when no snapshot is in flight and a skip otherwise. The
+in-flight flag is set on the decision edge of a take, not on the load
+edge. It clears on the edge after the receiver writes the ``last`` beat
+of the eighth packet into its buffer, and on no earlier event such as the
+eighth header. The register chain from the ``trig_in`` pin to
+a shadow is the same in all tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+   * - t+1
+     - decision register of the tile
+     - top
+   * - t+2
+     - T2
+     - tile
+   * - t+3
+     - T3, one for each counter
+     - tile
+   * - t+4
+     - shadow load
+     - tile
+
+A trigger that is high in cycle t is therefore loaded 4 cycles after it
+was launched. The testbench reports this as ``trigger_load_cycles``.
+
+Timebase
+~~~~~~~~
+
+The time counter counts ``tref_clk`` edges in Gray code. Each bit crosses
+into ``clk`` through a two-stage synchronizer, together with a time-valid
+flag, and is decoded there. A maximum delay of 600 ps, below one ``clk``
+period, on the Gray bits and the valid flag keeps their skew within a
+cycle, so that the valid flag falls on the ``clk`` side before any bit of
+the counter's jump arrives. On a time-reference reset the valid flag falls one ``tref_clk``
+cycle before the counter clears and rises only after the counter has
+restarted, so no timestamp is marked valid across the jump.
+
+Receiver, packer and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver takes tile 7's ring output into a 4-entry buffer and, like
+a node, returns a credit for each beat that leaves the buffer to the
+packer, not for each beat that the buffer accepts. Each packet becomes a
+header record followed by N/8 count records of four beats (Interface,
+Records). When the FIFO or the memory buffer is full the receiver
+withholds credits and the tiles wait. The snapshot then stays in flight
+and later triggers are skipped and counted, so progress relies on the
+writer being enabled and on room in the memory buffer.
+
+The packer copies the timestamp into a header record when the header
+beat leaves the receiver's buffer. The next take may replace the
+timestamp as soon as the in-flight flag clears, because tile 0's header
+has left the buffer before its last beat arrives. This holds only while
+``RING_DEPTH`` is less than N/2 + 1, and a deeper buffer would need a
+second timestamp register.
+
+The FIFO holds 128 records in four 128 x 64 two-clock 1R1W SRAMs, one for
+each 64-bit quarter of a record, with both SRAM clocks on ``clk``. The
+SRAM has a single abstract timing view, so all timing figures through it
+are estimates.
+
+AXI writer
+~~~~~~~~~~
+
+The writer copies records in order into the circular buffer with INCR
+bursts of up to 16 beats of 32 bytes that do not cross a 512-byte
+boundary, with up to 4 bursts outstanding (Interface, Record FIFO and
+memory buffer). Its valid outputs take ``rst_n`` directly, so they are low from
+the first edge of a reset.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile outline is an L. Its bounding box is 1.3 wide to 1 high, and a
+notch of half its width and half its height at the north-east corner is
+kept free of cells, tile routing and tile power straps for the cluster's
+thermal sensor. The core is three equal quadrants, south-west, south-east
+(below the notch) and north-west, each about 58 x 44.5 um (estimate).
+
+Each group stands in a column of its own, which holds its lane
+registers, its counters and its shadows, with its 32 lane pins on the
+south edge below it. Groups 0 to 4 take five columns over the west half,
+and groups 5 to 7 three columns over the south-east quadrant. The ring
+runs along the south half from its input on the west edge to its output on
+the east edge below the notch.
+
+Each group stays whole, so that each T3 sits beside the 64 flip-flops
+that it loads. Splitting groups 4 to 7 into counters in the south-east
+quadrant and shadows in the north-west quadrant would bring 1,536
+accumulator bits and the ring (about 1,603 wires) through the 44.5 um
+boundary below the notch, where M4 and M6 have about 1,622 tracks before
+power straps, and would put the loads of one T3 about 100 um apart. With
+whole groups only the ring, the drain chain between groups 5 and 4 and the
+trigger and configuration wires cross that boundary. The local fill is
+about 62% in the west half and 71% in the south-east quadrant (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - ``clk``, ``rst_n``, ``trig``, ``trig_skip``, configuration,
+       ``tile_id``, ring input and its credit output, ``scan_en``,
+       ``scan_in``
+   * - South
+     - ``ev_inc``
+   * - East, below the notch
+     - ring output and its credit input, ``scan_out``
+
+Top
+~~~
+
+The top has a west column that holds its own logic and the four SRAMs,
+and the eight tiles in two rows of four east of it. Row 0 (south) holds
+tiles 0 to 3 unrotated, so their lanes face the south die edge. Row 1
+(north) holds tiles 4 to 7 rotated by 180 degrees, so their lanes face the
+north die edge and their ring runs east to west. The ring runs from the
+west column through tiles 0 to 3, up the east end, back through tiles 4 to
+7 and into the receiver in the west column. Both rows' notches face the
+channel between the rows, and the top places no cells in them. The SRAMs
+stand in the west column with their pins towards the packer and the AXI
+writer.
+
+Each channel, between tiles and between a row and its die edge, is at
+most 12 um wide. The channels carry the ring hops, the trigger and
+configuration broadcast, the clock and the scan chains. The strips at the
+die edges hold the lane buffers. The lanes pass from the die edge to the tile
+pins through buffers only, so the tile's lane budget also holds at the
+die edge.
+
+Metal and power
+~~~~~~~~~~~~~~~
+
+Tiles route signals on M1 to M6 and bring their supply pins out on M6.
+The top routes signals on M1 to M7 and runs its grid on M8 and M9, which
+connects down to the tiles' M6 pins. Supply enters through bumps on a
+50 um square grid over the whole outline, VDD and VSS in a checkerboard,
+so that bumps of one rail are 70.7 um apart. Each bump is modelled as
+source points on the M9 straps under its pad.
+
+The peak workload is all lanes firing 3 in each cycle, with a drain and
+the AXI writer running, at one trigger each 512 cycles. Power and IR drop
+are computed at the slow corner, with each SRAM counted at 3 mW.
+
+Clocking
+--------
+
+``clk`` enters the top on the west edge. The top's tree runs from the west
+column to the eight tile clock pins, and each tile's tree runs from its
+pin through the group clock gates to its registers. The skew over all
+counter flip-flops of the eight tiles must be at most 120 ps, so the
+tile's skew and the spread of arrival at the tile pins share that figure.
+It is measured flat across the hierarchy by a timing script of the
+project. The skew is estimated at 100 to 115 ps, which leaves little
+margin.
+
+The clusters and the memory fabric are clocked from the same tree as the
+block. Port budgets are therefore counted from the mean clock arrival at
+the port registers, at both levels, with a minimum input delay of 0 for
+hold.
+
+``tref_clk`` clocks only the time counter and its reset synchronizer at
+the top. Its only path into ``clk`` is the Gray crossing, which carries a
+maximum delay with a written reason and no other exception.
+
+Resets
+------
+
+Each flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous reset. Each clock gate's enable includes
+the reset of its domain, so the gated registers see the reset edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Alone, it does
+     - Left running
+   * - ``rst_n``
+     - Resets all ``clk`` registers of the top and the tiles. The AHB
+       front end and the AXI valid outputs take it directly, the rest of
+       the top leaves reset one edge later and the tiles two edges later.
+       Counts, the snapshot in flight and the records in the FIFO are
+       lost.
+     - the time counter, whose value reaches the ``clk`` side again
+       through the synchronizer
+   * - ``tref_rst_n``
+     - Restarts the time counter from 0. The valid flag falls one
+       ``tref_clk`` cycle before the counter clears and rises two cycles
+       after it restarts, and records in the meantime carry timestamp
+       valid 0.
+     - all ``clk`` registers, so counting, draining and writing go on
+
+The two resets are independent and may overlap in any order. The port
+behaviour during and after each reset is given in Interface, Resets.
+
+``rst_n`` is synchronous to ``clk``. It is asserted and released on
+``clk`` edges and timed as an input, so it needs no synchronizer. It must
+stay low for at least 8 ``clk`` cycles while ``clk`` runs. Counted from the
+first edge at which it is sampled low, the registers reach reset in this
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Reaches its reset state
+   * - 1
+     - AHB front end and AXI valid outputs, the top's reset register
+   * - 2
+     - rest of the top, the tile's second reset stage
+   * - 3
+     - tile registers, the gated ones through their clock gate's latch
+   * - 4 to 7
+     - ring credit counters, held at ``RING_DEPTH`` for one credit round
+       trip so that a credit pulse launched before the reset cannot raise
+       a counter after it restarts
+
+Seven edges are needed, and the eighth leaves one cycle in hand.
+
+``tref_rst_n`` is asynchronous and is synchronized into the ``tref_clk``
+domain by two stages. It must stay low for at least 4 ``tref_clk`` cycles
+while ``tref_clk`` runs. From a random start state the two synchronizer
+stages take two edges to carry the reset, the valid flag falls at the
+third and the counter clears at the fourth, so all ``tref_clk`` registers
+are in their reset state before the release reaches the synchronizer.
+
+Scan
+----
+
+The design has full scan on SDFHx*_ASAP7 flip-flops, whose QN output
+inverts along a chain. A tile has 8 chains from ``scan_in`` on the west
+edge to ``scan_out`` on the east edge. The top has 16 chains, which string
+the tile chains, four to a chain, and the top's own flip-flops. The
+``tref_clk`` flip-flops are kept together, and a lockup latch is placed
+wherever a chain passes between ``tref_clk`` and ``clk`` flip-flops. A
+synchronizer's first stage is followed in its chain by its own second
+stage, so that its output feeds nothing else, and no chain ends on it.
+
+Chains are stitched by location in the layout after the first global
+placement. In the RTL ``scan_out`` is 0.
+
+Sizes and margins
+-----------------
+
+Figures in this section that rest on the cell estimate are estimates, to
+be replaced by the figures of the trial synthesis.
+
+Drain and counter count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A snapshot is eight packets of N/2 + 1 beats, and the ring carries one
+beat in each cycle, so the drain takes 8 x (N/2 + 1) cycles at the
+receiver. At N = 96 that is 8 x 49 = 392 cycles against the limit of 400.
+N must be a multiple of 8, and the next value, 104, gives 8 x 53 = 424.
+N must therefore not exceed 96, although the area would allow more
+counters. The trial synthesis may set N lower, within 48 to 96, to come
+nearest the planned size.
+
+With the shadows loaded at edge t+4 and two registers from a tile's
+output to the receiver's buffer, the last beat of a snapshot is accepted
+about 400 cycles after its trigger. The in-flight flag has then cleared
+before the next trigger of a 512-cycle interval, with more than 100
+cycles to spare.
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+The four registers from pin to shadow are fixed by the trigger's fan-out.
+The decision register samples ``trig_in`` directly, so the top adds one
+register. T2 separates the top's long hop from the tile's fan-out, and
+T3, one for each counter, drives the 64 loads of its counter locally.
+Each hop has one cycle. About 450 ps remain for the hop from a decision
+register to the farthest tile's T2, after the setup uncertainty (20 ps),
+the skew budget (120 ps) and the register overhead (about 75 ps) are taken
+from the period, and that hop is estimated at about 290 ps.
+
+Ring credits
+~~~~~~~~~~~~
+
+The credit round trip of one hop, with the receiver forwarding at once,
+is 4 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - the sender spends a credit and launches a beat from its output
+       register
+   * - 1
+     - the beat is written into the receiver's input buffer
+   * - 2
+     - the beat leaves the buffer, and the credit pulse register is set
+   * - 3
+     - the sender's credit counter takes the pulse
+   * - 4
+     - the sender launches a beat with the returned credit
+
+Four credits cover the round trip, so a hop carries a beat in each cycle.
+Any further register in the loop makes the round trip 5 cycles. Each hop
+would then idle one cycle in five, and the drain would grow to about 490
+cycles.
+
+Record FIFO
+~~~~~~~~~~~
+
+A snapshot is 8 x (1 + N/8) records, 104 at N = 96, and the FIFO holds
+128. A whole snapshot fits with 24 records to spare, so the drain does
+not wait for the writer unless memory holds the writer back for most of an
+interval. The depth would hold a snapshot up to N = 112.
+
+AXI bandwidth
+~~~~~~~~~~~~~
+
+One snapshot is 104 beats of 32 bytes. At one trigger each 512 cycles the
+writer needs 104 of 512 cycles, about a fifth of its bandwidth (about
+9.75 GB/s of 48 GB/s at 1.5 GHz).
+
+Counter loop
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 666.7
+   * - Setup uncertainty
+     - -20
+   * - Available
+     - 646.7
+   * - Loop at SS in RVT cells, with clock-to-output and setup (estimate)
+     - 360
+   * - 5% late derate on the loop (estimate)
+     - 18
+   * - Slack (estimate)
+     - about 269
+
+The loop closes in RVT cells and does not draw on the SLVT share (at most
+25% of cells).
+
+Tile outline
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value (estimate)
+   * - Cells
+     - 36,000
+   * - Cell area
+     - about 5,300 um2
+   * - L-shaped core at 68% utilization
+     - 5,300 / 0.68 = about 7,790 um2
+   * - Bounding box, with the core three quarters of it
+     - about 10,390 um2
+   * - Bounding box at 1.3 to 1
+     - about 116 x 89 um
+   * - Quadrant
+     - about 58 x 44.5 um, 2,581 um2
+
+The outline is set from the cell area of the trial synthesis, so that
+cells fill 68% of the L-shaped core.
+
+Channels
+~~~~~~~~
+
+The widest demand is in the channel between the rows, which carries the
+broadcast eastwards from the west column on M4 and M6. At its west end it
+holds about 39 shared configuration wires (``cfg_wr``, ``cfg_addr``,
+``cfg_wdata``), 3 wires for each tile (``cfg_sel``, ``trig``,
+``trig_skip``), the read data and the scan chains that run the length of a
+row. A 12 um channel has about 250 M4 and 187 M6 tracks. With the read
+buses combined by OR near the tiles the demand is about 120 wires, and
+with all eight read buses running to the west column it is about 330.
+Either fits, and the first leaves room for straps and buffers. A channel
+between two tiles of a row carries the ring hop (67 wires) across it and
+the broadcast branches of the two tiles that it serves along it, far
+below its vertical tracks.
+
+IR drop
+~~~~~~~
+
+The static drop must be at most 3% of 0.63 V at 1.25 times peak power.
+Static drop scales with current, so this is 2.4% at peak power. It is
+shared as 0.6% (3.8 mV) inside the tile, from its M6 pins to its cells,
+and 1.8% (11.3 mV) in the top's grid, from the bumps to the tile pins.
+The top takes the larger share because its grid carries the current of all
+eight tiles and the SRAMs from bumps 70.7 um apart, while a tile's cells
+lie under its M6 pins.
