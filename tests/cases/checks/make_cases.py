@@ -1,0 +1,452 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+SITE = 54
+ROW = 270
+ROW_MASTERS = [
+    "NAND2xp5", "INVx1", "FAx1", "XOR2xp5", "AO22x1", "NOR2xp33", "OAI21xp5", "BUFx2",
+]
+
+
+def read_sizes(lef_dir):
+    sizes = {}
+    for path in Path(lef_dir).glob("asap7sc7p5t_28_*_1x_220121a.lef"):
+        name = None
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+                name = None
+    if not sizes:
+        sys.exit(f"no cell sizes found under {lef_dir}")
+    return sizes
+
+
+def escape(name):
+    return re.sub(r"([\[\].])", r"\\\1", name)
+
+
+class Design:
+    def __init__(self, name, die):
+        self.name = name
+        self.die = die
+        self.rows = []
+        self.components = []
+        self.pins = []
+        self.nets = {}
+        self.routes = {}
+        self.special = {"VDD": [], "VSS": []}
+        self.blockages = []
+        self.rename = lambda name: name
+
+    def add(self, name, master, x, y, orient="N"):
+        self.components.append([name, master, x, y, orient])
+
+    def connect(self, net, *terms):
+        self.nets.setdefault(net, []).extend(terms)
+
+    def pin(self, name, direction, side, offset, layer):
+        half, depth = 12, 144
+        x0, y0, x1, y1 = self.die
+        if side == "west":
+            place, rect = (x0, offset), (0, -half, depth, half)
+        elif side == "east":
+            place, rect = (x1, offset), (-depth, -half, 0, half)
+        elif side == "south":
+            place, rect = (offset, y0), (-half, 0, half, depth)
+        else:
+            place, rect = (offset, y1), (-half, -depth, half, 0)
+        self.pins.append([name, direction, layer, rect, place])
+        self.connect(name, ("PIN", name))
+
+    def write(self, path):
+        lines = [
+            "VERSION 5.8 ;",
+            'DIVIDERCHAR "/" ;',
+            'BUSBITCHARS "[]" ;',
+            f"DESIGN {self.name} ;",
+            "UNITS DISTANCE MICRONS 1000 ;",
+            "DIEAREA ( {} {} ) ( {} {} ) ;".format(*self.die),
+        ]
+        for index, (x, y, sites, orient) in enumerate(self.rows):
+            lines.append(f"ROW ROW_{index} asap7sc7p5t {x} {y} {orient} DO {sites} BY 1 STEP {SITE} 0 ;")
+
+        lines.append(f"COMPONENTS {len(self.components)} ;")
+        for name, master, x, y, orient in self.components:
+            lines.append(f"- {escape(self.rename(name))} {master} + PLACED ( {x} {y} ) {orient} ;")
+        lines.append("END COMPONENTS")
+
+        lines.append(f"PINS {len(self.pins)} ;")
+        for name, direction, layer, rect, place in self.pins:
+            lines.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
+            lines.append("  + PORT + LAYER {} ( {} {} ) ( {} {} )".format(layer, *rect))
+            lines.append("  + PLACED ( {} {} ) N ;".format(*place))
+        lines.append("END PINS")
+
+        if self.blockages:
+            lines.append(f"BLOCKAGES {len(self.blockages)} ;")
+            for layer, rect in self.blockages:
+                lines.append("- {} RECT ( {} {} ) ( {} {} ) ;".format(layer, *rect))
+            lines.append("END BLOCKAGES")
+
+        lines.append(f"SPECIALNETS {len(self.special)} ;")
+        for net, wires in self.special.items():
+            use = "POWER" if net == "VDD" else "GROUND"
+            lines.append(f"- {net} ( * {net} ) + USE {use}")
+            for index, (layer, width, shape, start, end) in enumerate(wires):
+                keyword = "  + ROUTED" if index == 0 else "  NEW"
+                lines.append(f"{keyword} {layer} {width} + SHAPE {shape} ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )")
+            lines.append("  ;")
+        lines.append("END SPECIALNETS")
+
+        lines.append(f"NETS {len(self.nets)} ;")
+        for net, terms in self.nets.items():
+            text = " ".join(f"( {'PIN' if inst == 'PIN' else escape(self.rename(inst))} {pin} )" for inst, pin in terms)
+            lines.append(f"- {net} {text} + USE SIGNAL")
+            for index, (layer, start, end) in enumerate(self.routes.get(net, [])):
+                keyword = "  + ROUTED" if index == 0 else "  NEW"
+                lines.append(f"{keyword} {layer} ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )")
+            lines.append("  ;")
+        lines.append("END NETS")
+        lines.append("END DESIGN")
+        Path(path).write_text("\n".join(lines) + "\n")
+
+
+GROUP_NAMES = {
+    0: "u_group0/u_acc/{}",
+    1: "u_group1.{}",
+    2: "u_group2_{}",
+    3: "u_group3/shadow[{}]",
+    4: "u_group4.u_sel.{}",
+    5: "u_group5/{}",
+    6: "u_group6_{}",
+    7: "u_group7.{}",
+}
+
+
+def group_cell(group, label):
+    return GROUP_NAMES[group].format(label)
+
+
+def tile(sizes, fault=None):
+    margin = 2 * ROW
+    rows = 57
+    sites = 377
+    core_width, core_height = sites * SITE, rows * ROW
+    east_margin = margin + (3000 if fault == "outline" else 0)
+    die = (0, 0, margin + core_width + east_margin, 2 * margin + core_height)
+    design = Design("pmu_tile", die)
+    core_x0, core_y0 = margin, margin
+    core_x1 = core_x0 + core_width
+    mid_x = core_x0 + core_width / 2
+    mid_y = core_y0 + core_height / 2
+    west_end = core_x0 + int((mid_x - core_x0) // SITE) * SITE
+    east_start = core_x0 + -int(-(mid_x - core_x0) // SITE) * SITE
+
+    density = {"SW": 0.70, "SE": 0.70, "NW": 0.70}
+    if fault == "utilization":
+        density = {"SW": 0.80, "SE": 0.80, "NW": 0.80}
+    if fault == "quadrants":
+        density = {"SW": 0.53, "SE": 0.90, "NW": 0.70}
+
+    # rows: the row that holds the mid line is cut at the notch too
+    segments = []
+    for row in range(rows):
+        y = core_y0 + row * ROW
+        orient = "N" if row % 2 == 0 else "FS"
+        if y + ROW <= mid_y:
+            design.rows.append((core_x0, y, sites, orient))
+            segments.append(("SW", row, y, orient, core_x0, west_end))
+            segments.append(("SE", row, y, orient, east_start, core_x1))
+        else:
+            design.rows.append((core_x0, y, (west_end - core_x0) // SITE, orient))
+            segments.append(("NW" if y >= mid_y else "SW", row, y, orient, core_x0, west_end))
+
+    # named cells that carry the chains, the ring and the clock gates
+    special = {"W": [], "E": []}
+    chains = []
+    for group in range(8):
+        side = "W" if group < 5 else "E"
+        flops = [group_cell(group, f"acc_reg_{index}") for index in range(3)]
+        chains.append(flops)
+        special[side] += [(name, "SDFHx1_ASAP7_75t_R") for name in flops]
+        special[side] += [(group_cell(group, f"load_inv_{index}"), "INVx1_ASAP7_75t_R") for index in range(3)]
+        special[side].append((group_cell(group, "clock_gate"), "ICGx1_ASAP7_75t_R"))
+        special[side].append((group_cell(group, "sum_nand"), "NAND2xp5_ASAP7_75t_R"))
+    special["W"] += [(f"u_scan/in_buf_{k}", "BUFx2_ASAP7_75t_R") for k in range(8)]
+    special["E"] += [(f"u_scan/out_buf_{k}", "BUFx2_ASAP7_75t_R") for k in range(8)]
+    special["W"].append(("u_ring/in_buf", "BUFx2_ASAP7_75t_R"))
+    special["E"].append(("u_ring/out_buf", "BUFx2_ASAP7_75t_R"))
+    special["W"].append(("u_scan/tie_low", "TIELOx1_ASAP7_75t_R"))
+
+    # fill each segment to its density, taps first, named cells ahead of plain logic
+    count = {"W": 0, "E": 0}
+    sl_period = 2 if fault == "slvt" else 8
+    for region, row, y, orient, x0, x1 in segments:
+        side = "E" if region == "SE" else "W"
+        design.add(f"TAP_{region}_{row}", "TAPCELL_ASAP7_75t_R", x0, y, orient)
+        start = x0 + sizes["TAPCELL_ASAP7_75t_R"][0]
+        x, placed = start, 0
+        while True:
+            if special[side]:
+                name, master = special[side][0]
+            else:
+                index = count[side]
+                base = ROW_MASTERS[index % len(ROW_MASTERS)]
+                master = base + ("_ASAP7_75t_SL" if index % sl_period == 0 else "_ASAP7_75t_R")
+                if side == "W":
+                    groups = [0, 1, 2, 3, 4, None]
+                else:
+                    groups = [5, 6, 7, None]
+                group = groups[index % len(groups)]
+                label = f"logic_{side.lower()}{index}"
+                name = f"u_ring/{label}" if group is None else group_cell(group, label)
+            width = sizes[master][0]
+            if x + width > x1:
+                break
+            if special[side]:
+                special[side].pop(0)
+            else:
+                count[side] += 1
+            design.add(name, master, x, y, orient)
+            placed += width
+            x += width
+            # gap to hold the density; a decap fills some gaps and must not count
+            target = start + -int(-placed / density[region] // SITE) * SITE
+            if target - x >= sizes["DECAPx2_ASAP7_75t_R"][0] and count[side] % 5 == 0:
+                design.add(f"DECAP_{region}_{row}_{x}", "DECAPx2_ASAP7_75t_R", x, y, orient)
+            x = max(x, target)
+    if special["W"] or special["E"]:
+        sys.exit("tile case: named cells did not fit")
+
+    if fault == "notch_cell":
+        design.add("u_ring/stray", "INVx1_ASAP7_75t_R", east_start + 20 * SITE, core_y0 + 45 * ROW, "N")
+    if fault == "group_south_east":
+        entry = next(c for c in design.components if c[0].startswith(group_cell(6, "logic")))
+        entry[2], entry[3] = core_x0 + 40 * SITE, core_y0 + 10 * ROW
+    if fault == "group_west":
+        entry = next(c for c in design.components if c[0].startswith(group_cell(1, "logic")))
+        entry[2], entry[3] = east_start + 40 * SITE, core_y0 + 10 * ROW
+    if fault == "group_missing":
+        design.rename = lambda name: name.replace("u_group3", "u_grp3")
+
+    # pins
+    west = ["clk", "rst_n", "trig", "trig_skip", "cfg_sel", "cfg_wr", "cfg_addr[0]", "cfg_wdata[0]",
+            "tile_id[0]", "tile_id[1]", "tile_id[2]", "ring_in_valid", "ring_in_last", "ring_in_data[0]",
+            "scan_en"] + [f"scan_in[{k}]" for k in range(8)]
+    west_out = ["cfg_rdata[0]", "ring_in_credit"]
+    east = ["ring_out_valid", "ring_out_last", "ring_out_data[0]"] + [f"scan_out[{k}]" for k in range(8)]
+    east_in = ["ring_out_credit"]
+    south = [f"ev_inc[{k}]" for k in range(8)]
+    step = 540
+    for index, name in enumerate(west + west_out):
+        direction = "OUTPUT" if name in west_out else "INPUT"
+        design.pin(name, direction, "west", core_y0 + 1000 + index * step, "M4")
+    for index, name in enumerate(east + east_in):
+        direction = "INPUT" if name in east_in else "OUTPUT"
+        side = "west" if (fault == "pin_side" and name == "scan_out[3]") else "east"
+        offset = core_y0 + 500 + index * 360
+        if side == "west":
+            offset = core_y0 + 1000 + (len(west) + len(west_out)) * step
+        design.pin(name, direction, side, offset, "M4")
+    for index, name in enumerate(south):
+        layer = "M7" if (fault == "layer_pin" and index == 2) else "M5"
+        design.pin(name, "INPUT", "south", core_x0 + 2000 + index * 2000, layer)
+    if fault == "pin_unknown":
+        design.pin("debug_out", "OUTPUT", "west", core_y0 + 14000, "M4")
+
+    # scan chains
+    stitched = fault != "not_stitched"
+    for k, flops in enumerate(chains):
+        design.connect(f"scan_in[{k}]", (f"u_scan/in_buf_{k}", "A"))
+        previous = (f"u_scan/in_buf_{k}", "Y")
+        for index, flop in enumerate(flops):
+            if fault == "chain_broken" and k == 3 and index == 1:
+                previous = (group_cell(k, "sum_nand"), "Y")
+            # the flow ties each scan input to its own flop's output until the chains are stitched
+            if stitched:
+                design.connect(f"scan_{k}_{index}", previous, (flop, "SI"))
+            else:
+                design.connect(f"q_{k}_{index}", (flop, "SI"))
+            design.connect("scan_en", (flop, "SE"))
+            design.connect("clk", (flop, "CLK"))
+            previous = (flop, "QN")
+            design.connect(f"q_{k}_{index}", previous, (group_cell(k, f"load_inv_{index}"), "A"))
+        end = 7 - k if (fault == "chain_crossed" and k in (2, 5)) else k
+        design.connect(f"q_{k}_2" if stitched else "scan_tie", (f"u_scan/out_buf_{end}", "A"))
+        design.connect(f"scan_out[{end}]", (f"u_scan/out_buf_{end}", "Y"))
+        design.connect("scan_en", (group_cell(k, "clock_gate"), "SE"))
+        design.connect("clk", (group_cell(k, "clock_gate"), "CLK"))
+    if not stitched:
+        design.connect("scan_tie", ("u_scan/tie_low", "L"))
+
+    # ring along the south half
+    design.connect("ring_in_valid", ("u_ring/in_buf", "A"))
+    design.connect("ring_hop", ("u_ring/in_buf", "Y"), ("u_ring/out_buf", "A"))
+    design.connect("ring_out_valid", ("u_ring/out_buf", "Y"))
+    ring_y = core_y0 + 12 * ROW + 135
+    design.routes["ring_hop"] = [
+        ("M4", (core_x0 + 500, ring_y), (core_x1 - 500, ring_y)),
+        ("M3", (core_x0 + 500, ring_y - 2000), (core_x0 + 500, ring_y)),
+    ]
+    design.routes["scan_0_1"] = [("M2", (core_x0 + 300, core_y0 + 135), (core_x0 + 3000, core_y0 + 135))]
+    if fault == "notch_wire":
+        design.routes["ring_hop"].append(("M5", (core_x1 - 3000, ring_y), (core_x1 - 3000, core_y0 + 50 * ROW)))
+    if fault == "layer_wire":
+        design.routes["ring_hop"].append(("M7", (core_x0 + 2000, ring_y), (core_x0 + 8000, ring_y)))
+
+    # keep-outs over the notch
+    notch = (int(mid_x), int(mid_y), die[2], die[3])
+    design.blockages.append(("PLACEMENT", notch))
+    for layer in ("M1", "M2", "M3", "M4", "M5", "M6"):
+        if not (fault == "keepout" and layer == "M3"):
+            design.blockages.append((f"LAYER {layer}", notch))
+
+    # supply rails and straps
+    for line in range(rows + 1):
+        y = core_y0 + line * ROW
+        net = "VSS" if line % 2 == 0 else "VDD"
+        x1 = core_x1 if y <= mid_y - ROW / 2 else west_end
+        design.special[net].append(("M1", 18, "FOLLOWPIN", (core_x0, y), (x1, y)))
+    for index, x in enumerate(range(core_x0 + 1500, core_x1, 3000)):
+        net = "VDD" if index % 2 == 0 else "VSS"
+        top = core_y0 + core_height if x + 144 <= mid_x else int(mid_y) - 300
+        if fault == "notch_strap" and index == 5:
+            top = core_y0 + core_height
+        design.special[net].append(("M6", 288, "STRIPE", (x, core_y0), (x, top)))
+    return design
+
+
+TILE_W, TILE_H = 116640, 89640
+SRAM_W, SRAM_H = 8360, 33600
+
+
+def tile_lef(path):
+    w, h = TILE_W / 1000, TILE_H / 1000
+    Path(path).write_text(f"""VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+MACRO pmu_tile
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  FOREIGN pmu_tile 0 0 ;
+  SIZE {w:.3f} BY {h:.3f} ;
+  SYMMETRY X Y R90 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0 40.000 0.144 40.024 ;
+    END
+  END clk
+  OBS
+    LAYER M1 ;
+      RECT 0 0 {w:.3f} {h / 2:.3f} ;
+      RECT 0 {h / 2:.3f} {w / 2:.3f} {h:.3f} ;
+  END
+END pmu_tile
+END LIBRARY
+""")
+
+
+def top(fault=None):
+    gap = 10000
+    column = 50000
+    die_w = column + 4 * TILE_W + 3 * gap + 30000
+    die_h = 20000 + 2 * TILE_H + gap
+    design = Design("pmu_top", (0, 0, die_w, die_h))
+    row_y = [10000, 10000 + TILE_H + gap]
+    if fault == "channel_rows":
+        row_y[1] += 5000
+        design.die = (0, 0, die_w, die_h + 5000)
+
+    for column_index in range(4):
+        x = column + column_index * (TILE_W + gap)
+        if fault == "channel_tiles" and column_index >= 2:
+            x += 4000
+        south, north = column_index, 7 - column_index
+        if fault == "rows_swapped":
+            south, north = north, south
+        for k, y in ((south, row_y[0]), (north, row_y[1])):
+            orient = "N" if k < 4 else "S"
+            if fault == "orientation" and k == 5:
+                orient = "N"
+            if not (fault == "missing_tile" and k == 6):
+                design.add(f"u_tile{k}", "pmu_tile", x, y, orient)
+
+    for index in range(4):
+        x, y = 10000, 12000 + index * (SRAM_H + 6000)
+        if fault == "sram_east" and index == 3:
+            x, y = die_w - 20000, 12000
+        design.add(f"u_fifo/u_ram{index}/u_macro", "fakeregfile_128x64", x, y, "N")
+    design.add("u_ahb/hready_reg", "DFFHQNx1_ASAP7_75t_R", 30000, 20000, "N")
+    design.add("u_ahb/hready_buf", "BUFx2_ASAP7_75t_R", 32000, 20000, "N")
+
+    west_pins = ["clk", "rst_n", "tref_clk", "tref_rst_n", "trig_in", "ahb_hsel", "ahb_haddr[0]",
+                 "axi_awready", "axi_bvalid", "scan_en", "scan_in[0]"]
+    west_out = ["ahb_hreadyout", "axi_awvalid", "irq", "scan_out[0]"]
+    for index, name in enumerate(west_pins + west_out):
+        side = "north" if (fault == "pin_side" and name == "ahb_hsel") else "west"
+        direction = "OUTPUT" if name in west_out else "INPUT"
+        offset = 20000 + index * 4000
+        if side == "north":
+            offset = 20000
+        design.pin(name, direction, side, offset, "M4")
+    for index, bit in enumerate([0, 255, 256, 1023, 1024, 1535, 1536, 2047]):
+        side = "south" if bit < 1024 else "north"
+        if fault == "lane_side" and bit == 1024:
+            side = "south"
+        design.pin(f"ev_inc[{bit}]", "INPUT", side, column + 5000 + index * 60000, "M5")
+
+    design.connect("ahb_hsel", ("u_ahb/hready_buf", "A"))
+    design.connect("hready_d", ("u_ahb/hready_buf", "Y"), ("u_ahb/hready_reg", "D"))
+    design.routes["hready_d"] = [("M2", (32000, 20135), (30500, 20135)), ("M7", (30500, 20135), (30500, 25000))]
+    if fault == "layer_wire":
+        design.routes["hready_d"].append(("M8", (30500, 25000), (40000, 25000)))
+    design.special["VDD"].append(("M9", 2000, "STRIPE", (5000, 0), (5000, die_h)))
+    design.special["VSS"].append(("M8", 2000, "STRIPE", (0, 5000), (die_w, 5000)))
+    return design
+
+
+TILE_FAULTS = [
+    "outline", "utilization", "quadrants", "notch_cell", "notch_wire", "notch_strap",
+    "keepout", "group_south_east", "group_west", "group_missing", "pin_side", "pin_unknown", "layer_pin",
+    "layer_wire", "chain_broken", "chain_crossed", "not_stitched", "slvt",
+]
+TOP_FAULTS = [
+    "channel_tiles", "channel_rows", "orientation", "rows_swapped", "missing_tile", "sram_east",
+    "pin_side", "lane_side", "layer_wire",
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    sizes = read_sizes(args.lef_dir)
+
+    good = tile(sizes)
+    good.write(out / "tile_good.def")
+    for fault in TILE_FAULTS:
+        tile(sizes, fault).write(out / f"tile_{fault}.def")
+    text = (out / "tile_good.def").read_text()
+    (out / "tile_truncated.def").write_text(text[: len(text) // 2])
+
+    tile_lef(out / "pmu_tile.lef")
+    top().write(out / "top_good.def")
+    for fault in TOP_FAULTS:
+        top(fault).write(out / f"top_{fault}.def")
+
+
+if __name__ == "__main__":
+    main()
