@@ -1,0 +1,21 @@
+# One corner per session, since with several loaded every view would get the
+# slow corner's clock to output. The constraints are read anew without driving
+# cells, which the timing model would count into every arc.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(TILE_VIEWS_SOURCE).odb
+set ::env(SDC_VIEWS) 1
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set corner $::env(CORNERS)
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner $::env(TILE_VIEWS)/pmu_tile_$corner.lib.new
+file rename -force $::env(TILE_VIEWS)/pmu_tile_$corner.lib.new $::env(TILE_VIEWS)/pmu_tile_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/pmu_tile.lef.new
+    file rename -force $::env(TILE_VIEWS)/pmu_tile.lef.new $::env(TILE_VIEWS)/pmu_tile.lef
+}
