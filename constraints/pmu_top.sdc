@@ -49,6 +49,10 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # the flow only: scan_en is constant in both signed-off modes, so its own
+    # paths into the tiles' clock gates and scan muxes are never timed at 1.5 GHz
+    set_false_path -from [get_ports scan_en]
 }
 
 # port electrical

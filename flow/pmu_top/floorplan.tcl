@@ -1,0 +1,54 @@
+set block [ord::get_db_block]
+
+# tile outline
+set tile [$block findInst u_tile0]
+if {$tile == "NULL"} {
+    utl::error FLW 901 "floorplan.tcl: pmu_top has no instance u_tile0"
+}
+set tile_width [ord::dbu_to_microns [[$tile getMaster] getWidth]]
+set tile_height [ord::dbu_to_microns [[$tile getMaster] getHeight]]
+
+# area of the west column
+# Dead logic goes first, as the stage would remove it next, so that only the
+# cells that will be placed count.
+eliminate_dead_logic
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    if {[$master getName] eq "fakeregfile_128x64"} {
+        set sram_area [expr {$sram_area + ($width + 2 * $halo_x) * ($height + $halo_y)}]
+    } elseif {![$master isBlock]} {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+set column_area [expr {$cell_area * 100.0 / $::env(COLUMN_UTILIZATION) + $sram_area}]
+
+# die
+# The two rows of tiles and the channel between them stand between the lane
+# strips, and the column takes the whole height of the die, so its width
+# follows from its area. East of the column come four tiles, three channels
+# and the channel at the east end.
+set channel $::env(TILE_CHANNEL_WIDTH)
+set strip $::env(LANE_STRIP_WIDTH)
+set die_height [expr {2 * $strip + 2 * $tile_height + $channel}]
+set die_height [expr {0.54 * ceil($die_height / 0.54 - 1e-6)}]
+set column_width [expr {$column_area / $die_height}]
+set die_width [expr {$column_width + 4 * $tile_width + 4 * $channel}]
+set die_width [expr {0.54 * ceil($die_width / 0.54 - 1e-6)}]
+
+# The core keeps two rows inside the die, so that the ends of the grid's
+# straps and their vias stay inside it too.
+set margin 0.54
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+
+puts [format "floorplan.tcl: die %.3f x %.3f um, tile %.3f x %.3f um" \
+    $die_width $die_height $tile_width $tile_height]
+puts [format "floorplan.tcl: column %.2f um wide for %.0f um2 of cells at %s%% and %.0f um2 of srams" \
+    $column_width $cell_area $::env(COLUMN_UTILIZATION) $sram_area]
