@@ -2,7 +2,7 @@ TOP_BUILD := build/pmu_top
 TOP_FLOW := flow/pmu_top
 TOP_SDC := constraints/pmu_top.sdc
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/pmu_top/base
-TOP_LOGS := $(TOP_BUILD)/logs/asap7/pmu_top/base
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/pmu_top
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_FIGURES := $(TOP_BUILD)/figures
 TOP_SYNTH := $(TOP_BUILD)/synth
@@ -23,7 +23,9 @@ TOP_VT := $(TILE_VT)
 TOP_SYNTH_DONT_USE := $(TILE_SYNTH_DONT_USE)
 TOP_DONT_USE := $(TILE_DONT_USE)
 
+# the router's own settings for placement come in a hook of their own
 TOP_ORFS = $(call orfs,$(TOP_FLOW)/config.mk,$(TOP_BUILD)) \
+	PRE_GLOBAL_PLACE_TCL=$(abspath tools/top_place.tcl) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	VERILOG_FILES='$(abspath $(TOP_RTL))' \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
@@ -33,7 +35,7 @@ TOP_ORFS = $(call orfs,$(TOP_FLOW)/config.mk,$(TOP_BUILD)) \
 
 .PHONY: top-synth top-floorplan top-place top-sources top-figures top-clean
 top-synth: $(TOP_FIGURES)/synth.txt
-top-floorplan: top-synth $(TOP_FIGURES)/floorplan.txt
+top-floorplan: top-synth $(TOP_FIGURES)/floorplan.txt signoff/pmu_top_sources.toml
 top-place: top-floorplan $(TOP_FIGURES)/place.txt $(TOP_BUILD)/pmu_top_placed.def
 top-sources: signoff/pmu_top_sources.toml
 
@@ -72,13 +74,13 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_STAMPS)/import.sum
 
 # floorplan: die, tiles, srams, pins, taps and grid
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sum,$(addprefix $(TOP_FLOW)/,\
-	floorplan.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl bump_grid.tcl),))
+	floorplan.tcl macros.tcl pins.tcl pdn.tcl bump_grid.tcl),))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sum
 	$(TOP_ORFS) do-floorplan
 
 # placement
-$(eval $(call content_stamp,$(TOP_STAMPS)/place.sum,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/resize.tcl,))
+$(eval $(call content_stamp,$(TOP_STAMPS)/place.sum,tools/top_place.tcl $(TOP_FLOW)/resize.tcl,))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) do-place
@@ -90,7 +92,8 @@ $(TOP_BUILD)/pmu_top_placed.def: $(TOP_RESULTS)/3_place.odb
 		ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@.new)
 	mv $@.new $@
 
-# bump sources for the top's sign-off, from the grid of the floorplan
+# bump sources for the top's sign-off, from the grid of the floorplan; the file
+# is committed, and a new die or grid changes it
 signoff/pmu_top_sources.toml: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/bumps.tcl
 	rm -f $(TOP_BUILD)/sources.new
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/bumps.tcl) RUN_LOG_NAME_STEM=bumps \
