@@ -484,6 +484,9 @@ are not counted. The time counter runs on.
 from 0. The time valid flag falls one ``tref_clk`` cycle before the counter
 is cleared, and rises two cycles after the counter restarts. Records in the
 meantime have timestamp valid 0. Nothing in the ``clk`` domain is reset.
+After power-up, TIME_VALID and the timestamps are defined only once
+``tref_rst_n`` has been low for 3 ``tref_clk`` cycles and the synchronizer
+has passed that state on (about 4 ``clk`` cycles more).
 
 Scan
 ----
