@@ -298,7 +298,7 @@ at any address, receives the two-cycle ERROR response and changes nothing.
 A 32-bit access to an address outside the map reads 0 and ignores writes,
 with an OKAY response. Reads insert one wait state and writes none, except
 in the tile window: there a write inserts none once the tiles are out of
-reset and reaches the tile one edge after its data phase, and a read
+reset and reaches the tile two edges after its data phase, and a read
 inserts up to 8 wait states. While the tiles are still in reset, tile
 window accesses wait. Bursts are accepted as a series of single transfers.
 

@@ -123,7 +123,7 @@ module pmu_ahb_slave (
   } phase_t;
 
   phase_t      phase_q;
-  logic [1:0]  step_q;
+  logic [2:0]  step_q;
   logic [4:0]  word;
   logic        is_top;
   logic        is_tile;
@@ -142,15 +142,16 @@ module pmu_ahb_slave (
   assign top_write = request_q & hreadyout_q & write_q & is_top;
   assign tile_pending = (waited & size_ok_q & is_tile) | (phase_q == TILE_WAIT);
   assign cfg_issue = (request_q & hreadyout_q & write_q & is_tile) | (tile_pending & tiles_ready_q);
-  assign read_done = (phase_q == TILE_READ) & (step_q == 2'd2);
+  // the request and its read data each pass a stage beside the tile
+  assign read_done = (phase_q == TILE_READ) & (step_q == 3'd4);
   assign finish = (waited & ~size_ok_q) | top_read | (tile_pending & tiles_ready_q & write_q) | read_done;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       phase_q <= IDLE;
-      step_q <= 2'd0;
+      step_q <= 3'd0;
     end else begin
-      step_q <= (phase_q == TILE_READ) ? step_q + 2'd1 : 2'd0;
+      step_q <= (phase_q == TILE_READ) ? step_q + 3'd1 : 3'd0;
       if (tile_pending && !tiles_ready_q) begin
         phase_q <= TILE_WAIT;
       end else if (cfg_issue && !write_q) begin

@@ -36,7 +36,11 @@ module pmu_packer (
       if (!in_packet_q) begin
         record_q <= {95'd0, take_time_valid, take_number, take_time, beat_data};
       end else begin
-        record_q[64*lane_q +: 64] <= beat_data;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_q == 2'(lane)) begin
+            record_q[64*lane +: 64] <= beat_data;
+          end
+        end
       end
     end
   end

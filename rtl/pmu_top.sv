@@ -65,6 +65,11 @@ module pmu_top (
   logic [31:0] cfg_wdata;
   logic [31:0] cfg_rdata [8];
   logic [31:0] cfg_rdata_any;
+  logic        tile_cfg_sel   [8];
+  logic        tile_cfg_wr    [8];
+  logic [5:0]  tile_cfg_addr  [8];
+  logic [31:0] tile_cfg_wdata [8];
+  logic [31:0] tile_cfg_rdata [8];
 
   // status
   logic        in_flight;
@@ -81,6 +86,27 @@ module pmu_top (
   logic        snapshot_event;
   logic        skip_event;
   logic        error_event;
+
+  // configuration stage beside each tile
+  // The far tiles lie up to 500 um from the slave, and a tile decodes its
+  // configuration inputs in the same cycle, so each tile gets its own register
+  // stage, placed next to it, in both directions.
+  for (genvar t = 0; t < 8; t++) begin : g_cfg
+    pmu_cfg_stage u_cfg_stage (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .sel_in    (cfg_sel[t]),
+      .wr_in     (cfg_wr),
+      .addr_in   (cfg_addr),
+      .wdata_in  (cfg_wdata),
+      .sel_out   (tile_cfg_sel[t]),
+      .wr_out    (tile_cfg_wr[t]),
+      .addr_out  (tile_cfg_addr[t]),
+      .wdata_out (tile_cfg_wdata[t]),
+      .rdata_in  (tile_cfg_rdata[t]),
+      .rdata_out (cfg_rdata[t])
+    );
+  end
 
   // tile registers answer 0 unless read
   always_comb begin
@@ -190,11 +216,11 @@ module pmu_top (
     .ev_inc          (ev_inc[255:0]),
     .trig            (tile_take[0]),
     .trig_skip       (tile_skip[0]),
-    .cfg_sel         (cfg_sel[0]),
-    .cfg_wr          (cfg_wr),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_rdata       (cfg_rdata[0]),
+    .cfg_sel         (tile_cfg_sel[0]),
+    .cfg_wr          (tile_cfg_wr[0]),
+    .cfg_addr        (tile_cfg_addr[0]),
+    .cfg_wdata       (tile_cfg_wdata[0]),
+    .cfg_rdata       (tile_cfg_rdata[0]),
     .tile_id         (3'd0),
     .ring_in_valid   (ring_valid[0]),
     .ring_in_last    (ring_last[0]),
@@ -215,11 +241,11 @@ module pmu_top (
     .ev_inc          (ev_inc[511:256]),
     .trig            (tile_take[1]),
     .trig_skip       (tile_skip[1]),
-    .cfg_sel         (cfg_sel[1]),
-    .cfg_wr          (cfg_wr),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_rdata       (cfg_rdata[1]),
+    .cfg_sel         (tile_cfg_sel[1]),
+    .cfg_wr          (tile_cfg_wr[1]),
+    .cfg_addr        (tile_cfg_addr[1]),
+    .cfg_wdata       (tile_cfg_wdata[1]),
+    .cfg_rdata       (tile_cfg_rdata[1]),
     .tile_id         (3'd1),
     .ring_in_valid   (ring_valid[1]),
     .ring_in_last    (ring_last[1]),
@@ -240,11 +266,11 @@ module pmu_top (
     .ev_inc          (ev_inc[767:512]),
     .trig            (tile_take[2]),
     .trig_skip       (tile_skip[2]),
-    .cfg_sel         (cfg_sel[2]),
-    .cfg_wr          (cfg_wr),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_rdata       (cfg_rdata[2]),
+    .cfg_sel         (tile_cfg_sel[2]),
+    .cfg_wr          (tile_cfg_wr[2]),
+    .cfg_addr        (tile_cfg_addr[2]),
+    .cfg_wdata       (tile_cfg_wdata[2]),
+    .cfg_rdata       (tile_cfg_rdata[2]),
     .tile_id         (3'd2),
     .ring_in_valid   (ring_valid[2]),
     .ring_in_last    (ring_last[2]),
@@ -265,11 +291,11 @@ module pmu_top (
     .ev_inc          (ev_inc[1023:768]),
     .trig            (tile_take[3]),
     .trig_skip       (tile_skip[3]),
-    .cfg_sel         (cfg_sel[3]),
-    .cfg_wr          (cfg_wr),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_rdata       (cfg_rdata[3]),
+    .cfg_sel         (tile_cfg_sel[3]),
+    .cfg_wr          (tile_cfg_wr[3]),
+    .cfg_addr        (tile_cfg_addr[3]),
+    .cfg_wdata       (tile_cfg_wdata[3]),
+    .cfg_rdata       (tile_cfg_rdata[3]),
     .tile_id         (3'd3),
     .ring_in_valid   (ring_valid[3]),
     .ring_in_last    (ring_last[3]),
@@ -290,11 +316,11 @@ module pmu_top (
     .ev_inc          (ev_inc[1279:1024]),
     .trig            (tile_take[4]),
     .trig_skip       (tile_skip[4]),
-    .cfg_sel         (cfg_sel[4]),
-    .cfg_wr          (cfg_wr),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_rdata       (cfg_rdata[4]),
+    .cfg_sel         (tile_cfg_sel[4]),
+    .cfg_wr          (tile_cfg_wr[4]),
+    .cfg_addr        (tile_cfg_addr[4]),
+    .cfg_wdata       (tile_cfg_wdata[4]),
+    .cfg_rdata       (tile_cfg_rdata[4]),
     .tile_id         (3'd4),
     .ring_in_valid   (ring_valid[4]),
     .ring_in_last    (ring_last[4]),
@@ -315,11 +341,11 @@ module pmu_top (
     .ev_inc          (ev_inc[1535:1280]),
     .trig            (tile_take[5]),
     .trig_skip       (tile_skip[5]),
-    .cfg_sel         (cfg_sel[5]),
-    .cfg_wr          (cfg_wr),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_rdata       (cfg_rdata[5]),
+    .cfg_sel         (tile_cfg_sel[5]),
+    .cfg_wr          (tile_cfg_wr[5]),
+    .cfg_addr        (tile_cfg_addr[5]),
+    .cfg_wdata       (tile_cfg_wdata[5]),
+    .cfg_rdata       (tile_cfg_rdata[5]),
     .tile_id         (3'd5),
     .ring_in_valid   (ring_valid[5]),
     .ring_in_last    (ring_last[5]),
@@ -340,11 +366,11 @@ module pmu_top (
     .ev_inc          (ev_inc[1791:1536]),
     .trig            (tile_take[6]),
     .trig_skip       (tile_skip[6]),
-    .cfg_sel         (cfg_sel[6]),
-    .cfg_wr          (cfg_wr),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_rdata       (cfg_rdata[6]),
+    .cfg_sel         (tile_cfg_sel[6]),
+    .cfg_wr          (tile_cfg_wr[6]),
+    .cfg_addr        (tile_cfg_addr[6]),
+    .cfg_wdata       (tile_cfg_wdata[6]),
+    .cfg_rdata       (tile_cfg_rdata[6]),
     .tile_id         (3'd6),
     .ring_in_valid   (ring_valid[6]),
     .ring_in_last    (ring_last[6]),
@@ -365,11 +391,11 @@ module pmu_top (
     .ev_inc          (ev_inc[2047:1792]),
     .trig            (tile_take[7]),
     .trig_skip       (tile_skip[7]),
-    .cfg_sel         (cfg_sel[7]),
-    .cfg_wr          (cfg_wr),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_rdata       (cfg_rdata[7]),
+    .cfg_sel         (tile_cfg_sel[7]),
+    .cfg_wr          (tile_cfg_wr[7]),
+    .cfg_addr        (tile_cfg_addr[7]),
+    .cfg_wdata       (tile_cfg_wdata[7]),
+    .cfg_rdata       (tile_cfg_rdata[7]),
     .tile_id         (3'd7),
     .ring_in_valid   (ring_valid[7]),
     .ring_in_last    (ring_last[7]),
