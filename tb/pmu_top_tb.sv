@@ -1,0 +1,2136 @@
+`timescale 1ns/1ps
+
+module pmu_top_tb;
+  import pmu_ref_pkg::*;
+  import pmu_stim_pkg::*;
+
+  logic clk;
+  logic rst_n;
+  logic tref_clk;
+  logic tref_rst_n;
+  logic [2047:0] ev_inc;
+  logic trig_in;
+  logic ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic [3:0] axi_awid;
+  logic [39:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic [3:0] axi_awcache;
+  logic [2:0] axi_awprot;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [3:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic irq;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // the bench's slave is the only one on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  pmu_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tref_clk(tref_clk),
+    .tref_rst_n(tref_rst_n),
+    .ev_inc(ev_inc),
+    .trig_in(trig_in),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awcache(axi_awcache),
+    .axi_awprot(axi_awprot),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  localparam int EITHER = 2;
+  localparam int UNKNOWN = 0;
+  localparam int TAKE = 1;
+  localparam int SKIP = 2;
+  localparam int NEVER = 1 << 30;
+
+  // a take is certainly still in flight this many cycles after its trigger
+  localparam int SURE_IN_FLIGHT = 390;
+  // records that can be held outside the FIFO once the ring has delivered a snapshot
+  localparam int RECORD_SLACK = 4;
+
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ = 2'b11;
+
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  real tref_period_ns;
+  int errors;
+  int max_cycles;
+  int cycle;
+  realtime edge_time [1024];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.66667;
+    forever begin
+      #(period_ns - 0.001 * $floor(period_ns * 500.0)) clk = 1'b1;
+      #(0.001 * $floor(period_ns * 500.0)) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    tref_clk = 1'b0;
+    if (!$value$plusargs("tref_ns=%f", tref_period_ns))
+      tref_period_ns = 10.0;
+    #(0.37);
+    forever begin
+      #(tref_period_ns / 2.0) tref_clk = 1'b1;
+      #(tref_period_ns / 2.0) tref_clk = 1'b0;
+    end
+  end
+
+  // time reference model: edges counted since the release of tref_rst_n
+  realtime tref_change_time [$];
+  longint tref_change_value [$];
+  longint tref_count;
+  longint tref_count_before;
+  int tref_edges_in_reset;
+  realtime tref_assert_time;
+  realtime tref_release_time;
+  int tref_epoch;
+
+  task automatic tref_note(longint value);
+    tref_change_time.push_back($realtime);
+    tref_change_value.push_back(value);
+    while (tref_change_time.size() > 200) begin
+      void'(tref_change_time.pop_front());
+      void'(tref_change_value.pop_front());
+    end
+  endtask
+
+  // the reset reaches the counter through its synchronizer, so the old count may run on for a few edges
+  always @(posedge tref_clk) begin
+    if (tref_rst_n === 1'b1) begin
+      tref_count++;
+      tref_note(tref_count);
+    end else if (tref_edges_in_reset < 3) begin
+      tref_edges_in_reset++;
+      tref_note(tref_count_before + tref_edges_in_reset);
+      tref_note(0);
+    end
+  end
+
+  task automatic set_tref_reset(bit asserted);
+    if (asserted) begin
+      tref_rst_n = 1'b0;
+      tref_count_before = tref_count;
+      tref_edges_in_reset = 0;
+      tref_assert_time = $realtime;
+      tref_epoch++;
+    end else begin
+      tref_rst_n = 1'b1;
+      tref_release_time = $realtime;
+    end
+    tref_count = 0;
+    tref_note(0);
+  endtask
+
+  function automatic longint tref_value_at(realtime when);
+    longint value = 0;
+    for (int i = 0; i < tref_change_time.size(); i++) begin
+      if (tref_change_time[i] > when)
+        break;
+      value = tref_change_value[i];
+    end
+    return value;
+  endfunction
+
+  // bounds of the counter as seen in the clk domain over a window that ends at a sampling edge
+  task automatic time_bounds(realtime first, realtime last, output longint low, output longint high);
+    longint value;
+    first -= 3.0 * tref_period_ns;
+    value = tref_value_at(first);
+    low = value;
+    high = value;
+    for (int i = 0; i < tref_change_time.size(); i++) begin
+      if (tref_change_time[i] > first && tref_change_time[i] <= last) begin
+        if (tref_change_value[i] < low)
+          low = tref_change_value[i];
+        if (tref_change_value[i] > high)
+          high = tref_change_value[i];
+      end
+    end
+    low = (low > 3) ? low - 3 : 0;
+  endtask
+
+  // the time reference has no defined state before its first reset has acted
+  function automatic bit time_judged(realtime when);
+    return when > 4.0 * tref_period_ns + 6.0 * period_ns;
+  endfunction
+
+  // timestamp valid: 0, 1, or EITHER near a reset edge of the time reference
+  function automatic int time_valid_at(realtime when);
+    if (tref_assert_time > tref_release_time || tref_assert_time > when) begin
+      if (tref_assert_time <= when && when - tref_assert_time >= 3.0 * tref_period_ns + 5.0 * period_ns)
+        return 0;
+      return EITHER;
+    end
+    if (when - tref_release_time >= 8.0 * tref_period_ns)
+      return 1;
+    if (when - tref_release_time < 2.0 * tref_period_ns)
+      return 0;
+    return EITHER;
+  endfunction
+
+  // reset
+  int reset_hold;
+  int low_edge;
+  int first_low_edge;
+  int release_edge;
+  bit in_reset;
+
+  // events and model
+  lane_source source;
+  tile_model tiles [TILES];
+  int quiet_until [TILES];
+  totals_t recent [4][TILES];
+  bit keep_history;
+  totals_t history [1024][TILES];
+
+  class trigger_record;
+    int cycle;
+    totals_t window [7][TILES];
+    int written_then;
+    bit after_idle_read;
+    longint time_low;
+    longint time_high;
+    int valid_expect;
+    int epoch;
+    int outcome;
+  endclass
+
+  trigger_record triggers [$];
+  bit running;
+  bit software_reads;
+  bit software_started;
+  int consume_every;
+  logic irq_seen;
+  int last_take;
+  int last_trigger_cycle;
+  bit trigger_request;
+  bit trigger_by_write;
+  bit timer_mode;
+  int timer_enabled_cycle;
+  int timer_last_cycle;
+  int timer_takes;
+  int idle_read_cycle;
+
+  // snapshots in memory
+  record_t expected_records [$];
+  int records_written;
+  int snapshots_checked;
+  int takes_identified;
+  int take_last_record;
+  int take_complete_edge;
+  int take_cycle;
+  totals_t previous_window [7][TILES];
+  totals_t older_window [7][TILES];
+  count_t received_counts [TILES][COUNTERS];
+  int snapshot_record_index;
+  record_t held_header;
+  bit header_held;
+  longint last_valid_time;
+  int last_valid_epoch;
+  int load_figure;
+  int load_measured;
+  int header_skip_total;
+  int drain_longest;
+
+  // register models
+  logic [2:0] ctrl;
+  int ctrl_changed;
+  logic [31:0] interval;
+  logic [2:0] irq_enable;
+  int irq_enable_changed;
+  int irq_cleared [3];
+  int axi_error_edges [$];
+  int axi_error_count;
+  logic [39:0] buffer_base;
+  int buffer_size;
+  int rd_ptr;
+  int issue_ptr;
+  int acked_ptr;
+  int acked_cycle [$];
+  int acked_value [$];
+
+  // ahb master
+  typedef struct {
+    bit write;
+    bit selected;
+    logic [15:0] address;
+    logic [2:0] size;
+    logic [31:0] data;
+    logic [2:0] burst;
+    bit sequential;
+    bit alone;
+    int tag;
+    int start;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue [$];
+  ahb_request_t address_phase;
+  ahb_request_t data_phase;
+  bit address_valid;
+  bit data_valid;
+  int data_start;
+  int address_start;
+  int request_start;
+  bit error_first;
+  int ahb_next_tag;
+  int ahb_done_tag;
+  logic [31:0] ahb_last_value;
+  int ahb_reads_checked;
+
+  // axi slave
+  int burst_length [$];
+  int burst_beats [$];
+  int burst_bytes [$];
+  int early_last [$];
+  int response_due [$];
+  int response_bytes [$];
+  bit response_active;
+  int response_bytes_now;
+  logic [1:0] response_code_now;
+  int outstanding;
+  int aw_chance;
+  int w_chance;
+  int b_delay;
+  int error_every;
+  int bursts_total;
+  int last_w_cycle;
+  int last_aw_cycle;
+  bit aw_waiting;
+  logic [63:0] aw_held;
+  bit w_waiting;
+  logic [256:0] w_held;
+  bit b_waiting;
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    max_cycles = 40000;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    source = new(TILES * LANES, 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D));
+    for (int t = 0; t < TILES; t++) begin
+      tiles[t] = new(t);
+      quiet_until[t] = -1;
+    end
+    keep_history = 1'b0;
+    tref_count = 0;
+    tref_count_before = 0;
+    tref_edges_in_reset = 3;
+    tref_assert_time = 0;
+    tref_release_time = -1;
+    tref_epoch = 0;
+    tref_rst_n = 1'b0;
+    tref_note(0);
+    reset_hold = 10;
+    low_edge = -100;
+    first_low_edge = -100;
+    release_edge = NEVER;
+    in_reset = 1'b1;
+    rst_n = 1'b0;
+    ev_inc = '0;
+    trig_in = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    axi_awready = 1'b0;
+    axi_wready = 1'b0;
+    axi_bid = '0;
+    axi_bresp = 2'b00;
+    axi_bvalid = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ahb_next_tag = 1;
+    ahb_done_tag = 0;
+    ahb_last_value = '0;
+    ahb_reads_checked = 0;
+    aw_chance = 100;
+    w_chance = 100;
+    b_delay = 0;
+    error_every = 0;
+    bursts_total = 0;
+    timer_mode = 1'b0;
+    timer_enabled_cycle = NEVER;
+    timer_last_cycle = -1;
+    timer_takes = 0;
+    load_figure = -1;
+    load_measured = 0;
+    header_skip_total = 0;
+    drain_longest = 0;
+    last_valid_time = 0;
+    last_valid_epoch = -1;
+    running = 1'b0;
+    software_reads = 1'b1;
+    software_started = 1'b0;
+    consume_every = 60;
+    reset_bench();
+    #(4.3 * tref_period_ns);
+    set_tref_reset(1'b0);
+  end
+
+  // the model, the bus agents and the snapshot bookkeeping follow rst_n
+  task automatic reset_bench();
+    for (int t = 0; t < TILES; t++)
+      tiles[t].reset();
+    for (int k = 0; k < 4; k++)
+      for (int t = 0; t < TILES; t++)
+        recent[k][t] = tiles[t].total;
+    for (int d = 0; d < 7; d++)
+      for (int t = 0; t < TILES; t++)
+        previous_window[d][t] = tiles[t].total;
+    triggers.delete();
+    last_take = -1;
+    last_trigger_cycle = -NEVER;
+    trigger_request = 1'b0;
+    trigger_by_write = 1'b0;
+    idle_read_cycle = -NEVER;
+    expected_records.delete();
+    records_written = 0;
+    snapshots_checked = 0;
+    takes_identified = 0;
+    take_last_record = 0;
+    take_complete_edge = NEVER;
+    take_cycle = -NEVER;
+    snapshot_record_index = 0;
+    header_held = 1'b0;
+    timer_last_cycle = -1;
+    ctrl = 3'b000;
+    ctrl_changed = cycle;
+    interval = '0;
+    irq_enable = 3'b000;
+    irq_enable_changed = cycle;
+    for (int b = 0; b < 3; b++)
+      irq_cleared[b] = cycle;
+    axi_error_edges.delete();
+    axi_error_count = 0;
+    buffer_base = '0;
+    buffer_size = 0;
+    rd_ptr = 0;
+    issue_ptr = 0;
+    acked_ptr = 0;
+    acked_cycle.delete();
+    acked_value.delete();
+    acked_cycle.push_back(cycle);
+    acked_value.push_back(0);
+    ahb_queue.delete();
+    address_valid = 1'b0;
+    data_valid = 1'b0;
+    error_first = 1'b0;
+    ahb_done_tag = ahb_next_tag - 1;
+    burst_length.delete();
+    burst_beats.delete();
+    burst_bytes.delete();
+    early_last.delete();
+    response_due.delete();
+    response_bytes.delete();
+    response_active = 1'b0;
+    outstanding = 0;
+    last_w_cycle = cycle;
+    last_aw_cycle = cycle;
+    aw_waiting = 1'b0;
+    w_waiting = 1'b0;
+    b_waiting = 1'b0;
+  endtask
+
+  // engine: samples the outputs of the cycle that ends at this edge, then drives the next
+  always @(posedge clk) begin
+    cycle++;
+    edge_time[cycle % 1024] = $realtime;
+    if (cycle > max_cycles) begin
+      fail("watchdog");
+      $finish;
+    end
+    track_reset();
+    note_decisions();
+    check_reset_outputs();
+    if (!in_reset) begin
+      ahb_sample();
+      axi_sample();
+      check_irq();
+    end
+    drive_reset();
+    if (!in_reset) begin
+      ahb_drive();
+      axi_drive();
+    end else begin
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= HTRANS_IDLE;
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_bvalid <= 1'b0;
+    end
+    drive_trigger();
+    drive_events();
+  end
+
+  // rst_n as sampled at this edge
+  task automatic track_reset();
+    if (rst_n === 1'b0) begin
+      if (low_edge != cycle - 1) begin
+        first_low_edge = cycle;
+        in_reset = 1'b1;
+        reset_bench();
+      end
+      low_edge = cycle;
+    end else if (low_edge == cycle - 1) begin
+      release_edge = cycle;
+      in_reset = 1'b0;
+      ctrl_changed = cycle;
+      irq_enable_changed = cycle;
+    end
+  endtask
+
+  task automatic drive_reset();
+    if (reset_hold > 0) begin
+      reset_hold--;
+      rst_n <= 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+    end
+  endtask
+
+  // the bus front ends take rst_n directly
+  task automatic check_reset_outputs();
+    if (!in_reset || cycle < first_low_edge + 1)
+      return;
+    if (ahb_hreadyout !== 1'b1)
+      fail($sformatf("ahb_hreadyout %b in reset", ahb_hreadyout));
+    if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0)
+      fail($sformatf("axi_awvalid %b axi_wvalid %b in reset", axi_awvalid, axi_wvalid));
+    if (cycle >= first_low_edge + 4 && irq !== 1'b0)
+      fail($sformatf("irq %b in reset", irq));
+  endtask
+
+  // the decision edge of a trigger in cycle t is edge t+1
+  task automatic note_decisions();
+    for (int i = triggers.size() - 1; i >= 0; i--) begin
+      if (triggers[i].cycle < cycle - 1)
+        break;
+      if (triggers[i].cycle == cycle - 1) begin
+        time_bounds($realtime, $realtime, triggers[i].time_low, triggers[i].time_high);
+        triggers[i].valid_expect = time_valid_at($realtime);
+        triggers[i].epoch = tref_epoch;
+      end
+    end
+  endtask
+
+  task automatic drive_events();
+    logic [2047:0] lanes;
+    source.step();
+    for (int t = 0; t < TILES; t++) begin
+      logic [255:0] tile_lanes = '0;
+      if (cycle > quiet_until[t])
+        for (int i = 0; i < LANES; i++)
+          tile_lanes[2*i +: 2] = source.event_value[LANES*t + i];
+      lanes[256*t +: 256] = tile_lanes;
+      tiles[t].count(tile_lanes);
+    end
+    ev_inc <= lanes;
+    for (int t = 0; t < TILES; t++)
+      recent[cycle % 4][t] = tiles[t].total;
+    if (keep_history)
+      for (int t = 0; t < TILES; t++)
+        history[cycle % 1024][t] = tiles[t].total;
+    for (int i = triggers.size() - 1; i >= 0; i--) begin
+      int offset = cycle - triggers[i].cycle;
+      if (offset > 3)
+        break;
+      if (offset == 0)
+        for (int d = 0; d < 3; d++)
+          for (int t = 0; t < TILES; t++)
+            triggers[i].window[d][t] = recent[(cycle - 3 + d) % 4][t];
+      if (offset >= 0)
+        for (int t = 0; t < TILES; t++)
+          triggers[i].window[3 + offset][t] = tiles[t].total;
+    end
+  endtask
+
+  // triggers, from the pin or a completed TRIGGER write, in this cycle
+  task automatic drive_trigger();
+    bit pin = trigger_request && !in_reset;
+    trig_in <= pin;
+    if (pin)
+      trigger_request = 1'b0;
+    if (in_reset) begin
+      trigger_request = 1'b0;
+      trigger_by_write = 1'b0;
+      return;
+    end
+    if ((pin || trigger_by_write) && ctrl[CTRL_TRIG_EN]) begin
+      if (cycle - ctrl_changed < 4)
+        fail("bench: trigger too close to a CTRL write");
+      new_trigger(cycle);
+    end
+    trigger_by_write = 1'b0;
+  endtask
+
+  task automatic new_trigger(int trigger_cycle);
+    trigger_record record = new();
+    record.cycle = trigger_cycle;
+    record.written_then = records_written;
+    record.after_idle_read = (idle_read_cycle > last_trigger_cycle + 5 && idle_read_cycle < trigger_cycle);
+    record.outcome = UNKNOWN;
+    record.valid_expect = EITHER;
+    triggers.push_back(record);
+    last_trigger_cycle = trigger_cycle;
+  endtask
+
+  // a trigger after the last identified take is surely a take once that snapshot has completed
+  function automatic bit sure_take(int i);
+    if (triggers[i].after_idle_read)
+      return 1'b1;
+    if (last_take < 0)
+      return i == 0;
+    return take_complete_edge <= triggers[i].cycle;
+  endfunction
+
+  // and surely a skip while that snapshot cannot have left the ring
+  function automatic bit sure_skip(int i);
+    if (last_take < 0 || triggers[i].after_idle_read)
+      return 1'b0;
+    if (triggers[i].cycle - triggers[last_take].cycle <= SURE_IN_FLIGHT)
+      return 1'b1;
+    return take_last_record - triggers[i].written_then > FIFO_RECORDS + RECORD_SLACK;
+  endfunction
+
+  // takes among the triggers after the last identified take
+  function automatic void pending_takes(output int fewest, output int most);
+    fewest = 0;
+    most = 0;
+    for (int i = last_take + 1; i < triggers.size(); i++) begin
+      if (!sure_skip(i))
+        most++;
+      if (triggers[i].after_idle_read)
+        fewest++;
+      else if (sure_take(i) && fewest == 0)
+        fewest = 1;
+    end
+    if (timer_mode) begin
+      fewest = 0;
+      most = 1000;
+    end
+  endfunction
+
+  // ahb master
+  task automatic ahb_sample();
+    if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)) begin
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b", ahb_hreadyout, ahb_hresp));
+      return;
+    end
+    if (data_valid && data_phase.selected) begin
+      bit narrow = (data_phase.size != 3'd2);
+      if (!ahb_hreadyout) begin
+        if (ahb_hresp) begin
+          if (!narrow)
+            fail($sformatf("ERROR response to a 32-bit access of %h", data_phase.address));
+          if (error_first)
+            fail("ERROR response with hreadyout low for two cycles");
+          error_first = 1'b1;
+        end else if (error_first) begin
+          fail("ERROR response withdrawn");
+        end
+        check_wait_states(cycle - data_start);
+      end else begin
+        if (narrow && !(ahb_hresp && error_first))
+          fail($sformatf("%0d-byte access to %h ended without the two-cycle ERROR response", 1 << data_phase.size,
+                         data_phase.address));
+        if (!narrow && ahb_hresp)
+          fail($sformatf("ERROR response to %h", data_phase.address));
+        complete_transfer();
+        data_valid = 1'b0;
+        error_first = 1'b0;
+      end
+    end else begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("ahb_hreadyout %b ahb_hresp %b with no transfer of its own", ahb_hreadyout, ahb_hresp));
+      if (data_valid)
+        ahb_done_tag = data_phase.tag;
+      data_valid = 1'b0;
+    end
+    if (address_valid && ahb_hreadyout) begin
+      data_phase = address_phase;
+      data_valid = 1'b1;
+      data_start = cycle;
+      address_valid = 1'b0;
+    end
+  endtask
+
+  function automatic bit tile_window(logic [15:0] address);
+    return address >= TILE_WINDOW && address < TILE_WINDOW + 16'h800;
+  endfunction
+
+  task automatic check_wait_states(int waits);
+    int limit = 1;
+    if (tile_window(data_phase.address))
+      limit = (cycle - release_edge < 12) ? 24 : 8;
+    else if (data_phase.write)
+      limit = 0;
+    if (data_phase.size != 3'd2)
+      limit = 8;
+    if (waits > limit)
+      fail($sformatf("%0d wait states on %s of %h", waits, data_phase.write ? "a write" : "a read", data_phase.address));
+  endtask
+
+  task automatic ahb_drive();
+    if (!address_valid && ahb_queue.size() != 0 && (!data_valid || !data_phase.alone)) begin
+      address_phase = ahb_queue.pop_front();
+      address_phase.start = cycle;
+      address_valid = 1'b1;
+      address_start = cycle;
+      if (address_phase.write && address_phase.selected && tile_window(address_phase.address) &&
+          address_phase.size == 3'd2) begin
+        int t = (address_phase.address - TILE_WINDOW) >> 8;
+        quiet_until[t] = NEVER;
+      end
+    end
+    if (address_valid) begin
+      ahb_hsel <= address_phase.selected;
+      ahb_haddr <= address_phase.address;
+      ahb_htrans <= address_phase.sequential ? HTRANS_SEQ : HTRANS_NONSEQ;
+      ahb_hwrite <= address_phase.write;
+      ahb_hsize <= address_phase.size;
+      ahb_hburst <= address_phase.burst;
+    end else begin
+      ahb_hsel <= 1'(source.below(2));
+      ahb_haddr <= 16'(source.next_word());
+      ahb_htrans <= HTRANS_IDLE;
+      ahb_hwrite <= 1'(source.below(2));
+      ahb_hsize <= 3'd2;
+      ahb_hburst <= 3'd0;
+    end
+    if (data_valid)
+      ahb_hwdata <= data_phase.data;
+    else
+      ahb_hwdata <= 32'(source.next_word());
+  endtask
+
+  // a transfer's data phase completes at this edge
+  task automatic complete_transfer();
+    ahb_request_t request = data_phase;
+    int complete = cycle;
+    int waits = cycle - 1 - data_start;
+    request_start = request.start;
+    if (request.size == 3'd2 && !tile_window(request.address) && request.address <= REG_AXI_ERR_COUNT &&
+        waits != (request.write ? 0 : 1))
+      fail($sformatf("%0d wait states on %s of %h", waits, request.write ? "a write" : "a read", request.address));
+    if (request.size == 3'd2) begin
+      if (request.write)
+        write_effect(request.address, request.data, complete);
+      else
+        check_read(request.address, ahb_hrdata, complete);
+    end
+    ahb_last_value = ahb_hrdata;
+    ahb_done_tag = request.tag;
+  endtask
+
+  task automatic write_effect(logic [15:0] address, logic [31:0] data, int complete);
+    if (tile_window(address)) begin
+      int t = (address - TILE_WINDOW) >> 8;
+      int a = (address >> 2) & 63;
+      if (address[1:0] == 2'b00)
+        tiles[t].write(a, data);
+      quiet_until[t] = complete + 2;
+      return;
+    end
+    case (address)
+      REG_CTRL: begin
+        ctrl = data[2:0];
+        ctrl_changed = complete;
+        if (data[CTRL_TIMER_EN] && timer_enabled_cycle == NEVER) begin
+          timer_mode = 1'b1;
+          timer_enabled_cycle = complete;
+          timer_last_cycle = -1;
+        end
+        if (!data[CTRL_TIMER_EN])
+          timer_enabled_cycle = NEVER;
+      end
+      REG_TRIGGER: trigger_by_write = data[0];
+      REG_INTERVAL: interval = data;
+      REG_IRQ_STATUS:
+        for (int b = 0; b < 3; b++)
+          if (data[b])
+            irq_cleared[b] = complete;
+      REG_IRQ_ENABLE: begin
+        irq_enable = data[2:0];
+        irq_enable_changed = complete;
+      end
+      REG_BUF_BASE_LO: buffer_base[31:9] = data[31:9];
+      REG_BUF_BASE_HI: buffer_base[39:32] = data[7:0];
+      REG_BUF_SIZE: begin
+        buffer_size = int'(data) & ~511;
+        rd_ptr = 0;
+        issue_ptr = 0;
+        acked_ptr = 0;
+        acked_cycle.push_back(complete);
+        acked_value.push_back(0);
+      end
+      REG_RD_PTR: rd_ptr = int'(data) & ~31;
+      default: ;
+    endcase
+  endtask
+
+  task automatic expect_value(string name, logic [31:0] value, logic [31:0] expected);
+    if (value !== expected)
+      fail($sformatf("%s read %h, expected %h", name, value, expected));
+  endtask
+
+  // 0, 1 or EITHER for a bit, checked by mask
+  task automatic expect_bit(string name, logic value, int expected);
+    if ($isunknown(value) || (expected != EITHER && value !== 1'(expected)))
+      fail($sformatf("%s read %b, expected %0d", name, value, expected));
+  endtask
+
+  task automatic check_read(logic [15:0] address, logic [31:0] value, int complete);
+    int fewest;
+    int most;
+    ahb_reads_checked++;
+    if (!time_judged(edge_time[request_start % 1024])) begin
+      if (address == REG_TIME_LO || address == REG_TIME_HI)
+        return;
+      if (address == REG_STATUS)
+        value[STATUS_TIME_VALID] = 1'b0;
+    end
+    if ($isunknown(value)) begin
+      fail($sformatf("read of %h returned %h", address, value));
+      return;
+    end
+    if (tile_window(address)) begin
+      check_tile_read(address, value);
+      return;
+    end
+    pending_takes(fewest, most);
+    case (address)
+      REG_ID: expect_value("ID", value, ID_VALUE);
+      REG_CTRL: expect_value("CTRL", value, 32'(ctrl));
+      REG_INTERVAL: expect_value("INTERVAL", value, interval);
+      REG_IRQ_ENABLE: expect_value("IRQ_ENABLE", value, 32'(irq_enable));
+      REG_BUF_BASE_LO: expect_value("BUF_BASE_LO", value, {buffer_base[31:9], 9'b0});
+      REG_BUF_BASE_HI: expect_value("BUF_BASE_HI", value, 32'(buffer_base[39:32]));
+      REG_BUF_SIZE: expect_value("BUF_SIZE", value, 32'(buffer_size));
+      REG_RD_PTR: expect_value("RD_PTR", value, 32'(rd_ptr));
+      REG_TIME_HI: if (time_judged(edge_time[request_start % 1024])) expect_value("TIME_HI", value, 32'h0);
+      REG_STATUS: check_status(value, complete);
+      REG_IRQ_STATUS: check_irq_status(value, complete);
+      REG_SNAP_COUNT: begin
+        int low = takes_identified + fewest - recent_trigger();
+        if (!timer_mode && (value < 32'(low) || value > 32'(takes_identified + most)))
+          fail($sformatf("SNAP_COUNT read %0d, expected %0d to %0d", value, low, takes_identified + most));
+      end
+      REG_SKIP_COUNT: begin
+        int resolved = last_take + 1 - takes_identified;
+        int pending = triggers.size() - last_take - 1;
+        int low = resolved + pending - most - recent_trigger();
+        if (!timer_mode && (value < 32'(low) || value > 32'(resolved + pending - fewest)))
+          fail($sformatf("SKIP_COUNT read %0d, expected %0d to %0d", value, low, resolved + pending - fewest));
+      end
+      REG_LAST_DRAIN: begin
+        if (takes_identified == 0 && most == 0 && value != 0)
+          fail($sformatf("LAST_DRAIN read %0d before any snapshot", value));
+      end
+      REG_WR_PTR: begin
+        bit seen = 1'b0;
+        for (int i = 0; i < acked_cycle.size(); i++)
+          if (acked_value[i] == int'(value) && (i + 1 == acked_cycle.size() || acked_cycle[i + 1] >= request_start - 1))
+            seen = 1'b1;
+        if (!seen) begin
+          fail($sformatf("WR_PTR read %h, acknowledged %h, address phase in cycle %0d", value, acked_ptr, request_start));
+          for (int i = 0; i < acked_cycle.size(); i++)
+            $display("  acknowledged %h at edge %0d", acked_value[i], acked_cycle[i]);
+        end
+      end
+      REG_TIME_LO: begin
+        longint low;
+        longint high;
+        time_bounds(edge_time[request_start % 1024], $realtime, low, high);
+        if (longint'(value) < low || longint'(value) > high) begin
+          fail($sformatf("TIME_LO read %0d, expected %0d to %0d", value, low, high));
+          for (int i = 0; i < tref_change_time.size(); i++)
+            $display("  %t %0d", tref_change_time[i], tref_change_value[i]);
+          $display("  window from %t", edge_time[request_start % 1024]);
+        end
+      end
+      REG_AXI_ERR_COUNT: begin
+        int low = 0;
+        for (int i = 0; i < axi_error_edges.size(); i++)
+          if (axi_error_edges[i] < request_start - 2)
+            low++;
+        if (value < 32'(low) || value > 32'(axi_error_count))
+          fail($sformatf("AXI_ERR_COUNT read %0d, expected %0d to %0d", value, low, axi_error_count));
+      end
+      REG_TRIGGER: ;
+      default: expect_value($sformatf("unmapped %h", address), value, 32'h0);
+    endcase
+  endtask
+
+  task automatic check_tile_read(logic [15:0] address, logic [31:0] value);
+    int t = (address - TILE_WINDOW) >> 8;
+    int a = (address >> 2) & 63;
+    int fewest;
+    int most;
+    string name = $sformatf("tile %0d register %0d", t, a);
+    if (a == CFG_TILE_STATUS) begin
+      int serial_low;
+      int draining = EITHER;
+      int take = latest_take();
+      pending_takes(fewest, most);
+      serial_low = takes_identified + fewest - recent_trigger();
+      if (timer_mode)
+        return;
+      if (int'(value[15:0]) < serial_low || int'(value[15:0]) > takes_identified + most || value[24] !== 1'b0 ||
+          value[31:26] !== '0)
+        fail($sformatf("%s read %h, sequence expected %0d to %0d", name, value, serial_low, takes_identified + most));
+
+      // every packet needs a beat a cycle, so a tile drains for at least that long after its load
+      if (quiescent()) begin
+        draining = 0;
+        expect_value($sformatf("%s skip count", name), 32'(value[23:16]), 32'(triggers.size() - last_take - 1));
+      end else if (take >= 0 && request_start > triggers[take].cycle + TRIGGER_LOAD_CYCLES + 2 &&
+                   cycle < triggers[take].cycle + TRIGGER_LOAD_CYCLES + PACKET_BEATS - 2) begin
+        draining = 1;
+      end
+      expect_bit($sformatf("%s draining", name), value[25], draining);
+      return;
+    end
+    expect_value(name, value, tiles[t].read(a));
+  endtask
+
+  task automatic check_status(logic [31:0] value, int complete);
+    int in_flight = EITHER;
+    int empty = EITHER;
+    int full = EITHER;
+    int buffer_full = EITHER;
+    bit quiet = quiescent();
+    int fewest;
+    int most;
+    pending_takes(fewest, most);
+    if (quiet) begin
+      in_flight = 0;
+      empty = 1;
+      full = 0;
+    end
+    if (latest_take() >= 0) begin
+      int t = triggers[latest_take()].cycle;
+      if (request_start > t + 3 && complete < t + SURE_IN_FLIGHT)
+        in_flight = 1;
+    end
+    if (writer_stalled() && records_outstanding() > FIFO_RECORDS + RECORD_SLACK)
+      full = 1;
+    if (buffer_size != 0 && outstanding == 0 && complete - last_aw_cycle > 4) begin
+      int free = (rd_ptr - issue_ptr - RECORD_BYTES + buffer_size) % buffer_size;
+      if (free >= 2 * RECORD_BYTES)
+        buffer_full = 0;
+      else if (writer_stalled() && records_outstanding() > 0)
+        buffer_full = 1;
+    end
+    expect_bit("STATUS.IN_FLIGHT", value[STATUS_IN_FLIGHT], in_flight);
+    if (time_judged(edge_time[request_start % 1024]))
+      expect_bit("STATUS.TIME_VALID", value[STATUS_TIME_VALID], time_valid_at($realtime));
+    expect_bit("STATUS.FIFO_EMPTY", value[STATUS_FIFO_EMPTY], empty);
+    expect_bit("STATUS.FIFO_FULL", value[STATUS_FIFO_FULL], full);
+    expect_bit("STATUS.BUF_FULL", value[STATUS_BUF_FULL], buffer_full);
+    expect_bit("STATUS.TILES_READY", value[STATUS_TILES_READY], (complete - release_edge > 6) ? 1 : EITHER);
+    if (value[31:6] !== '0)
+      fail($sformatf("STATUS read %h", value));
+    if (value[STATUS_IN_FLIGHT] === 1'b0 && request_start - last_trigger_cycle > 5)
+      idle_read_cycle = complete;
+  endtask
+
+  // a trigger this close to a read may not have reached the counters yet
+  function automatic int recent_trigger();
+    return int'(last_trigger_cycle >= request_start - 2 * TRIGGER_LOAD_CYCLES);
+  endfunction
+
+  // the last trigger, where it is known to be a take
+  function automatic int latest_take();
+    int last = triggers.size() - 1;
+    if (last < 0 || timer_mode)
+      return -1;
+    if (last == last_take || (last == last_take + 1 && sure_take(last)))
+      return last;
+    return -1;
+  endfunction
+
+  // every snapshot that was taken has reached memory
+  function automatic bit quiescent();
+    int fewest;
+    int most;
+    pending_takes(fewest, most);
+    return most == 0 && expected_records.size() == 0 && !header_held && cycle - last_w_cycle > 4 &&
+           cycle - last_trigger_cycle > 6 && !timer_mode;
+  endfunction
+
+  function automatic int records_outstanding();
+    int fewest;
+    int most;
+    pending_takes(fewest, most);
+    return expected_records.size() + fewest * SNAPSHOT_RECORDS + (header_held ? SNAPSHOT_RECORDS : 0);
+  endfunction
+
+  function automatic bit writer_stalled();
+    return cycle - last_w_cycle > 300;
+  endfunction
+
+  task automatic check_irq_status(logic [31:0] value, int complete);
+    int snapshot_bit = EITHER;
+    int skip_bit = EITHER;
+    int error_bit = 0;
+    bit quiet = quiescent();
+    if (value[31:3] !== '0)
+      fail($sformatf("IRQ_STATUS read %h", value));
+    for (int i = 0; i < axi_error_edges.size(); i++) begin
+      if (axi_error_edges[i] > irq_cleared[IRQ_AXI_ERR] - 3)
+        error_bit = EITHER;
+      if (axi_error_edges[i] > irq_cleared[IRQ_AXI_ERR] + 3 && axi_error_edges[i] < request_start - 3)
+        error_bit = 1;
+    end
+    if (quiet && take_complete_edge < irq_cleared[IRQ_SNAPSHOT] - 3)
+      snapshot_bit = 0;
+    if (take_complete_edge != NEVER && take_cycle > irq_cleared[IRQ_SNAPSHOT] + 3 && take_complete_edge < request_start - 3)
+      snapshot_bit = 1;
+    if (last_trigger_cycle < irq_cleared[IRQ_SKIP] - 3 && !timer_mode)
+      skip_bit = 0;
+    for (int i = 0; i < triggers.size(); i++)
+      if (triggers[i].cycle > irq_cleared[IRQ_SKIP] + 3 && triggers[i].cycle < request_start - 4 &&
+          ((i <= last_take && triggers[i].outcome == SKIP) || (i > last_take && sure_skip(i))))
+        skip_bit = 1;
+    expect_bit("IRQ_STATUS.SNAPSHOT", value[IRQ_SNAPSHOT], snapshot_bit);
+    expect_bit("IRQ_STATUS.SKIP", value[IRQ_SKIP], skip_bit);
+    expect_bit("IRQ_STATUS.AXI_ERR", value[IRQ_AXI_ERR], error_bit);
+    if (cycle - irq_enable_changed > 3 && irq !== |(value[2:0] & irq_enable) && irq_seen !== |(value[2:0] & irq_enable))
+      fail($sformatf("irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", irq, value, irq_enable));
+  endtask
+
+  task automatic check_irq();
+    bit error_pending = 1'b0;
+    for (int i = 0; i < axi_error_edges.size(); i++)
+      if (axi_error_edges[i] > irq_cleared[IRQ_AXI_ERR] + 3 && axi_error_edges[i] < cycle - 4)
+        error_pending = 1'b1;
+    if ($isunknown(irq)) begin
+      fail("irq unknown");
+    end else if (cycle - irq_enable_changed > 3) begin
+      if (irq_enable == 3'b000 && irq)
+        fail("irq with IRQ_ENABLE clear");
+      if (irq_enable[IRQ_AXI_ERR] && error_pending && !irq)
+        fail("irq low after an AXI error");
+    end
+    irq_seen = irq;
+  endtask
+
+  // axi slave memory
+  task automatic axi_sample();
+    if ($isunknown({axi_awvalid, axi_wvalid, axi_bready})) begin
+      fail($sformatf("axi valid or ready unknown: awvalid %b wvalid %b bready %b", axi_awvalid, axi_wvalid, axi_bready));
+      return;
+    end
+    if (aw_waiting && (!axi_awvalid || {axi_awaddr, axi_awlen, axi_awid, axi_awsize, axi_awburst, axi_awcache, axi_awprot} !== aw_held))
+      fail("write address changed before awready");
+    if (w_waiting && (!axi_wvalid || {axi_wdata, axi_wlast} !== w_held))
+      fail("write data changed before wready");
+    aw_waiting = axi_awvalid && !axi_awready;
+    aw_held = {axi_awaddr, axi_awlen, axi_awid, axi_awsize, axi_awburst, axi_awcache, axi_awprot};
+    w_waiting = axi_wvalid && !axi_wready;
+    w_held = {axi_wdata, axi_wlast};
+    if (axi_awvalid && axi_awready)
+      accept_address();
+    if (axi_wvalid && axi_wready)
+      accept_data();
+    if (response_active && axi_bready) begin
+      acked_ptr = (acked_ptr + response_bytes_now) % buffer_size;
+      acked_cycle.push_back(cycle);
+      acked_value.push_back(acked_ptr);
+      if (acked_cycle.size() > 64) begin
+        void'(acked_cycle.pop_front());
+        void'(acked_value.pop_front());
+      end
+      if (response_code_now != 2'b00) begin
+        axi_error_edges.push_back(cycle);
+        axi_error_count++;
+      end
+      outstanding--;
+      response_active = 1'b0;
+    end
+  endtask
+
+  task automatic accept_address();
+    int bytes = (int'(axi_awlen) + 1) * RECORD_BYTES;
+    logic [39:0] expected = buffer_base + 40'(issue_ptr);
+    last_aw_cycle = cycle;
+    bursts_total++;
+    if ($isunknown({axi_awaddr, axi_awlen, axi_awid, axi_awsize, axi_awburst, axi_awcache, axi_awprot}))
+      fail("write address unknown");
+    if (axi_awid !== 4'd0 || axi_awsize !== 3'd5 || axi_awburst !== 2'b01 || axi_awcache !== 4'b0011 ||
+        axi_awprot !== 3'b000 || axi_awlen > 8'd15)
+      fail($sformatf("burst id %h size %0d burst %b cache %b prot %b len %0d", axi_awid, axi_awsize, axi_awburst,
+                     axi_awcache, axi_awprot, axi_awlen));
+    if (buffer_size == 0)
+      fail("burst with BUF_SIZE 0");
+    else begin
+      int free = (rd_ptr - issue_ptr - RECORD_BYTES + 2 * buffer_size) % buffer_size;
+      if (axi_awaddr !== expected)
+        fail($sformatf("burst at %h, expected %h", axi_awaddr, expected));
+      if ((int'(axi_awaddr) % BUFFER_ALIGN) + bytes > BUFFER_ALIGN)
+        fail($sformatf("burst at %h of %0d bytes crosses a 512-byte boundary", axi_awaddr, bytes));
+      if (bytes > free)
+        fail($sformatf("burst of %0d bytes at offset %h with RD_PTR %h", bytes, issue_ptr, rd_ptr));
+      issue_ptr = (issue_ptr + bytes) % buffer_size;
+    end
+    if (!ctrl[CTRL_WRITER_EN] && cycle - ctrl_changed > 4)
+      fail("burst with WRITER_EN clear");
+    if (outstanding >= MAX_BURSTS)
+      fail("more than 4 bursts outstanding");
+    outstanding++;
+    burst_length.push_back(int'(axi_awlen) + 1);
+    burst_bytes.push_back(bytes);
+    burst_beats.push_back(0);
+    while (early_last.size() != 0 && burst_beats[burst_beats.size() - 1] < burst_length[burst_length.size() - 1]) begin
+      int index = burst_beats[burst_beats.size() - 1];
+      if (early_last[0] != (index == burst_length[burst_length.size() - 1] - 1))
+        fail("wlast on the wrong beat");
+      burst_beats[burst_beats.size() - 1]++;
+      void'(early_last.pop_front());
+    end
+    close_bursts();
+  endtask
+
+  task automatic accept_data();
+    int open = -1;
+    last_w_cycle = cycle;
+    if (axi_wstrb !== '1)
+      fail($sformatf("wstrb %h", axi_wstrb));
+    for (int i = 0; i < burst_beats.size(); i++)
+      if (burst_beats[i] < burst_length[i]) begin
+        open = i;
+        break;
+      end
+    if (open < 0 || early_last.size() != 0) begin
+      early_last.push_back(int'(axi_wlast));
+    end else begin
+      if (axi_wlast !== (burst_beats[open] == burst_length[open] - 1))
+        fail("wlast on the wrong beat");
+      burst_beats[open]++;
+    end
+    check_record(axi_wdata);
+    close_bursts();
+  endtask
+
+  // a burst whose beats have all arrived gets its response after the set delay
+  task automatic close_bursts();
+    while (burst_beats.size() != 0 && burst_beats[0] == burst_length[0]) begin
+      response_due.push_back(cycle + b_delay + ((b_delay > 0) ? source.below(b_delay + 1) : 0));
+      response_bytes.push_back(burst_bytes[0]);
+      void'(burst_beats.pop_front());
+      void'(burst_length.pop_front());
+      void'(burst_bytes.pop_front());
+    end
+  endtask
+
+  task automatic axi_drive();
+    axi_awready <= (source.below(100) < aw_chance);
+    axi_wready <= (source.below(100) < w_chance);
+    if (!response_active && response_due.size() != 0 && response_due[0] <= cycle) begin
+      response_active = 1'b1;
+      response_bytes_now = response_bytes.pop_front();
+      void'(response_due.pop_front());
+      response_code_now = 2'b00;
+      if (error_every > 0 && source.below(error_every) == 0)
+        response_code_now = 2'b10;
+    end
+    axi_bvalid <= response_active;
+    axi_bresp <= response_active ? response_code_now : 2'(source.below(4));
+    axi_bid <= 4'd0;
+  endtask
+
+  // records, checked in the order they are written
+  task automatic check_record(logic [255:0] record);
+    records_written++;
+    // the timestamp of a header record marked invalid has no defined value
+    if ($isunknown({record[255:128], record[63:0]}) || (record[160] !== 1'b0 && $isunknown(record[127:64]))) begin
+      fail($sformatf("record %0d unknown: %h", records_written, record));
+      return;
+    end
+    if (header_held) begin
+      header_held = 1'b0;
+      identify_timer(held_header, record);
+      return;
+    end
+    if (expected_records.size() == 0) begin
+      if (timer_mode) begin
+        held_header = record;
+        header_held = 1'b1;
+        return;
+      end
+      identify(record, -1);
+    end
+    compare_record(record);
+  endtask
+
+  task automatic compare_record(logic [255:0] record);
+    record_t expected = expected_records.pop_front();
+    int tile = TILES - 1 - snapshot_record_index / TILE_RECORDS;
+    int r = snapshot_record_index % TILE_RECORDS;
+    if (record !== expected) begin
+      fail($sformatf("snapshot %0d tile %0d record %0d is %h", snapshots_checked, tile, r, record));
+      $display("  expected %h", expected);
+    end
+    if (r > 0)
+      for (int i = 0; i < 8; i++)
+        received_counts[tile][8*r - 8 + i] = record[32*i +: 32];
+    snapshot_record_index++;
+    if (snapshot_record_index == SNAPSHOT_RECORDS) begin
+      take_complete_edge = cycle;
+      snapshots_checked++;
+      measure_load();
+    end
+  endtask
+
+  // the first record of a snapshot is the header record of tile 7
+  task automatic identify(record_t header, int inferred);
+    int skips = int'(header[39:32]);
+    int number = int'(header[159:128]);
+    int take;
+    trigger_record record;
+    if (header[2:0] != 3'd7 || header[15:8] != 8'(COUNTERS) || header[63:41] != '0 || header[255:161] != '0) begin
+      fail($sformatf("record %0d is not the header record of tile 7: %h", records_written, header));
+      header_expected_anyway();
+      return;
+    end
+    if (number != snapshots_checked)
+      fail($sformatf("snapshot number %0d, expected %0d", number, snapshots_checked));
+    take = (inferred >= 0) ? inferred : last_take + skips + 1;
+    if (take >= triggers.size()) begin
+      fail($sformatf("snapshot %0d reports %0d skips, but only %0d triggers follow the last take", number, skips,
+                     triggers.size() - last_take - 1));
+      header_expected_anyway();
+      return;
+    end
+    if (inferred < 0) begin
+      for (int i = last_take + 1; i < take; i++) begin
+        if (sure_take(i))
+          fail($sformatf("trigger in cycle %0d was skipped, but no snapshot was in flight", triggers[i].cycle));
+        triggers[i].outcome = SKIP;
+      end
+      if (sure_skip(take))
+        fail($sformatf("trigger in cycle %0d was taken while a snapshot was in flight", triggers[take].cycle));
+    end
+    header_skip_total += skips;
+    record = triggers[take];
+    record.outcome = TAKE;
+
+    // timestamp of the take
+    if (header[160] !== 1'b1 && record.valid_expect == 1)
+      fail($sformatf("snapshot %0d timestamp marked invalid", number));
+    if (header[160] !== 1'b0 && record.valid_expect == 0)
+      fail($sformatf("snapshot %0d timestamp marked valid in a time reference reset", number));
+    if (header[160] === 1'b1) begin
+      longint stamp = longint'(header[127:64]);
+      if (stamp < record.time_low || stamp > record.time_high)
+        fail($sformatf("snapshot %0d timestamp %0d, expected %0d to %0d", number, stamp, record.time_low, record.time_high));
+      if (record.epoch == last_valid_epoch && stamp < last_valid_time)
+        fail($sformatf("snapshot %0d timestamp %0d below the previous %0d", number, stamp, last_valid_time));
+      last_valid_time = stamp;
+      last_valid_epoch = record.epoch;
+    end
+
+    // expected records of every tile
+    older_window = previous_window;
+    for (int t = TILES - 1; t >= 0; t--) begin
+      packet_t packet;
+      tiles[t].base = older_window[3][t];
+      tiles[t].skips = skips;
+      packet = tiles[t].load_at(record.window[3][t]);
+      for (int r = 0; r < TILE_RECORDS; r++) begin
+        record_t expected = packet_record(packet, r, longint'(header[127:64]), number, header[160]);
+        if (r == 0)
+          expected[127:64] = header[127:64];
+        expected_records.push_back(expected);
+      end
+    end
+    previous_window = record.window;
+    takes_identified++;
+    last_take = take;
+    take_cycle = record.cycle;
+    take_complete_edge = NEVER;
+    take_last_record = records_written - 1 + SNAPSHOT_RECORDS;
+    snapshot_record_index = 0;
+  endtask
+
+  // with no matching trigger, the rest of the snapshot is compared as far as it can be
+  task automatic header_expected_anyway();
+    for (int i = 0; i < SNAPSHOT_RECORDS; i++)
+      expected_records.push_back('0);
+    snapshot_record_index = 0;
+    take_last_record = records_written - 1 + SNAPSHOT_RECORDS;
+    take_complete_edge = NEVER;
+  endtask
+
+  // timer triggers are not seen by the bench: the counts of the peak workload place them
+  task automatic identify_timer(record_t header, record_t first_counts);
+    int skips = int'(header[39:32]);
+    int count = int'(first_counts[31:0]);
+    int boundary;
+    int previous = (last_take >= 0) ? triggers[last_take].cycle : -1;
+    trigger_record record = new();
+    if (previous < 0 || count % 3 != 0) begin
+      fail($sformatf("timer snapshot with count %0d after take %0d", count, previous));
+      return;
+    end
+    boundary = previous + count / 3;
+    if (timer_last_cycle >= 0 && boundary - timer_last_cycle != int'(interval) * (skips + 1))
+      fail($sformatf("timer take in cycle %0d, %0d cycles after the last, with %0d skips and INTERVAL %0d", boundary,
+                     boundary - timer_last_cycle, skips, interval));
+    if (timer_last_cycle < 0 && (boundary < timer_enabled_cycle || boundary > timer_enabled_cycle + int'(interval) * (skips + 1) + 3))
+      fail($sformatf("first timer take in cycle %0d, timer enabled in cycle %0d, INTERVAL %0d", boundary, timer_enabled_cycle, interval));
+    if (cycle - boundary > 1000) begin
+      fail("timer snapshot too old to check");
+      return;
+    end
+    record.cycle = boundary;
+    record.valid_expect = EITHER;
+    record.time_low = 0;
+    record.time_high = 64'h7FFFFFFFFFFFFFFF;
+    record.epoch = -2;
+    for (int d = 0; d < 7; d++)
+      for (int t = 0; t < TILES; t++)
+        record.window[d][t] = history[(boundary - 3 + d) % 1024][t];
+    triggers.push_back(record);
+    timer_last_cycle = boundary;
+    timer_takes++;
+    identify(header, triggers.size() - 1);
+    compare_record(header);
+    compare_record(first_counts);
+  endtask
+
+  // pin-to-load distance per tile, from which event cycles landed in the snapshot
+  task automatic measure_load();
+    trigger_record record = triggers[last_take];
+    int found [TILES];
+    for (int t = 0; t < TILES; t++) begin
+      found[t] = -99;
+      for (int shift = 0; shift < 7; shift++) begin
+        bit match = 1'b1;
+        for (int c = 0; c < COUNTERS && match; c++)
+          if (received_counts[t][c] != 32'(record.window[shift][t][c] - older_window[shift][t][c]))
+            match = 1'b0;
+        if (match && (found[t] == -99 || shift == 3))
+          found[t] = shift - 3;
+      end
+    end
+    for (int t = 0; t < TILES; t++)
+      if (found[t] != found[0])
+        fail($sformatf("trigger to load differs between tiles: tile %0d %0d, tile 0 %0d", t, found[t], found[0]));
+    if (found[0] != -99) begin
+      int value = TRIGGER_LOAD_CYCLES + found[0];
+      if (load_figure >= 0 && value != load_figure)
+        fail($sformatf("trigger to load %0d cycles, earlier %0d", value, load_figure));
+      load_figure = value;
+      load_measured++;
+    end
+  endtask
+
+
+  // sequences, run on the falling edge
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic int ahb_push(bit write, logic [15:0] address, logic [31:0] data, logic [2:0] size, bit selected);
+    ahb_request_t request;
+    request.write = write;
+    request.selected = selected;
+    request.address = address;
+    request.size = size;
+    request.data = data;
+    request.burst = 3'd0;
+    request.sequential = 1'b0;
+    request.alone = (size != 3'd2);
+    request.tag = ahb_next_tag++;
+    ahb_queue.push_back(request);
+    return request.tag;
+  endfunction
+
+  task automatic ahb_wait(int tag);
+    int guard = 0;
+    while (ahb_done_tag < tag && guard < 2000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= 2000)
+      fail("ahb transfer never completed");
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    ahb_wait(ahb_push(1'b1, address, data, 3'd2, 1'b1));
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] value);
+    ahb_wait(ahb_push(1'b0, address, '0, 3'd2, 1'b1));
+    value = ahb_last_value;
+  endtask
+
+  task automatic reg_check(logic [15:0] address);
+    logic [31:0] value;
+    reg_read(address, value);
+  endtask
+
+  function automatic logic [15:0] tile_address(int t, int a);
+    return TILE_WINDOW + 16'(t << 8) + 16'(a << 2);
+  endfunction
+
+  task automatic trigger_pin();
+    while (cycle - ctrl_changed < 6)
+      @(negedge clk);
+    trigger_request = 1'b1;
+    @(negedge clk);
+  endtask
+
+  task automatic apply_reset(int length);
+    @(negedge clk);
+    reset_hold = length;
+    @(negedge clk);
+    while (in_reset)
+      @(negedge clk);
+  endtask
+
+  task automatic enable_tiles();
+    for (int t = 0; t < TILES; t++)
+      void'(ahb_push(1'b1, tile_address(t, CFG_TILE_CTRL), 32'h1, 3'd2, 1'b1));
+    ahb_wait(ahb_next_tag - 1);
+  endtask
+
+  task automatic setup_buffer(logic [39:0] base, int size);
+    reg_write(REG_BUF_BASE_LO, base[31:0]);
+    reg_write(REG_BUF_BASE_HI, 32'(base[39:32]));
+    reg_write(REG_BUF_SIZE, 32'(size));
+  endtask
+
+  task automatic start(int size);
+    enable_tiles();
+    setup_buffer({8'h3C, 23'(source.next_word()), 9'b0}, size);
+    reg_write(REG_CTRL, 32'h5);
+    if (!software_started) begin
+      software_started = 1'b1;
+      fork
+        consume_loop();
+      join_none
+    end
+  endtask
+
+  // software frees what the writer acknowledged
+  task automatic consume();
+    logic [31:0] value;
+    reg_read(REG_WR_PTR, value);
+    reg_write(REG_RD_PTR, value);
+  endtask
+
+  task automatic wait_snapshots(int count);
+    int guard = 0;
+    while (snapshots_checked < count && guard < 6000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= 6000)
+      fail($sformatf("%0d snapshots checked, %0d expected", snapshots_checked, count));
+  endtask
+
+  task automatic wait_quiet();
+    int guard = 0;
+    while (!quiescent() && guard < 6000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= 6000)
+      fail("records still due");
+  endtask
+
+  task automatic check_counts();
+    reg_check(REG_SNAP_COUNT);
+    reg_check(REG_SKIP_COUNT);
+    reg_check(REG_STATUS);
+    read_tile_status();
+  endtask
+
+  task automatic read_tile_status();
+    for (int t = 0; t < TILES; t++)
+      void'(ahb_push(1'b0, tile_address(t, CFG_TILE_STATUS), '0, 3'd2, 1'b1));
+    ahb_wait(ahb_next_tag - 1);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    logic [31:0] drain;
+    logic [31:0] skipped;
+    int takes = 6;
+    start(32768);
+    source.set_all(16, 2'd3);
+    wait_cycles(40);
+    for (int n = 0; n < takes; n++) begin
+      trigger_pin();
+      wait_cycles(400);
+      reg_read(REG_LAST_DRAIN, drain);
+      if (n > 0) begin
+        if (drain > drain_longest)
+          drain_longest = drain;
+        if (drain != DRAIN_CYCLES)
+          fail($sformatf("LAST_DRAIN %0d with nothing stalling the ring, %0d expected", drain, DRAIN_CYCLES));
+      end
+      consume();
+      while (cycle % 512 != 0)
+        @(negedge clk);
+    end
+    wait_snapshots(takes);
+    wait_quiet();
+    reg_read(REG_LAST_DRAIN, drain);
+    if (drain != DRAIN_CYCLES)
+      fail($sformatf("LAST_DRAIN %0d, %0d expected", drain, DRAIN_CYCLES));
+    if (drain > drain_longest)
+      drain_longest = drain;
+    reg_read(REG_SKIP_COUNT, skipped);
+    if (skipped != header_skip_total)
+      fail($sformatf("SKIP_COUNT %0d, headers report %0d", skipped, header_skip_total));
+    check_counts();
+    $display("FIGURE drain_cycles %0d", drain_longest);
+    $display("FIGURE skipped_snapshots %0d", skipped);
+    $display("FIGURE trigger_load_cycles %0d", load_figure);
+    if (load_measured < takes - 1)
+      fail($sformatf("trigger to load measured in %0d snapshots", load_measured));
+  endtask
+
+
+  task automatic consume_loop();
+    forever begin
+      if (software_reads && !in_reset && buffer_size != 0)
+        consume();
+      wait_cycles(consume_every);
+    end
+  endtask
+
+  task automatic reset_with_access(int length, bit tile_first);
+    @(negedge clk);
+    reset_hold = length;
+    while (!in_reset)
+      @(negedge clk);
+    if (tile_first) begin
+      void'(ahb_push(1'b0, tile_address(5, 0), '0, 3'd2, 1'b1));
+      void'(ahb_push(1'b1, tile_address(3, CFG_TILE_CTRL), 32'h1, 3'd2, 1'b1));
+      void'(ahb_push(1'b0, tile_address(3, CFG_TILE_CTRL), '0, 3'd2, 1'b1));
+    end else begin
+      void'(ahb_push(1'b1, REG_CTRL, 32'h4, 3'd2, 1'b1));
+      void'(ahb_push(1'b0, REG_CTRL, '0, 3'd2, 1'b1));
+      void'(ahb_push(1'b0, REG_ID, '0, 3'd2, 1'b1));
+    end
+    while (in_reset)
+      @(negedge clk);
+    if (address_start != release_edge)
+      fail($sformatf("first transfer after reset started in cycle %0d, reset ended at edge %0d", address_start, release_edge));
+    ahb_wait(ahb_next_tag - 1);
+  endtask
+
+  task automatic snapshot_round(int gap);
+    int target = snapshots_checked + 1;
+    wait_cycles(gap);
+    trigger_pin();
+    wait_snapshots(target);
+  endtask
+
+  task automatic run_reset_clk();
+    start(16384);
+    source.set_profile(0, TILES * LANES, 12, 2'd0);
+    snapshot_round(30);
+
+    // in mid-drain, then a top register in the first cycle
+    wait_cycles(20);
+    trigger_pin();
+    wait_cycles(150);
+    reset_with_access(8, 1'b0);
+    check_counts();
+    start(16384);
+    snapshot_round(40);
+    wait_quiet();
+
+    // with bursts in flight and write data held back, then a tile register in the first cycle
+    w_chance = 30;
+    b_delay = 6;
+    trigger_pin();
+    while (records_written < 20)
+      @(negedge clk);
+    reset_with_access(8, 1'b1);
+    w_chance = 100;
+    b_delay = 0;
+    check_counts();
+    start(16384);
+    snapshot_round(35);
+
+    // during the wait states of a tile register read
+    void'(ahb_push(1'b0, tile_address(6, CFG_TILE_INFO), '0, 3'd2, 1'b1));
+    wait_cycles(2);
+    reset_with_access(8, 1'b1);
+    start(16384);
+    snapshot_round(30);
+    wait_quiet();
+    check_counts();
+  endtask
+
+  task automatic tref_pulse(int phase);
+    @(posedge tref_clk);
+    #(phase * period_ns + 0.05);
+    set_tref_reset(1'b1);
+    #(4.0 * tref_period_ns);
+    set_tref_reset(1'b0);
+    if (phase % 2 == 0) begin
+      void'(ahb_push(1'b0, REG_TIME_LO, '0, 3'd2, 1'b1));
+      void'(ahb_push(1'b0, REG_STATUS, '0, 3'd2, 1'b1));
+    end else begin
+      void'(ahb_push(1'b0, tile_address(phase % TILES, CFG_TILE_INFO), '0, 3'd2, 1'b1));
+      void'(ahb_push(1'b0, REG_TIME_LO, '0, 3'd2, 1'b1));
+    end
+  endtask
+
+  task automatic time_reader();
+    while (running) begin
+      reg_check(REG_TIME_LO);
+      reg_check(REG_TIME_HI);
+      if (source.below(4) == 0)
+        reg_check(REG_STATUS);
+      wait_cycles(source.below(6));
+    end
+  endtask
+
+  task automatic trigger_loop(int every);
+    while (running) begin
+      wait_cycles(every / 2 + source.below(every));
+      if (running)
+        trigger_pin();
+    end
+  endtask
+
+  task automatic run_reset_tref();
+    running = 1'b1;
+    start(32768);
+    source.set_profile(0, TILES * LANES, 10, 2'd0);
+    snapshot_round(20);
+    fork
+      time_reader();
+      trigger_loop(160);
+    join_none
+    for (int phase = 0; phase < 15; phase++) begin
+      wait_cycles(40 + source.below(60));
+      tref_pulse(phase);
+    end
+    wait_cycles(200);
+    running = 1'b0;
+    wait_cycles(20);
+    wait_quiet();
+    check_counts();
+  endtask
+
+  task automatic run_reset_both();
+    start(16384);
+    source.set_profile(0, TILES * LANES, 12, 2'd0);
+    snapshot_round(20);
+    for (int n = 0; n < 3; n++) begin
+      trigger_pin();
+      wait_cycles(60 + 80 * n);
+      fork
+        reset_with_access(8, n[0]);
+        begin
+          #(n * 0.9 * period_ns);
+          set_tref_reset(1'b1);
+          #(4.0 * tref_period_ns);
+          set_tref_reset(1'b0);
+        end
+      join
+      reg_check(REG_TIME_LO);
+      reg_check(REG_STATUS);
+      check_counts();
+      start(16384);
+      snapshot_round(30 + 10 * n);
+    end
+    wait_cycles(6 * int'(tref_period_ns / period_ns));
+    snapshot_round(10);
+    wait_quiet();
+    check_counts();
+  endtask
+
+  task automatic run_skip();
+    logic [31:0] value;
+    start(32768);
+    source.set_profile(0, TILES * LANES, 12, 2'd0);
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    snapshot_round(20);
+
+    // triggers during a drain are skipped and reported in the next header of every tile
+    for (int n = 0; n < 3; n++) begin
+      trigger_pin();
+      wait_cycles(2 * n);
+      read_tile_status();
+      repeat (1 + n) begin
+        wait_cycles(40 + source.below(90));
+        trigger_pin();
+      end
+      reg_check(REG_IRQ_STATUS);
+      reg_check(REG_SKIP_COUNT);
+      wait_cycles(300);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      wait_quiet();
+      reg_check(REG_IRQ_STATUS);
+    end
+    snapshot_round(5);
+
+    // triggers by register, one of them during the drain
+    reg_write(REG_TRIGGER, 32'h1);
+    wait_cycles(100);
+    reg_write(REG_TRIGGER, 32'h1);
+    reg_write(REG_TRIGGER, 32'h0);
+    wait_quiet();
+    reg_write(REG_TRIGGER, 32'h1);
+    wait_quiet();
+    check_counts();
+
+    // ignored while TRIG_EN is clear
+    reg_write(REG_CTRL, 32'h4);
+    wait_cycles(8);
+    repeat (3) begin
+      trigger_request = 1'b1;
+      wait_cycles(30);
+    end
+    reg_write(REG_TRIGGER, 32'h1);
+    wait_cycles(20);
+    check_counts();
+    reg_check(REG_IRQ_STATUS);
+    reg_write(REG_CTRL, 32'h5);
+    snapshot_round(10);
+    wait_quiet();
+    check_counts();
+
+    // the timer, slow enough for every trigger, then one that skips every other
+    keep_history = 1'b1;
+    source.set_all(16, 2'd3);
+    wait_cycles(10);
+    snapshot_round(5);
+    wait_quiet();
+    reg_write(REG_INTERVAL, 32'd600);
+    reg_write(REG_CTRL, 32'h7);
+    while (timer_takes < 3)
+      @(negedge clk);
+    reg_write(REG_CTRL, 32'h5);
+    wait_cycles(10);
+    reg_write(REG_INTERVAL, 32'd300);
+    reg_write(REG_CTRL, 32'h7);
+    while (timer_takes < 6)
+      @(negedge clk);
+    reg_write(REG_CTRL, 32'h5);
+    reg_check(REG_INTERVAL);
+    wait_cycles(500);
+    reg_read(REG_SNAP_COUNT, value);
+    if (value != 32'(takes_identified))
+      fail($sformatf("SNAP_COUNT %0d after the timer, %0d snapshots seen", value, takes_identified));
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] value;
+    start(2048);
+    source.set_profile(0, TILES * LANES, 12, 2'd0);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    aw_chance = 35;
+    w_chance = 45;
+    b_delay = 12;
+    consume_every = 25;
+    snapshot_round(20);
+    error_every = 4;
+    snapshot_round(20);
+    error_every = 0;
+    snapshot_round(20);
+    reg_check(REG_AXI_ERR_COUNT);
+    reg_check(REG_IRQ_STATUS);
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    wait_cycles(5);
+    reg_check(REG_IRQ_STATUS);
+    aw_chance = 100;
+    w_chance = 20;
+    b_delay = 30;
+    error_every = 3;
+    snapshot_round(20);
+    error_every = 0;
+    w_chance = 100;
+    b_delay = 0;
+    snapshot_round(20);
+    wait_quiet();
+    wait_cycles(40);
+    reg_read(REG_AXI_ERR_COUNT, value);
+    if (value != 32'(axi_error_count))
+      fail($sformatf("AXI_ERR_COUNT %0d, %0d error responses", value, axi_error_count));
+    reg_check(REG_IRQ_STATUS);
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    wait_cycles(5);
+    reg_check(REG_IRQ_STATUS);
+    check_counts();
+  endtask
+
+  task automatic wait_status(int bit_index, logic level);
+    logic [31:0] value;
+    int guard = 0;
+    do begin
+      wait_cycles(10);
+      reg_read(REG_STATUS, value);
+      guard++;
+    end while (value[bit_index] !== level && guard < 200);
+    if (guard >= 200)
+      fail($sformatf("STATUS bit %0d never read %b", bit_index, level));
+  endtask
+
+  task automatic run_full();
+    logic [31:0] value;
+    start(4096);
+    source.set_profile(0, TILES * LANES, 12, 2'd0);
+    snapshot_round(20);
+    wait_quiet();
+    consume();
+
+    // two snapshots fill the buffer and then the FIFO exactly
+    software_reads = 1'b0;
+    wait_cycles(60);
+    reg_write(REG_RD_PTR, 32'((acked_ptr + 81 * RECORD_BYTES) % buffer_size));
+    trigger_pin();
+    wait_cycles(420);
+    wait_status(STATUS_IN_FLIGHT, 1'b0);
+    trigger_pin();
+    wait_cycles(420);
+    wait_status(STATUS_IN_FLIGHT, 1'b0);
+    reg_check(REG_STATUS);
+
+    // a take with the FIFO full waits in the tiles, and later triggers are skipped
+    trigger_pin();
+    repeat (3) begin
+      wait_cycles(150);
+      trigger_pin();
+    end
+    wait_cycles(300);
+    reg_check(REG_STATUS);
+    check_counts();
+
+    // software reads, and every record arrives
+    consume_every = 20;
+    software_reads = 1'b1;
+    wait_snapshots(4);
+    wait_quiet();
+    check_counts();
+
+    // stopped writer
+    software_reads = 1'b0;
+    reg_write(REG_CTRL, 32'h1);
+    trigger_pin();
+    wait_cycles(600);
+    reg_check(REG_STATUS);
+    reg_write(REG_CTRL, 32'h5);
+    software_reads = 1'b1;
+    wait_snapshots(5);
+    wait_quiet();
+    check_counts();
+  endtask
+
+  task automatic random_config(int t);
+    for (int w = 0; w < LANE_SEL_WORDS; w++)
+      void'(ahb_push(1'b1, tile_address(t, w), 32'(source.next_word()), 3'd2, 1'b1));
+  endtask
+
+  task automatic run_config();
+    start(32768);
+    for (int t = 0; t < TILES; t++) begin
+      random_config(t);
+      source.set_profile(LANES * t, LANES, 4 + 2 * t, 2'd0);
+    end
+    ahb_wait(ahb_next_tag - 1);
+    snapshot_round(30);
+    for (int t = 0; t < TILES; t++)
+      for (int w = 0; w < LANE_SEL_WORDS; w++)
+        void'(ahb_push(1'b1, tile_address(t, w), ~tiles[t].read(w), 3'd2, 1'b1));
+    ahb_wait(ahb_next_tag - 1);
+    snapshot_round(30);
+
+    // changes while counting
+    for (int n = 0; n < 3; n++) begin
+      trigger_pin();
+      for (int k = 0; k < 6; k++) begin
+        int t = source.below(TILES);
+        wait_cycles(source.below(40));
+        case (source.below(3))
+          0: reg_write(tile_address(t, source.below(LANE_SEL_WORDS)), 32'(source.next_word()));
+          1: reg_write(tile_address(t, CFG_GROUP_EN), 32'(source.next_word()) & 32'hFF);
+          default: reg_write(tile_address(t, CFG_TILE_CTRL), 32'(source.below(3) != 0));
+        endcase
+        reg_check(tile_address(t, source.below(20)));
+      end
+      wait_quiet();
+    end
+    enable_tiles();
+
+    // disabled groups over several snapshots, then enabled again
+    source.set_all(16, 2'd3);
+    for (int t = 0; t < TILES; t++)
+      void'(ahb_push(1'b1, tile_address(t, CFG_GROUP_EN), 32'(8'hA5 ^ 8'(t)), 3'd2, 1'b1));
+    ahb_wait(ahb_next_tag - 1);
+    repeat (3) begin
+      snapshot_round(450);
+    end
+    for (int t = 0; t < TILES; t++)
+      void'(ahb_push(1'b1, tile_address(t, CFG_GROUP_EN), 32'hFF, 3'd2, 1'b1));
+    ahb_wait(ahb_next_tag - 1);
+    snapshot_round(450);
+
+    // a disabled tile still sends its packet
+    reg_write(tile_address(2, CFG_TILE_CTRL), 32'h0);
+    snapshot_round(450);
+    snapshot_round(450);
+    reg_write(tile_address(2, CFG_TILE_CTRL), 32'h1);
+    snapshot_round(450);
+    wait_quiet();
+    for (int t = 0; t < TILES; t++)
+      for (int a = 16; a < 20; a++)
+        reg_check(tile_address(t, a));
+    check_counts();
+  endtask
+
+  task automatic narrow_access(bit write, logic [15:0] address, logic [2:0] size);
+    int offset = (size == 3'd0) ? source.below(4) : 2 * source.below(2);
+    void'(ahb_push(write, address + 16'(offset), 32'(source.next_word()), size, 1'b1));
+  endtask
+
+  task automatic burst(bit write, logic [15:0] address);
+    for (int b = 0; b < 4; b++) begin
+      ahb_request_t request;
+      request.write = write;
+      request.selected = 1'b1;
+      request.address = address + 16'(4 * b);
+      request.size = 3'd2;
+      request.data = 32'(source.next_word());
+      request.burst = 3'b011;
+      request.sequential = (b != 0);
+      request.alone = 1'b0;
+      request.tag = ahb_next_tag++;
+      ahb_queue.push_back(request);
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] top_map [$] = '{REG_ID, REG_CTRL, REG_INTERVAL, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE,
+                                 REG_SNAP_COUNT, REG_SKIP_COUNT, REG_LAST_DRAIN, REG_BUF_BASE_LO, REG_BUF_BASE_HI,
+                                 REG_BUF_SIZE, REG_WR_PTR, REG_RD_PTR, REG_TIME_LO, REG_TIME_HI, REG_AXI_ERR_COUNT};
+    logic [15:0] unmapped [$] = '{16'h048, 16'h0FC, 16'h800, 16'h0FFC, 16'h1050, 16'h10FC, 16'h1800, 16'h2000,
+                                  16'hFFFC};
+
+    // reset values and the unmapped space
+    foreach (top_map[i])
+      void'(ahb_push(1'b0, top_map[i], '0, 3'd2, 1'b1));
+    foreach (unmapped[i])
+      void'(ahb_push(1'b0, unmapped[i], '0, 3'd2, 1'b1));
+    for (int t = 0; t < TILES; t++)
+      for (int a = 0; a < 20; a++)
+        void'(ahb_push(1'b0, tile_address(t, a), '0, 3'd2, 1'b1));
+    ahb_wait(ahb_next_tag - 1);
+
+    // every writable register, read back
+    repeat (2) begin
+      reg_write(REG_CTRL, 32'(source.next_word()) & 32'hFFFFFFFD);
+      reg_write(REG_INTERVAL, 32'(source.next_word()));
+      reg_write(REG_IRQ_ENABLE, 32'(source.next_word()) & 32'h0);
+      reg_write(REG_BUF_BASE_LO, 32'(source.next_word()));
+      reg_write(REG_BUF_BASE_HI, 32'(source.next_word()));
+      reg_write(REG_BUF_SIZE, 32'(source.next_word()) & 32'hFFFF);
+      reg_write(REG_RD_PTR, 32'(source.next_word()) & 32'h1FF);
+      foreach (top_map[i])
+        void'(ahb_push(1'b0, top_map[i], '0, 3'd2, 1'b1));
+      ahb_wait(ahb_next_tag - 1);
+    end
+
+    // writes to read-only and unmapped registers change nothing
+    foreach (top_map[i])
+      if (top_map[i] != REG_CTRL && top_map[i] != REG_INTERVAL && top_map[i] != REG_IRQ_ENABLE &&
+          top_map[i] != REG_BUF_BASE_LO && top_map[i] != REG_BUF_BASE_HI && top_map[i] != REG_BUF_SIZE &&
+          top_map[i] != REG_RD_PTR && top_map[i] != REG_IRQ_STATUS)
+        void'(ahb_push(1'b1, top_map[i], 32'(source.next_word()), 3'd2, 1'b1));
+    foreach (unmapped[i])
+      void'(ahb_push(1'b1, unmapped[i], 32'(source.next_word()), 3'd2, 1'b1));
+    for (int t = 0; t < TILES; t++) begin
+      void'(ahb_push(1'b1, tile_address(t, CFG_TILE_INFO), 32'(source.next_word()), 3'd2, 1'b1));
+      void'(ahb_push(1'b1, tile_address(t, CFG_TILE_STATUS), 32'(source.next_word()), 3'd2, 1'b1));
+      void'(ahb_push(1'b1, tile_address(t, 12 + source.below(4)), 32'(source.next_word()), 3'd2, 1'b1));
+    end
+    foreach (top_map[i])
+      void'(ahb_push(1'b0, top_map[i], '0, 3'd2, 1'b1));
+    for (int t = 0; t < TILES; t++)
+      for (int a = 12; a < 20; a++)
+        void'(ahb_push(1'b0, tile_address(t, a), '0, 3'd2, 1'b1));
+    ahb_wait(ahb_next_tag - 1);
+
+    // byte and halfword accesses get ERROR and change nothing
+    for (int t = 0; t < TILES; t++) begin
+      random_config(t);
+      for (int n = 0; n < 4; n++)
+        narrow_access(source.below(4) != 0, tile_address(t, source.below(LANE_SEL_WORDS)), 3'(source.below(2)));
+      narrow_access(1'b1, tile_address(t, CFG_GROUP_EN), 3'd0);
+      narrow_access(1'b1, tile_address(t, CFG_TILE_CTRL), 3'd1);
+      for (int a = 0; a < 20; a++)
+        void'(ahb_push(1'b0, tile_address(t, a), '0, 3'd2, 1'b1));
+    end
+    narrow_access(1'b1, REG_CTRL, 3'd0);
+    narrow_access(1'b1, REG_IRQ_ENABLE, 3'd1);
+    narrow_access(1'b0, REG_ID, 3'd1);
+    ahb_wait(ahb_next_tag - 1);
+    foreach (top_map[i])
+      void'(ahb_push(1'b0, top_map[i], '0, 3'd2, 1'b1));
+    ahb_wait(ahb_next_tag - 1);
+
+    // transfers to other slaves, bursts and back-to-back transfers
+    for (int n = 0; n < 8; n++)
+      void'(ahb_push(1'b1, (n < 4) ? REG_CTRL : tile_address(n, 0), 32'(source.next_word()), 3'd2, 1'b0));
+    burst(1'b1, tile_address(4, 0));
+    burst(1'b0, tile_address(4, 0));
+    burst(1'b1, REG_BUF_BASE_LO);
+    burst(1'b0, REG_BUF_BASE_LO);
+    burst(1'b0, tile_address(7, 16));
+    ahb_wait(ahb_next_tag - 1);
+    for (int t = 0; t < TILES; t++)
+      void'(ahb_push(1'b0, tile_address(t, 0), '0, 3'd2, 1'b1));
+    reg_check(REG_CTRL);
+
+    // interrupts
+    start(16384);
+    source.set_profile(0, TILES * LANES, 8, 2'd0);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    snapshot_round(20);
+    wait_quiet();
+    reg_check(REG_IRQ_STATUS);
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_STATUS.SNAPSHOT set and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    wait_cycles(4);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_STATUS was cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    trigger_pin();
+    wait_cycles(60);
+    trigger_pin();
+    wait_cycles(20);
+    reg_check(REG_IRQ_STATUS);
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_STATUS.SKIP set and enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    wait_quiet();
+    reg_check(REG_IRQ_STATUS);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_check(REG_IRQ_STATUS);
+    check_counts();
+    reg_check(REG_TIME_LO);
+    reg_check(REG_TIME_HI);
+  endtask
+
+  initial begin
+    irq_seen = 1'b0;
+    @(negedge clk);
+    while (in_reset)
+      @(negedge clk);
+    case (test_name)
+      "workload": run_workload();
+      "reset_clk": run_reset_clk();
+      "reset_tref": run_reset_tref();
+      "reset_both": run_reset_both();
+      "skip": run_skip();
+      "axi": run_axi();
+      "full": run_full();
+      "config": run_config();
+      "registers": run_registers();
+      default: fail({"unknown test ", test_name});
+    endcase
+    wait_cycles(10);
+    $display("%0d snapshots, %0d records, %0d register reads, %0d bursts, %0d cycles", snapshots_checked,
+             records_written, ahb_reads_checked, bursts_total, cycle);
+    if (errors == 0 && snapshots_checked == 0 && test_name != "registers")
+      fail("no snapshot checked");
+    if (errors != 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $error("bench failed");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
