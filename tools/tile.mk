@@ -1,13 +1,20 @@
 TILE_BUILD := build/pmu_tile
 TILE_FLOW := flow/pmu_tile
+COMMON := flow/common
 TILE_SDC := constraints/pmu_tile.sdc
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/pmu_tile/base
-TILE_LOGS := $(TILE_BUILD)/logs/asap7/pmu_tile/base
+TILE_LOGS := $(TILE_BUILD)/logs/asap7/pmu_tile
 TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_FIGURES := $(TILE_BUILD)/figures
 TILE_SYNTH := $(TILE_BUILD)/synth
 TILE_NETLIST := $(TILE_SYNTH)/pmu_tile.v
 TILE_VIEWS := $(TILE_BUILD)/abstract
+TILE_DEFS := $(TILE_BUILD)/def
+TILE_FINAL := $(TILE_BUILD)/final
+TILE_CHECKS := $(TILE_BUILD)/checks
+TILE_ECO_RESULTS := $(TILE_BUILD)/results/asap7/pmu_tile/eco
+TILE_ECO_LOGS := $(TILE_LOGS)/eco
+TILE_SIGNOFF := build/signoff/pmu_tile
 
 # cell choice
 TILE_VT := LVT RVT SLVT
@@ -19,17 +26,25 @@ TILE_SLVT_MAX := 25
 TILE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# The tree builder trades skew for slack unless bounded. The bound leaves the
+# top most of the specification's 120 ps over the eight tiles.
+TILE_CTS_LIMITS := -max_skew 30
+
 TILE_ORFS = $(call orfs,$(TILE_FLOW)/config.mk,$(TILE_BUILD)) \
-	DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	DONT_USE_CELLS='$(TILE_DONT_USE)' TILE_CTS_LIMITS='$(TILE_CTS_LIMITS)' \
 	VERILOG_FILES='$(abspath $(TILE_RTL))' \
 	SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-views tile-figures tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-views tile-picture \
+	tile-checks tile-signoff tile-figures tile-clean
 tile-synth: $(TILE_FIGURES)/synth.txt
-tile-floorplan: tile-synth $(TILE_FIGURES)/floorplan.txt
-tile-place: tile-floorplan $(TILE_FIGURES)/place.txt
+tile-floorplan: tile-synth $(TILE_FIGURES)/floorplan.txt $(TILE_DEFS)/2_floorplan.def
+tile-place: tile-floorplan $(TILE_FIGURES)/place.txt $(TILE_DEFS)/3_place.def
 tile-cts: tile-place $(TILE_FIGURES)/cts.txt
-tile-views: $(TILE_VIEWS)/pmu_tile.lef $(TILE_VIEWS)/pmu_tile_slow.lib $(TILE_VIEWS)/pmu_tile_fast.lib
+tile-route: tile-cts $(TILE_FIGURES)/route.txt
+tile-eco: tile-route $(TILE_FIGURES)/final.txt
+tile-views: tile-eco $(addprefix $(TILE_BUILD)/views/,slow.lib fast.lib typical.lib handoff)
+tile-picture: $(TILE_FINAL)/pmu_tile.png
 
 # synthesis
 $(eval $(call content_stamp,$(TILE_STAMPS)/synth.sum,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,\
@@ -55,7 +70,7 @@ $(TILE_FIGURES)/synth.txt: $(TILE_SYNTH)/done
 	mv $@.new $@
 
 # the netlist and constraints in the layout database
-$(eval $(call content_stamp,$(TILE_STAMPS)/import.sum,$(TILE_FLOW)/config.mk $(TILE_SDC),\
+$(eval $(call content_stamp,$(TILE_STAMPS)/import.sum,$(TILE_FLOW)/config.mk $(COMMON)/clock_rc.tcl $(TILE_SDC),\
 	$(TILE_DONT_USE) $(ROUTER_VERSION)))
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_NETLIST) $(TILE_STAMPS)/import.sum
@@ -68,42 +83,162 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan.sum,$(TILE_FLOW)/floorplan.
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_STAMPS)/floorplan.sum
 	$(TILE_ORFS) do-floorplan
 
-# placement
-$(eval $(call content_stamp,$(TILE_STAMPS)/place.sum,$(TILE_FLOW)/place.mk,))
+# placement, with the scan chains stitched after global placement
+$(eval $(call content_stamp,$(TILE_STAMPS)/place.sum,$(TILE_FLOW)/place.mk $(COMMON)/scan_stitch.tcl \
+	$(COMMON)/scan_chains.tcl,))
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_STAMPS)/place.sum
 	$(TILE_ORFS) do-place
 
 # clock tree, with the constraints read again behind it
-$(eval $(call content_stamp,$(TILE_STAMPS)/cts.sum,$(TILE_FLOW)/cts.mk $(TILE_FLOW)/cts.tcl,))
+$(eval $(call content_stamp,$(TILE_STAMPS)/cts.sum,$(TILE_FLOW)/cts.mk $(TILE_FLOW)/cts.tcl \
+	$(TILE_FLOW)/release_fences.tcl,$(TILE_CTS_LIMITS)))
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts.sum
 	$(TILE_ORFS) do-cts
 
-# abstract and timing views for the top, from the tree until the tile is routed
+# global route with repair, detailed route and filler cells
+$(eval $(call content_stamp,$(TILE_STAMPS)/route.sum,$(TILE_FLOW)/route.mk,))
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/route.sum
+	$(TILE_ORFS) do-route
+
+# the routed tile: database, DEF, netlist, extracted wires and GDS, before the
+# ECO. The final DEF is written from the database, which keeps the notch's
+# obstructions that the flow's own DEF leaves out.
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish do-gds
+
+# The ECO judges the routed tile on the parasitics of the sign-off run where
+# that run judged this very layout, which it keeps beside the layout's hash,
+# and on the flow's own extraction otherwise. Without a miss it leaves the
+# layout alone, else the variant finishes again from its repaired database.
+# A new sign-off report starts it again.
+$(eval $(call content_stamp,$(TILE_STAMPS)/eco.sum,$(TILE_FLOW)/eco.tcl,))
+
+TILE_ECO_PARASITICS := $(TILE_BUILD)/eco_parasitics
+tile_hash = $$(sha256sum $(1) | cut -d' ' -f1)
+tile_judged = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
+	$(TILE_SIGNOFF)/report.json $(TILE_FINAL)/pmu_tile.def $(call tile_hash,$(TILE_FINAL)/pmu_tile.def)
+
+$(TILE_FINAL)/pmu_tile.odb: $(TILE_RESULTS)/6_final.odb $(TILE_STAMPS)/eco.sum $(wildcard $(TILE_SIGNOFF)/report.json)
+	@mkdir -p $(TILE_FINAL) $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS)
+	rm -f $(TILE_ECO_RESULTS)/unchanged $(TILE_ECO_RESULTS)/6_1_fill.odb
+	date +%s > $(TILE_ECO_LOGS)/start
+	base=$(call tile_hash,$(TILE_RESULTS)/6_final.odb); \
+	if [ "$$(cat $(TILE_FINAL)/unchanged_from 2>/dev/null)" = "$$base" ] \
+		&& [ -f $(TILE_SIGNOFF)/parasitics/SS.spef ] && [ -f $(TILE_SIGNOFF)/parasitics/FF.spef ] \
+		&& $(tile_judged); then \
+		mkdir -p $(TILE_ECO_PARASITICS); \
+		cp $(TILE_SIGNOFF)/parasitics/SS.spef $(TILE_SIGNOFF)/parasitics/FF.spef $(TILE_ECO_PARASITICS)/; \
+		echo $$base > $(TILE_ECO_PARASITICS)/layout; \
+	fi; \
+	if [ "$$(cat $(TILE_ECO_PARASITICS)/layout 2>/dev/null)" = "$$base" ]; then \
+		slow=$(TILE_ECO_PARASITICS)/SS.spef; fast=$(TILE_ECO_PARASITICS)/FF.spef; \
+	else \
+		slow=$(TILE_RESULTS)/6_final.spef; fast=$$slow; \
+	fi; \
+	echo "eco: parasitics $$slow and $$fast"; \
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TILE_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco \
+		TILE_ECO_SOURCE=$(abspath $(TILE_RESULTS)/6_final.odb) \
+		TILE_ECO_SPEF_SLOW=$(abspath $$slow) TILE_ECO_SPEF_FAST=$(abspath $$fast)
+	rm -f $(TILE_FINAL)/unchanged_from
+	if [ -f $(TILE_ECO_RESULTS)/unchanged ]; then \
+		from=$(TILE_RESULTS); \
+	else \
+		$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
+		cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc; \
+		from=$(TILE_ECO_RESULTS); \
+	fi; \
+	for kind in gds v spef sdc odb; do cp $$from/6_final.$$kind $(TILE_FINAL)/pmu_tile.$$kind || exit 1; done
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/def.tcl) RUN_LOG_NAME_STEM=def_final \
+		TILE_DEF_ODB=$(abspath $@) TILE_DEF=$(abspath $(TILE_FINAL)/pmu_tile.def)
+	[ ! -f $(TILE_ECO_RESULTS)/unchanged ] || echo $(call tile_hash,$(TILE_RESULTS)/6_final.odb) > $(TILE_FINAL)/unchanged_from
+	$(call seconds,$$(cat $(TILE_ECO_LOGS)/start),$(TILE_ECO_LOGS)/seconds)
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(COMMON)/scan_describe.tcl) RUN_LOG_NAME_STEM=scan_chains \
+		SCAN_DATABASE=$(abspath $@) SCAN_TABLE=$(abspath $(TILE_FINAL)/scan_chains.tsv)
+
+$(TILE_FINAL)/pmu_tile.def $(TILE_FINAL)/pmu_tile.gds $(TILE_FINAL)/pmu_tile.v $(TILE_FINAL)/pmu_tile.spef: \
+	$(TILE_FINAL)/pmu_tile.odb ;
+
+# DEFs of the earlier stages, for the own checks and the early sign-off
+$(TILE_DEFS)/2_floorplan.def: $(TILE_RESULTS)/2_floorplan.odb
+$(TILE_DEFS)/3_place.def: $(TILE_RESULTS)/3_place.odb
+$(TILE_DEFS)/2_floorplan.def $(TILE_DEFS)/3_place.def:
+	@mkdir -p $(@D)
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/def.tcl) RUN_LOG_NAME_STEM=def_$(basename $(@F)) \
+		TILE_DEF_ODB=$(abspath $<) TILE_DEF=$(abspath $@)
+
+# the own checks on every DEF written, and on the synthesis netlist; only the
+# final layout must pass them
+tile-checks: $(TILE_DEFS)/2_floorplan.def $(TILE_DEFS)/3_place.def $(TILE_FINAL)/pmu_tile.def
+	@mkdir -p $(TILE_CHECKS)
+	for def in $(TILE_DEFS)/2_floorplan.def $(TILE_DEFS)/3_place.def; do \
+		name=$$(basename $$def .def); \
+		scripts/check_tile_floorplan $$def --flow-config $(TILE_FLOW)/config.mk > $(TILE_CHECKS)/$$name.floorplan.txt 2>&1; \
+		scripts/check_slvt $$def > $(TILE_CHECKS)/$$name.slvt.txt 2>&1; \
+		echo "$$name: $$(tail -1 $(TILE_CHECKS)/$$name.floorplan.txt), $$(tail -1 $(TILE_CHECKS)/$$name.slvt.txt)"; \
+	done
+	scripts/check_slvt $(TILE_NETLIST) | tee $(TILE_CHECKS)/synth.slvt.txt
+	scripts/check_slvt $(TILE_FINAL)/pmu_tile.def | tee $(TILE_CHECKS)/final.slvt.txt
+	scripts/check_tile_floorplan $(TILE_FINAL)/pmu_tile.def --flow-config $(TILE_FLOW)/config.mk \
+		| tee $(TILE_CHECKS)/final.floorplan.txt
+
+# Views for the top, one session a corner, and the hand-off files beside
+# them. The top's make only reads these files, so it never starts the tile's
+# flow: they are rebuilt here, by tile-views, from the final layout.
+TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,pmu_tile.lef pmu_tile_slow.lib pmu_tile_fast.lib \
+	pmu_tile_typical.lib pmu_tile.v pmu_tile.sdc pmu_tile_slow.spef pmu_tile_fast.spef)
+
+$(TILE_VIEW_FILES):
+	@echo "$@ is missing: run make tile-views"; exit 1
+
 $(eval $(call content_stamp,$(TILE_STAMPS)/views.sum,$(TILE_SDC) $(TILE_FLOW)/views.tcl,))
 
-$(TILE_VIEWS)/pmu_tile_slow.lib $(TILE_VIEWS)/pmu_tile_fast.lib: $(TILE_VIEWS)/pmu_tile_%.lib: \
-		$(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/views.sum
-	@mkdir -p $(@D)
+$(TILE_BUILD)/views/%.lib: $(TILE_FINAL)/pmu_tile.odb $(TILE_STAMPS)/views.sum
+	@mkdir -p $(@D) $(TILE_VIEWS)
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/views.tcl) RUN_LOG_NAME_STEM=views_$* \
-		CORNERS=$* TILE_VIEWS_SOURCE=4_cts TILE_VIEWS=$(abspath $(@D))
+		CORNERS=$* TILE_VIEWS_ODB=$(abspath $<) TILE_VIEWS_SPEF=$(abspath $(TILE_FINAL)/pmu_tile.spef) \
+		TILE_VIEWS=$(abspath $(TILE_VIEWS))
+	touch $@
 
-$(TILE_VIEWS)/pmu_tile.lef: $(TILE_VIEWS)/pmu_tile_slow.lib ;
+# The platform has one set of extraction rules, so both corners get the same wires.
+$(TILE_BUILD)/views/handoff: $(TILE_FINAL)/pmu_tile.odb
+	@mkdir -p $(@D) $(TILE_VIEWS)
+	cp $(TILE_FINAL)/pmu_tile.v $(TILE_VIEWS)/pmu_tile.v
+	cp $(TILE_FINAL)/pmu_tile.sdc $(TILE_VIEWS)/pmu_tile.sdc
+	cp $(TILE_FINAL)/pmu_tile.spef $(TILE_VIEWS)/pmu_tile_slow.spef
+	cp $(TILE_FINAL)/pmu_tile.spef $(TILE_VIEWS)/pmu_tile_fast.spef
+	touch $@
 
-# figures of a stage, with the run time of its steps and the placer's overflow
+# picture of the routed tile
+$(TILE_FINAL)/pmu_tile.png: $(TILE_FINAL)/pmu_tile.def $(TILE_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_PICTURE_DEF=$(abspath $<) TILE_PICTURE=$(abspath $@) \
+		PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit $(TILE_FLOW)/picture.tcl > $(TILE_FINAL)/picture.log 2>&1 \
+		|| { tail -5 $(TILE_FINAL)/picture.log; exit 1; }
+
+# sign-off of the final layout
+tile-signoff: $(TILE_FINAL)/pmu_tile.def
+	signoff run signoff/pmu_tile.toml
+
+# figures of a stage, with the run time of its steps and the overflow and
+# violations of placement and routing
 $(TILE_FIGURES)/floorplan.txt: $(TILE_RESULTS)/2_floorplan.odb $(TILE_FLOW)/report.tcl
 $(TILE_FIGURES)/place.txt: $(TILE_RESULTS)/3_place.odb $(TILE_FLOW)/report.tcl
 $(TILE_FIGURES)/cts.txt: $(TILE_RESULTS)/4_cts.odb $(TILE_FLOW)/report.tcl
-$(TILE_FIGURES)/floorplan.txt $(TILE_FIGURES)/place.txt $(TILE_FIGURES)/cts.txt:
+$(TILE_FIGURES)/route.txt: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/report.tcl
+$(TILE_FIGURES)/final.txt: $(TILE_FINAL)/pmu_tile.odb $(TILE_FLOW)/report.tcl
+$(TILE_FIGURES)/floorplan.txt $(TILE_FIGURES)/place.txt $(TILE_FIGURES)/cts.txt $(TILE_FIGURES)/route.txt \
+		$(TILE_FIGURES)/final.txt:
 	@mkdir -p $(@D)
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/report.tcl) RUN_LOG_NAME_STEM=figures_$(basename $(@F)) \
-		TILE_STAGE=$(basename $(notdir $<)) TILE_REPORT=$(abspath $(basename $@)) TILE_SLVT_MAX=$(TILE_SLVT_MAX)
+		TILE_STAGE=$(basename $(@F)) TILE_DATABASE=$(abspath $<) TILE_REPORT=$(abspath $(basename $@)) \
+		TILE_SLVT_MAX=$(TILE_SLVT_MAX)
 	{ cat $(basename $@).figures && tools/stage_figures.sh $(TILE_LOGS) $(basename $(@F)); } > $@.new
 	mv $@.new $@
 
 tile-figures:
-	@tools/figures.sh $(wildcard $(addprefix $(TILE_FIGURES)/,synth.txt floorplan.txt place.txt cts.txt))
+	@tools/figures.sh $(wildcard $(addprefix $(TILE_FIGURES)/,synth.txt floorplan.txt place.txt cts.txt route.txt final.txt))
 
 tile-clean:
 	rm -rf $(TILE_BUILD)
