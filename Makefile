@@ -12,11 +12,14 @@ TILE_RTL := $(addprefix rtl/,pmu_pkg.sv pmu_clock_gate.sv pmu_counter.sv pmu_til
 include tools/flow.mk
 include tools/tile.mk
 -include tools/top.mk
+-include tools/verify.mk
+-include tools/hier.mk
 
 .PHONY: help synth floorplan place figures model
 help:
 	@echo "make synth | floorplan | place     every level, up to that stage"
-	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-views"
+	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-eco"
+	@echo "make tile-views | tile-picture | tile-checks | tile-signoff"
 	@echo "make top-synth | top-floorplan | top-place"
 	@echo "make figures                       cells, area, slack and utilization of each stage built"
 	@echo "make model                         the protocol models"

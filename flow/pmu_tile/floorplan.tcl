@@ -7,11 +7,13 @@ proc tile_dbu {value} {
 }
 lassign [lmap value [tile_notch] { tile_dbu $value }] notch_x0 notch_y0 notch_x1 notch_y1
 
-# notch: rows end at its west edge, so that the core is an L
+# Notch: rows end at its west edge, so that the core is an L. The row just
+# below it ends there too, because its upper rail lies on the notch's edge,
+# where the straps stop without vias, and would be fed only from the west.
 set cut 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $notch_y0 || [$box xMax] <= $notch_x0} {
+    if {[$box yMax] < $notch_y0 || [$box xMax] <= $notch_x0} {
         continue
     }
     set name [$row getName]
@@ -30,6 +32,14 @@ odb::dbBlockage_create $block $notch_x0 $notch_y0 $notch_x1 $notch_y1
 foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [$tech findLayer $layer] $notch_x0 $notch_y0 $notch_x1 $notch_y1
 }
+
+# The gap between the halves below the notch keeps every group in its half
+# once the fences are released, since no cell can straddle it. It ends below
+# the row that ends at the notch, whose end cap stands there.
+set half_gap [tile_dbu [expr {$::env(TILE_HALF_GAP) / 2}]]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+odb::dbBlockage_create $block [expr {$notch_x0 - $half_gap}] [$core yMin] [expr {$notch_x0 + $half_gap}] [expr {$notch_y0 - $row_height}]
 
 source [file join [file dirname [info script]] scan_swap.tcl]
 

@@ -45,27 +45,37 @@ proc tile_snap {x} {
 
 # Groups 0 to 4 stand in five columns over the west half, and groups 5 to 7
 # in three columns over the south-east quadrant, below the notch and west of
-# a strip along the east edge.
+# a strip along the east edge. A gap between the halves below the notch holds
+# no cell.
 proc tile_column {group} {
     lassign [tile_core] x0 y0 x1 y1
     lassign [tile_notch] xm ym
+    set half_gap [expr {$::env(TILE_HALF_GAP) / 2}]
     if {$group < 5} {
-        set step [expr {($xm - $x0) / 5}]
+        set step [expr {($xm - $half_gap - $x0) / 5}]
         set left [expr {$x0 + $group * $step}]
         set top $y1
     } else {
-        set step [expr {($x1 - $::env(TILE_EAST_STRIP) - $xm) / 3}]
-        set left [expr {$xm + ($group - 5) * $step}]
+        set step [expr {($x1 - $::env(TILE_EAST_STRIP) - $xm - $half_gap) / 3}]
+        set left [expr {$xm + $half_gap + ($group - 5) * $step}]
         set top $ym
     }
     list [tile_snap $left] $y0 [tile_snap [expr {$left + $step}]] $top
 }
 
-# rows of the lane fences, above a free strip along the south edge
-proc tile_lane_rows {} {
+# rows of a group's lane fence, above a free strip along the south edge; the
+# wider columns of the south-east quadrant hold their lane registers in
+# proportionally fewer rows
+proc tile_lane_rows {{group 0}} {
     lassign [tile_core] - y0
+    set rows $::env(TILE_LANE_ROWS)
+    if {$group >= 5} {
+        lassign [tile_column 0] west_left - west_right
+        lassign [tile_column $group] left - right
+        set rows [expr {max(2, round($rows * ($west_right - $west_left) / ($right - $left)))}]
+    }
     set bottom [expr {$y0 + $::env(TILE_SOUTH_ROWS) * 0.27}]
-    list $bottom [expr {$bottom + $::env(TILE_LANE_ROWS) * 0.27}]
+    list $bottom [expr {$bottom + $rows * 0.27}]
 }
 
 # The ring node has a band across the west half above the lane rows, beside
@@ -73,24 +83,25 @@ proc tile_lane_rows {} {
 # Its height gives the node's cells the density of TILE_RING_UTILIZATION.
 proc tile_ring_fence {} {
     lassign [tile_core] x0
-    lassign [tile_notch] xm
+    lassign [tile_column 4] - - right
     lassign [tile_lane_rows] - bottom
     set left [tile_snap [expr {$x0 + $::env(TILE_CHANNEL)}]]
     set area [tile_scan_area u_ring.*]
-    set rows [expr {int(ceil($area / ($::env(TILE_RING_UTILIZATION) / 100.0) / ($xm - $left) / 0.27))}]
-    list $left $bottom $xm [expr {$bottom + $rows * 0.27}]
+    set rows [expr {int(ceil($area / ($::env(TILE_RING_UTILIZATION) / 100.0) / ($right - $left) / 0.27))}]
+    list $left $bottom $right [expr {$bottom + $rows * 0.27}]
 }
 
 # The fences of a group: its lane registers in a few rows above the south
 # strip, and its counters and shadows above them, or above the ring band in
-# the west half. Every other cell, port buffers and repairs included, must
-# find room outside the fences: in the south strip, in a channel on the west
-# side of each column and in a strip along the east edge. The channels of the
+# the west half. Through placement every other cell, port buffers and
+# repairs included, must find room outside the fences: in the south strip, in
+# a channel on the west side of each column and in a strip along the east
+# edge. The fences are released before the clock tree. The channels of the
 # south-east quadrant are narrower, because its three groups already fill it
 # to more than the average.
 proc tile_fences {group} {
     lassign [tile_column $group] left bottom right top
-    lassign [tile_lane_rows] lane_bottom lane_top
+    lassign [tile_lane_rows $group] lane_bottom lane_top
     set group_bottom $lane_top
     if {$group < 5} {
         set left [tile_snap [expr {$left + $::env(TILE_CHANNEL)}]]

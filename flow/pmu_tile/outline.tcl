@@ -1,8 +1,9 @@
-# Sizes the die from the cell area. The die is 1.3 wide to 1 high, and the
-# core inside it, a margin m from its edges, loses its north-east quarter to
-# the notch. The cells, with every flip-flop counted as the scan flip-flop that
-# replaces it, fill 68% of the remaining three quarters:
-#   0.75 * 0.68 * width * height = area, width + 2m = 1.3 * (height + 2m)
+# Sizes the die from the cell area of the finished tile. The die is 1.3 wide
+# to 1 high, and the core inside it, a margin m from its edges, loses its
+# north-east quarter to the notch. The cells, with every flip-flop counted as
+# the scan flip-flop that replaces it and grown by what the clock tree and
+# timing repair add, fill 68% of the remaining three quarters:
+#   0.75 * 0.68 * width * height = area * growth, width + 2m = 1.3 * (height + 2m)
 # Height and width are rounded to an even number of rows and sites, so that
 # the corner of the notch lies on the grid.
 
@@ -11,7 +12,7 @@ source [file join [file dirname [info script]] geometry.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set area [tile_scan_area]
+set area [expr {[tile_scan_area] * $::env(TILE_GROWTH)}]
 
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -38,6 +39,6 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "outline: cells %.1f um2, core %.3f x %.3f um (%d rows of %d sites), L-shaped core %.1f um2, %.1f%% full" \
+puts [format "outline: cells %.1f um2 when finished, core %.3f x %.3f um (%d rows of %d sites), L-shaped core %.1f um2, %.1f%% full" \
     $area $core_width $core_height $rows $sites [expr {0.75 * $core_width * $core_height}] \
     [expr {100.0 * $area / (0.75 * $core_width * $core_height)}]]

@@ -2,5 +2,10 @@
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# the fences run at 72 to 80% and the channels below that
+# the fences run at 70 to 73% and the channels below that
 export PLACE_DENSITY = 0.74
+
+# scan chains, stitched by location once the flops have their places
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y

@@ -1,14 +1,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TILE_STAGE).odb $::env(TILE_STAGE).sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set database $::env(TILE_DATABASE)
+read_db $database
+read_sdc [file rootname $database].sdc
+source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
-set placed [expr {[string index $::env(TILE_STAGE) 0] >= 3}]
-set clocked [expr {[string index $::env(TILE_STAGE) 0] >= 4}]
+set stage $::env(TILE_STAGE)
+set placed [expr {$stage ne "floorplan"}]
+set clocked [expr {$stage in {cts route final}}]
+set routed [expr {$stage in {route final}}]
 if {$clocked} {
     set_propagated_clock [all_clocks]
 }
-if {$placed} {
+if {$routed} {
+    read_spef [file rootname $database].spef
+} elseif {$placed} {
     estimate_parasitics -placement
 }
 
@@ -41,7 +50,7 @@ foreach inst [$block getInsts] {
     if {$kind ne "physical" && [regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
         dict incr vt $flavour
     }
-    if {$placed} {
+    if {$placed && $kind ne "physical"} {
         set box [$inst getBBox]
         set x [tile_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [tile_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -66,7 +75,7 @@ foreach row [$block getRows] {
 }
 
 lappend figures \
-    stage $::env(TILE_STAGE) \
+    stage $stage \
     cells $total \
     logic_cells $logic_cells \
     registers [dict get $count register] \
@@ -103,6 +112,25 @@ set paths $::env(TILE_REPORT).paths
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(TILE_REPORT).electrical
+
+# insertion delay and skew at the registers, slow corner, without derates
+if {$clocked} {
+    unset_timing_derate
+    set arrivals {}
+    set counters {}
+    foreach pin [get_pins -hierarchical */CLK -filter is_register_clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals $arrival
+        if {[string match *u_counter.count* [get_full_name $pin]] || [string match *.shadow* [get_full_name $pin]]} {
+            lappend counters $arrival
+        }
+    }
+    lappend figures \
+        clock_latency_min_ps [format %.1f [tcl::mathfunc::min {*}$arrivals]] \
+        clock_latency_max_ps [format %.1f [tcl::mathfunc::max {*}$arrivals]] \
+        clock_skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]] \
+        counter_skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$counters] - [tcl::mathfunc::min {*}$counters]}]]
+}
 
 # the specification's cap on SLVT cells
 set slvt [expr {100.0 * [dict get $vt SL] / $logic_cells}]

@@ -4,12 +4,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(TILE_VIEWS_SOURCE).odb
+read_db $::env(TILE_VIEWS_ODB)
 set ::env(SDC_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(TILE_VIEWS_SPEF)
 
 set corner $::env(CORNERS)
 set_clock_latency -source 0 [all_clocks]

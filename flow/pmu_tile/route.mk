@@ -1,0 +1,5 @@
+# global route: repair on its parasitics, then route only what moved
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# filler cells in every row, no metal fill
+export USE_FILL = 0
