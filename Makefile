@@ -15,7 +15,7 @@ include tools/tile.mk
 -include tools/verify.mk
 -include tools/hier.mk
 
-.PHONY: help synth floorplan place figures model
+.PHONY: help synth floorplan place figures model ci signoff handoff
 help:
 	@echo "make synth | floorplan | place     every level, up to that stage"
 	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-eco"
@@ -23,6 +23,9 @@ help:
 	@echo "make top-synth | top-floorplan | top-place"
 	@echo "make figures                       cells, area, slack and utilization of each stage built"
 	@echo "make model                         the protocol models"
+	@echo "make ci                            what every landing runs"
+	@echo "make signoff                       every level from the RTL to GDS, sign-off and the own checks"
+	@echo "make handoff                       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 synth: tile-synth
 floorplan: tile-floorplan
@@ -37,3 +40,46 @@ endif
 
 model:
 	$(MAKE) -C model
+
+# what every landing runs: the benches with their mutants, the flow of both
+# levels through detailed routing and the ECO, the layout's own checks, the
+# constraints on the placed layouts, the layout checks that the pending list
+# may excuse, and the equivalence of the last netlists
+CI := build/ci
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,sdc,constrained,exceptions
+
+ci:
+	signoff run signoff/pmu_tile.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/tile_function
+	signoff run signoff/pmu_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
+	$(MAKE) unit fourstate-tile-rtl fourstate-top-rtl
+	$(MAKE) tile-eco tile-views tile-checks
+	signoff run signoff/pmu_tile.toml --early $(TILE_DEFS)/3_place.def --out $(CI)/tile_early
+	signoff run signoff/pmu_tile.toml --only $(SIGNOFF_LAYOUT) --out $(CI)/tile_layout
+	$(MAKE) eqcheck-tile-layout
+	$(MAKE) top-eco top-checks
+	signoff run signoff/pmu_top.toml --early $(TOP_BUILD)/pmu_top_placed.def --out $(CI)/top_early
+	signoff run signoff/pmu_top.toml --only $(SIGNOFF_LAYOUT) --out $(CI)/top_layout
+	$(MAKE) eqcheck-top-layout
+
+# sign-off of both levels from a clean build, with every own check; it goes on
+# past a failure and lists what failed at the end
+SIGNOFF_STEPS := tile-eco tile-views tile-checks tile-signoff top-eco top-checks top-signoff \
+	unit fourstate flat-timing skew scan-shift eqcheck-tile eqcheck-top eqcheck-tile-layout eqcheck-top-layout
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every step passed"
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+
+handoff: tile-views top-eco
+	@mkdir -p $(HANDOFF)/pmu_tile $(HANDOFF)/pmu_top
+	cp $(TILE_FINAL)/pmu_tile.gds $(TILE_VIEW_FILES) $(HANDOFF)/pmu_tile/
+	cp $(TOP_FINAL)/pmu_top.gds $(TOP_FINAL)/pmu_top.def $(wildcard $(TOP_FINAL)/pmu_top.v $(TOP_FINAL)/pmu_top*.spef $(TOP_FINAL)/pmu_top.sdc) $(HANDOFF)/pmu_top/
+	ls -l $(HANDOFF)/pmu_tile $(HANDOFF)/pmu_top

@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow at full size, at SS for setup and FF for
+hold, named by the commit that it ran on. Slack is in ps, area is the
+standard-cell area in um2, and utilization is over the tile's L-shaped
+core. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+     - Utilization
+   * - tile-trial
+     - 232c439
+     - pmu_tile
+     - placement
+     - -21.8
+     - -211.2
+     - +3.4 (ideal clocks)
+     - 0.094
+     - not routed
+     - 4,825
+     - 30,394
+     - 70.2%
+   * - tile-signoff
+     - b14fbfd
+     - pmu_tile
+     - ECO on the routed tile, GDS
+     - +14.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 5,007
+     - 30,854
+     - 67.7%
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   tile_trial
+   tile_signoff
