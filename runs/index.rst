@@ -34,7 +34,7 @@ core. A record of each run that decided something follows the table.
      - 30,394
      - 70.2%
    * - tile-signoff
-     - b14fbfd
+     - 3c8eac3
      - pmu_tile
      - ECO on the routed tile, GDS
      - +14.1

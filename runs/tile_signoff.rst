@@ -3,7 +3,7 @@ Tile routed and signed off
 
 Run ``tile-signoff`` took ``pmu_tile`` from the RTL through scan
 stitching, the clock tree, routing, the ECO stage and the GDS (commit
-b14fbfd, 6 threads, about 2 minutes), and then through a whole sign-off
+3c8eac3, 6 threads, about 2 minutes), and then through a whole sign-off
 run (about 7 minutes), which gave SIGNOFF PASS with 26 checks passed and 8
 not applicable.
 
