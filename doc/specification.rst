@@ -234,6 +234,14 @@ carries all 32 bits. Tile accesses insert wait states, and more while the
 tiles are still in reset. The tiles drive 0 on ``cfg_rdata`` except after
 their own read, so the eight read buses can be combined by OR.
 
+Each tile has its own configuration stage (``pmu_cfg_stage``), a register
+for the request and one for the read data, placed beside the tile. A tile
+decodes ``cfg_addr`` in all its groups within the cycle, so it can give the
+top only about 200 ps of the period for the wire from the slave, and the
+far tiles lie up to 500 um away. Flat timing of the placed top without
+these stages missed setup by 63 ps on that path. The stages add one edge
+to a tile write and two wait states to a tile read.
+
 Trigger
 ~~~~~~~
 
