@@ -40,7 +40,8 @@
       "+test=skip",
       "+test=config",
       "+test=ring",
-      "+test=reset"
+      "+test=reset",
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps"
   },

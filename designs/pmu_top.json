@@ -66,7 +66,8 @@
       "+test=axi",
       "+test=full",
       "+test=config",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },

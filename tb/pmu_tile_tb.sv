@@ -78,7 +78,6 @@ module pmu_tile_tb;
   // reset
   int reset_hold;
   int low_edge;
-  int release_edge;
   int judge_from;
   bit agents_ready;
   int agents_from;
@@ -122,7 +121,7 @@ module pmu_tile_tb;
   int packets_checked;
   int upstream_checked;
   int longest_packet;
-  int gaps_allowed;
+  bit gaps_allowed;
 
   // ring sender on ring_in
   beat_t up_beats [$];
@@ -161,7 +160,6 @@ module pmu_tile_tb;
     max_cycles = 20000;
     reset_hold = 9;
     low_edge = -100;
-    release_edge = -100;
     judge_from = 1 << 30;
     agents_ready = 1'b0;
     agents_from = 1 << 30;
@@ -180,7 +178,7 @@ module pmu_tile_tb;
     packets_checked = 0;
     upstream_checked = 0;
     longest_packet = 0;
-    gaps_allowed = 1;
+    gaps_allowed = 1'b1;
     up_credits = RING_DEPTH;
     up_sent = 0;
     up_returned = 0;
@@ -260,7 +258,6 @@ module pmu_tile_tb;
         judge_from = cycle + 3;
       low_edge = cycle;
     end else if (low_edge == cycle - 1) begin
-      release_edge = cycle;
       agents_from = cycle + 3;
     end
     if (!agents_ready && cycle >= agents_from && rst_n === 1'b1)
@@ -681,7 +678,7 @@ module pmu_tile_tb;
     apply_reset(8);
     enable_tile();
     source.set_all(16, 2'd3);
-    gaps_allowed = 0;
+    gaps_allowed = 1'b0;
     for (int n = 0; n < 8; n++) begin
       wait_cycles(58);
       trigger(TAKE);

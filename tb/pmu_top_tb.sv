@@ -1022,9 +1022,14 @@ module pmu_top_tb;
     int last = triggers.size() - 1;
     if (last < 0 || timer_mode)
       return -1;
-    if (last == last_take || (last == last_take + 1 && sure_take(last)))
+    if (last == last_take)
       return last;
-    return -1;
+    if (!sure_take(last))
+      return -1;
+    for (int i = last_take + 1; i < last; i++)
+      if (!sure_skip(i))
+        return -1;
+    return last;
   endfunction
 
   // every snapshot that was taken has reached memory
@@ -1055,12 +1060,12 @@ module pmu_top_tb;
     if (value[31:3] !== '0)
       fail($sformatf("IRQ_STATUS read %h", value));
     for (int i = 0; i < axi_error_edges.size(); i++) begin
-      if (axi_error_edges[i] > irq_cleared[IRQ_AXI_ERR] - 3)
+      if (axi_error_edges[i] > irq_cleared[IRQ_AXI_ERR] - 3 && error_bit == 0)
         error_bit = EITHER;
       if (axi_error_edges[i] > irq_cleared[IRQ_AXI_ERR] + 3 && axi_error_edges[i] < request_start - 3)
         error_bit = 1;
     end
-    if (quiet && take_complete_edge < irq_cleared[IRQ_SNAPSHOT] - 3)
+    if (quiet && (takes_identified == 0 || take_complete_edge < irq_cleared[IRQ_SNAPSHOT] - 3))
       snapshot_bit = 0;
     if (take_complete_edge != NEVER && take_cycle > irq_cleared[IRQ_SNAPSHOT] + 3 && take_complete_edge < request_start - 3)
       snapshot_bit = 1;
@@ -1738,8 +1743,10 @@ module pmu_top_tb;
     // triggers during a drain are skipped and reported in the next header of every tile
     for (int n = 0; n < 3; n++) begin
       trigger_pin();
-      wait_cycles(2 * n);
-      read_tile_status();
+      wait_cycles(TRIGGER_LOAD_CYCLES + 3);
+      for (int k = 0; k < 4; k++)
+        void'(ahb_push(1'b0, tile_address((2 * n + k) % TILES, CFG_TILE_STATUS), '0, 3'd2, 1'b1));
+      ahb_wait(ahb_next_tag - 1);
       repeat (1 + n) begin
         wait_cycles(40 + source.below(90));
         trigger_pin();
