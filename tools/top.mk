@@ -2,19 +2,30 @@ TOP_BUILD := build/pmu_top
 TOP_FLOW := flow/pmu_top
 TOP_SDC := constraints/pmu_top.sdc
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/pmu_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/pmu_top/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/pmu_top
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_FIGURES := $(TOP_BUILD)/figures
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/pmu_top.v
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_TIMING := $(TOP_BUILD)/timing
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/pmu_top/eco
+TOP_ECO_LOGS := $(TOP_LOGS)/eco
+TOP_SIGNOFF := build/signoff/pmu_top
 
-TOP_RTL := $(addprefix rtl/,pmu_pkg.sv pmu_sync.sv pmu_ahb_slave.sv pmu_trigger.sv pmu_timebase.sv \
-	pmu_ring_rx.sv pmu_packer.sv pmu_record_ram.sv pmu_record_fifo.sv pmu_axi_writer.sv pmu_top.sv)
+TOP_RTL := $(addprefix rtl/,pmu_pkg.sv pmu_sync.sv pmu_ahb_slave.sv pmu_cfg_stage.sv pmu_trigger.sv \
+	pmu_timebase.sv pmu_ring_rx.sv pmu_packer.sv pmu_record_ram.sv pmu_record_fifo.sv pmu_axi_writer.sv pmu_top.sv)
 
-# the tile's abstract and timing views
+# the tile's abstract, its timing view for each corner, its layout and its
+# chain table, all from the routed tile; the stamps read the last two by
+# content, so that the top's make never starts the tile's flow
 TOP_TILE_LEF := $(TILE_VIEWS)/pmu_tile.lef
 TOP_TILE_SLOW_LIB := $(TILE_VIEWS)/pmu_tile_slow.lib
 TOP_TILE_FAST_LIB := $(TILE_VIEWS)/pmu_tile_fast.lib
+TOP_TILE_TYPICAL_LIB := $(TILE_VIEWS)/pmu_tile_typical.lib
+TOP_TILE_GDS := $(TILE_FINAL)/pmu_tile.gds
+TOP_TILE_CHAINS := $(TILE_FINAL)/scan_chains.tsv
 TOP_RAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 TOP_RAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -31,12 +42,20 @@ TOP_ORFS = $(call orfs,$(TOP_FLOW)/config.mk,$(TOP_BUILD)) \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
 	TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
 	TILE_SLOW_LIB=$(abspath $(TOP_TILE_SLOW_LIB)) \
-	TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB))
+	TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) \
+	TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
+	SCAN_TILE_TABLE=$(abspath $(TOP_TILE_CHAINS))
 
-.PHONY: top-synth top-floorplan top-place top-sources top-figures top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-timing top-picture \
+	top-sources top-checks top-signoff-layout top-signoff top-figures top-clean
 top-synth: $(TOP_FIGURES)/synth.txt
 top-floorplan: top-synth $(TOP_FIGURES)/floorplan.txt signoff/pmu_top_sources.toml
 top-place: top-floorplan $(TOP_FIGURES)/place.txt $(TOP_BUILD)/pmu_top_placed.def
+top-cts: top-place $(TOP_FIGURES)/cts.txt
+top-route: top-cts $(TOP_FIGURES)/route.txt
+top-eco: top-route $(TOP_FIGURES)/final.txt $(TOP_FINAL)/scan_chains.tsv
+top-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_TIMING)/$(mode)_$(corner).figures))
+top-picture: $(TOP_FINAL)/pmu_top.png
 top-sources: signoff/pmu_top_sources.toml
 
 # synthesis, with the tiles and srams as cells of their views
@@ -64,26 +83,98 @@ $(TOP_FIGURES)/synth.txt: $(TOP_SYNTH)/done
 	{ cat $(TOP_SYNTH)/run/figures.txt && echo "seconds $$(cat $(TOP_SYNTH)/run/seconds)"; } > $@.new
 	mv $@.new $@
 
-# the netlist, constraints and views in the layout database
-$(eval $(call content_stamp,$(TOP_STAMPS)/import.sum,$(TOP_FLOW)/config.mk $(TOP_SDC) \
+# the netlist, constraints and views in the layout database; every view of
+# the tile that the layout reads counts by its content
+$(eval $(call content_stamp,$(TOP_STAMPS)/import.sum,$(TOP_FLOW)/config.mk $(TOP_SDC) $(COMMON)/clock_rc.tcl \
 	$(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB),$(TOP_DONT_USE) $(ROUTER_VERSION)))
 $(TOP_STAMPS)/import.sum: $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_STAMPS)/import.sum
 	$(TOP_ORFS) do-yosys do-1_synth
 
-# floorplan: die, tiles, srams, pins, taps and grid
+# floorplan: die, scan flops, tiles, srams, pins, taps and grid
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sum,$(addprefix $(TOP_FLOW)/,\
-	floorplan.tcl macros.tcl pins.tcl pdn.tcl bump_grid.tcl),))
+	floorplan.mk floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl bump_grid.tcl),))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sum
 	$(TOP_ORFS) do-floorplan
 
-# placement
-$(eval $(call content_stamp,$(TOP_STAMPS)/place.sum,tools/top_place.tcl $(TOP_FLOW)/resize.tcl,))
+# placement, with the scan chains stitched after global placement; the
+# chains' table counts the tile's chains, so it is read by content too
+$(eval $(call content_stamp,$(TOP_STAMPS)/place.sum,tools/top_place.tcl $(addprefix $(TOP_FLOW)/,\
+	place.mk port_ties.tcl resize.tcl scan_stitch.tcl scan_trace.tcl) $(COMMON)/scan_chains.tcl $(TOP_TILE_CHAINS),))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) do-place
+
+# clock tree, with the srams hung on its leaves and the constraints read
+# again behind it
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sum,$(addprefix $(TOP_FLOW)/,cts.mk cts_pre.tcl cts.tcl),))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sum
+	$(TOP_ORFS) do-cts
+
+# global route with repair, detailed route and filler cells
+$(eval $(call content_stamp,$(TOP_STAMPS)/route.sum,$(TOP_FLOW)/route.mk,))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sum
+	$(TOP_ORFS) do-route
+
+# extraction, final netlist and report
+$(eval $(call content_stamp,$(TOP_STAMPS)/finish.sum,$(TOP_FLOW)/final_rc.tcl,))
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sum
+	$(TOP_ORFS) do-finish
+
+# GDS with the tile's layout merged in
+$(eval $(call content_stamp,$(TOP_STAMPS)/gds.sum,$(TOP_TILE_GDS),))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/gds.sum
+	$(TOP_ORFS) do-gds
+
+# The ECO repairs the routed top on the sign-off run's parasitics where that
+# run judged this very layout, and on the flow's own extraction otherwise.
+# It runs in every build, and where it finds nothing to repair the layout
+# stays as routed; else the variant finishes again from its database.
+$(eval $(call content_stamp,$(TOP_STAMPS)/eco.sum,$(TOP_FLOW)/eco.tcl,))
+
+$(TOP_FINAL)/pmu_top.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco.sum \
+		$(TOP_STAMPS)/gds.sum
+	@mkdir -p $(TOP_FINAL) $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	rm -f $(TOP_ECO_RESULTS)/unchanged $(TOP_ECO_RESULTS)/6_1_fill.odb
+	date +%s > $(TOP_ECO_LOGS)/start
+	spef=$(TOP_RESULTS)/6_final.spef; \
+	if [ -f $(TOP_SIGNOFF)/report.json ] && [ -f $(TOP_SIGNOFF)/parasitics/SS.spef ] \
+		&& python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
+			$(TOP_SIGNOFF)/report.json $(TOP_FINAL)/pmu_top.def \
+			$$(sha256sum $(TOP_RESULTS)/6_final.def | cut -d' ' -f1); then \
+		slow=$(TOP_SIGNOFF)/parasitics/SS.spef; fast=$(TOP_SIGNOFF)/parasitics/FF.spef; \
+	else slow=$$spef; fast=$$spef; fi; \
+	echo "eco: parasitics $$slow $$fast"; \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco \
+		TOP_ECO_SOURCE=$(abspath $(TOP_RESULTS)/6_final.odb) \
+		TOP_ECO_SPEF_SLOW=$(abspath $$slow) TOP_ECO_SPEF_FAST=$(abspath $$fast)
+	if [ -f $(TOP_ECO_RESULTS)/unchanged ]; then \
+		from=$(TOP_RESULTS); \
+	else \
+		$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
+		cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc; \
+		from=$(TOP_ECO_RESULTS); \
+	fi; \
+	for kind in gds v spef sdc odb; do cp $$from/6_final.$$kind $(TOP_FINAL)/pmu_top.$$kind || exit 1; done
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/def.tcl) RUN_LOG_NAME_STEM=def_final \
+		TOP_DEF_ODB=$(abspath $@) TOP_DEF=$(abspath $(TOP_FINAL)/pmu_top.def)
+	$(call seconds,$$(cat $(TOP_ECO_LOGS)/start),$(TOP_ECO_LOGS)/seconds)
+
+$(TOP_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.gds $(TOP_FINAL)/pmu_top.v $(TOP_FINAL)/pmu_top.spef: \
+	$(TOP_FINAL)/pmu_top.odb ;
+
+# the chains of the final layout, for the scan shift simulation
+$(TOP_FINAL)/scan_chains.tsv: $(TOP_FINAL)/pmu_top.odb $(TOP_FLOW)/scan_describe.tcl $(TOP_FLOW)/scan_trace.tcl \
+		$(TOP_STAMPS)/place.sum
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/scan_describe.tcl) RUN_LOG_NAME_STEM=scan_chains \
+		SCAN_DATABASE=$(abspath $<) SCAN_TABLE=$(abspath $@) \
+		SCAN_SEGMENTS=$(abspath $(TOP_FINAL)/scan_segments.tsv)
 
 # the placed layout for the checks that read a DEF
 $(TOP_BUILD)/pmu_top_placed.def: $(TOP_RESULTS)/3_place.odb
@@ -100,18 +191,59 @@ signoff/pmu_top_sources.toml: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/bumps.t
 		GRID_DB=$(abspath $<) SOURCES_FILE=$(abspath $(TOP_BUILD)/sources.new)
 	$(call copy_changed,$(TOP_BUILD)/sources.new,$@)
 
-# figures of a stage, with the run time of its steps and the placer's overflow
+# timing of the final layout, one mode and one corner a session, on its
+# extracted wires
+$(TOP_TIMING)/%.figures: $(TOP_FINAL)/pmu_top.odb $(TOP_FLOW)/timing.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/timing.tcl) RUN_LOG_NAME_STEM=timing_$* CORNERS=$$corner \
+		TOP_DATABASE=$(abspath $<) TOP_MODE=$$mode TOP_REPORT=$(abspath $(TOP_TIMING))
+
+# picture of the routed top
+$(TOP_FINAL)/pmu_top.png: $(TOP_FINAL)/pmu_top.def $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(abspath $<) TOP_PICTURE=$(abspath $@) \
+		TOP_PICTURE_LEFS='$(abspath $(TOP_TILE_LEF)) $(TOP_RAM_LEF)' PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -gui -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_FINAL)/picture.log 2>&1 \
+		|| { tail -5 $(TOP_FINAL)/picture.log; exit 1; }
+
+# own checks of the placed and the final layout
+top-checks: $(TOP_BUILD)/pmu_top_placed.def $(TOP_FINAL)/pmu_top.def
+	@mkdir -p $(TOP_BUILD)/checks
+	for def in $^; do \
+		name=$$(basename $$def .def); \
+		scripts/check_top_floorplan $$def --lef $(TOP_TILE_LEF) \
+			--flow-config $(TOP_FLOW)/config.mk > $(TOP_BUILD)/checks/$$name.floorplan.txt 2>&1; \
+		scripts/check_slvt $$def > $(TOP_BUILD)/checks/$$name.slvt.txt 2>&1; \
+		echo "$$name: $$(tail -1 $(TOP_BUILD)/checks/$$name.floorplan.txt), $$(tail -1 $(TOP_BUILD)/checks/$$name.slvt.txt)"; \
+	done
+
+# sign-off of the final layout: the layout's checks after each layout, and
+# the whole run
+TOP_SIGNOFF_LAYOUT := slack,electrical,clocks,sdc,constrained,exceptions,placement,macros,routing,grid,crossings
+
+top-signoff-layout: $(TOP_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.gds
+	signoff run signoff/pmu_top.toml --only $(TOP_SIGNOFF_LAYOUT)
+
+top-signoff: $(TOP_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.gds
+	signoff run signoff/pmu_top.toml
+
+# figures of a stage, with the run time of its steps and the routers' overflow
 $(TOP_FIGURES)/floorplan.txt: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/report.tcl
 $(TOP_FIGURES)/place.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/report.tcl
-$(TOP_FIGURES)/floorplan.txt $(TOP_FIGURES)/place.txt:
+$(TOP_FIGURES)/cts.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/report.tcl
+$(TOP_FIGURES)/route.txt: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/report.tcl
+$(TOP_FIGURES)/final.txt: $(TOP_FINAL)/pmu_top.odb $(TOP_FLOW)/report.tcl
+$(TOP_FIGURES)/floorplan.txt $(TOP_FIGURES)/place.txt $(TOP_FIGURES)/cts.txt $(TOP_FIGURES)/route.txt \
+		$(TOP_FIGURES)/final.txt:
 	@mkdir -p $(@D)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report.tcl) RUN_LOG_NAME_STEM=figures_$(basename $(@F)) \
-		TOP_STAGE=$(basename $(notdir $<)) TOP_REPORT=$(abspath $(basename $@)) TOP_SLVT_MAX=$(TILE_SLVT_MAX)
+		TOP_STAGE=$(basename $(@F)) TOP_DATABASE=$(abspath $<) TOP_REPORT=$(abspath $(basename $@)) \
+		TOP_SLVT_MAX=$(TILE_SLVT_MAX)
 	{ cat $(basename $@).figures && tools/stage_figures.sh $(TOP_LOGS) $(basename $(@F)); } > $@.new
 	mv $@.new $@
 
 top-figures:
-	@tools/figures.sh $(wildcard $(TOP_FIGURES)/synth.txt $(TOP_FIGURES)/floorplan.txt $(TOP_FIGURES)/place.txt)
+	@tools/figures.sh $(wildcard $(addprefix $(TOP_FIGURES)/,synth.txt floorplan.txt place.txt cts.txt route.txt final.txt))
 
 top-clean:
 	rm -rf $(TOP_BUILD)
