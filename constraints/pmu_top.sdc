@@ -25,14 +25,32 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
+# the record srams have a typical view alone, so their own delays take 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # time reference crossing
 # The time counter enters the clk domain as a Gray code through two-flop
 # synchronizers. Its bits are held to less than one clk period of delay, so
 # that a synchronized word is never more than one count away from the counter.
+# The only other path is the scan chain's step from the lockup latch behind
+# the tref_clk flops, which the same bound keeps short.
 set_max_delay -ignore_clock_latency 600 -from [get_clocks tref_clk] -to [get_clocks clk]
-# tref_clk and clk are asynchronous, so hold between them has no meaning
+# tref_clk and clk are asynchronous, so hold between them has no meaning, and
+# in shift the lockup latch holds its bit for half a tref_clk period
 set_false_path -hold -from [get_clocks tref_clk] -to [get_clocks clk]
+
+# scan chain into the time reference's flops
+# Outside shift, clk and tref_clk are asynchronous, and the only path from
+# clk to tref_clk is the scan chain's step from its lockup latch into the
+# tref_clk flops, which scan_en at 0 leaves unused. The bound keeps the wire
+# short. In shift the tester drives both clocks from one edge, so the chain
+# is timed as synchronous there.
+if {$mode ne "shift"} {
+    set_max_delay -ignore_clock_latency 600 -from [get_clocks clk] -to [get_clocks tref_clk]
+    # no hold between asynchronous clocks
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks tref_clk]
+}
 
 # time reference reset
 # tref_rst_n is asynchronous and goes only into its synchronizer in the
@@ -92,12 +110,16 @@ set_input_delay {*}$outside -max 360 [get_ports trig_in]
 set_input_delay {*}$outside -min 0 [get_ports trig_in]
 
 # scan
-# scan_en is constant in func and shift, so only the flow times it, and it gets
-# the whole period for its buffer tree
+# The tester drives scan_in and samples scan_out in shift alone, and keeps
+# 400 ps of the period outside. In func and in the flow nothing samples these
+# ports, and a nominal 100 ps outside keeps their paths short. scan_en is
+# constant in func and shift, so only the flow times it, and it gets the whole
+# period for its buffer tree.
+set scan_outside [expr {$mode eq "shift" ? 400 : 100}]
 set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$outside -max 400 $scan_inputs
+set_input_delay {*}$outside -max $scan_outside $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_input_delay {*}$outside 0 [get_ports scan_en]
 set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$outside -max 400 $scan_outputs
+set_output_delay {*}$outside -max $scan_outside $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $width * $height}]
     }
 }
-set column_area [expr {$cell_area * 100.0 / $::env(COLUMN_UTILIZATION) + $sram_area}]
+set column_area [expr {$cell_area * $::env(TOP_GROWTH) * 100.0 / $::env(COLUMN_UTILIZATION) + $sram_area}]
 
 # die
 # The two rows of tiles and the channel between them stand between the lane
@@ -50,5 +50,5 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 puts [format "floorplan.tcl: die %.3f x %.3f um, tile %.3f x %.3f um" \
     $die_width $die_height $tile_width $tile_height]
-puts [format "floorplan.tcl: column %.2f um wide for %.0f um2 of cells at %s%% and %.0f um2 of srams" \
-    $column_width $cell_area $::env(COLUMN_UTILIZATION) $sram_area]
+puts [format "floorplan.tcl: column %.2f um wide for %.0f um2 of cells, %.0f um2 once grown, at %s%% and %.0f um2 of srams" \
+    $column_width $cell_area [expr {$cell_area * $::env(TOP_GROWTH)}] $::env(COLUMN_UTILIZATION) $sram_area]

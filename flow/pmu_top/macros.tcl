@@ -51,3 +51,101 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# channels
+set row0_top [[[$block findInst u_tile0] getBBox] yMax]
+set row1_bottom [[[$block findInst u_tile7] getBBox] yMin]
+set die [$block getDieArea]
+set channels [list [list [[[$block findInst u_tile0] getBBox] xMin] $row0_top [$die xMax] $row1_bottom]]
+foreach row {{0 1 2 3} {7 6 5 4}} {
+    foreach west [lrange $row 0 2] east [lrange $row 1 3] {
+        set west_box [[$block findInst u_tile$west] getBBox]
+        set east_box [[$block findInst u_tile$east] getBBox]
+        lappend channels [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+    }
+    set last_box [[$block findInst u_tile[lindex $row end]] getBBox]
+    lappend channels [list [$last_box xMax] [$last_box yMin] [$die xMax] [$last_box yMax]]
+}
+
+# configuration stages
+# Each tile's configuration stage stands in a fence in the channel beside
+# the tile's configuration pins, so that its registers drive the tile's
+# inputs over a few microns, as the tile's budget for them assumes. Tile 0's
+# pins face the column, where the stage is placed near them anyway.
+set fences {}
+for {set tile 1} {$tile < 8} {incr tile} {
+    set inst [$block findInst u_tile$tile]
+    set box [$inst getBBox]
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        if {[string match cfg_* [[$iterm getMTerm] getName]]} {
+            set pin [$iterm getBBox]
+            lappend ys [$pin yMin] [$pin yMax]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        }
+    }
+    set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? [$box xMin] : [$box xMax]}]
+    set fence {}
+    foreach channel [lrange $channels 1 end] {
+        lassign $channel x0 y0 x1 y1
+        if {($x0 == $side || $x1 == $side) && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+            set fence [list $x0 [tcl::mathfunc::min {*}$ys] $x1 [tcl::mathfunc::max {*}$ys]]
+        }
+    }
+    if {$fence eq ""} {
+        utl::error FLW 906 "macros.tcl: no channel beside the configuration pins of tile $tile"
+    }
+    lappend fences $fence
+
+    set region [odb::dbRegion_create $block cfg_stage_$tile]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$fence
+    set group [odb::dbGroup_create $region cfg_stage_$tile]
+    set members 0
+    foreach cell [$block getInsts] {
+        if {[string first "g_cfg\[$tile\].u_cfg_stage." [string map {\\ ""} [$cell getName]]] == 0} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    if {$members == 0} {
+        utl::error FLW 905 "macros.tcl: no cell of the configuration stage of tile $tile"
+    }
+}
+
+# The top's own logic belongs in the west column. Soft blockages keep the
+# global placer from filling the channels with it, where it would crowd the
+# broadcast, the ring hops and the tile pins; the repairs still put their
+# buffers there. The fences are left open.
+set blockages 0
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    set open [list [list $y0 $y1]]
+    foreach fence $fences {
+        lassign $fence fx0 fy0 fx1 fy1
+        if {$fx0 != $x0 || $fx1 != $x1} {
+            continue
+        }
+        set left {}
+        foreach span $open {
+            lassign $span low high
+            if {$fy1 <= $low || $fy0 >= $high} {
+                lappend left $span
+                continue
+            }
+            if {$fy0 > $low} {
+                lappend left [list $low $fy0]
+            }
+            if {$fy1 < $high} {
+                lappend left [list $fy1 $high]
+            }
+        }
+        set open $left
+    }
+    foreach span $open {
+        set blockage [odb::dbBlockage_create $block $x0 [lindex $span 0] $x1 [lindex $span 1]]
+        $blockage setSoft
+        incr blockages
+    }
+}
+puts "macros.tcl: [llength $fences] configuration fences, $blockages soft blockages over the channels"

@@ -15,17 +15,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump mesh
-# Peak power is estimated at 160 mW: about 17 mW in each tile (7,600
-# flip-flops clocked at 1.5 GHz, at about 2 uW each with their share of the
-# tree, and accumulators that add every cycle), 14 mW in the top's own logic
-# and 3 mW in each sram. Each bump of a rail feeds 5,000 um2, 13 mA on average
-# and about twice that over the west column. Most of the drop arises in the
-# mesh around the pads, so M8 and M9 get all the metal that their rules allow:
+# Each bump of a rail feeds 5,000 um2. Most of the drop arises in the mesh
+# around the pads, so M8 and M9 get all the metal that their rules allow:
 # straps of 2 um, the widest, at a pair pitch of 6.25 um, the closest that
 # keeps 1 um between wide straps. A third of each layer then carries each
-# rail, and the estimate placed on the floorplan drops about 1.4% from the
-# bumps to the column's cells and 0.6% to the tiles' pins, against the 1.8%
-# that the top's grid may take.
+# rail. Below them the drop gathers in the west column, where the four srams
+# draw a fifth of the top's own power from a strip 8 um wide.
 set bump [lindex [bump_sites $die_width $die_height] 0]
 set pair_pitch [expr {$::bump_pitch / 8}]
 set strap_width 2.0
@@ -44,23 +39,55 @@ set m9_offset [strap_offset [lindex $bump 0] $core_x $pair_pitch]
 set m8_offset [strap_offset [lindex $bump 1] $core_y $pair_pitch]
 
 # The M6 pitch is stretched from 5.4 um so that the first pair lies in the rows
-# of the south lane strip and the last in those of the north strip.
+# of the south lane strip and the last in those of the north strip. Of the
+# pitches near 5.4 um, the first is taken that keeps every pair at least
+# 1 um from the tiles' top and bottom edges: a pair along an edge ends too
+# close to the tile's obstruction at its corners.
 set strip_top [expr {$::env(LANE_STRIP_WIDTH) - $::env(MACRO_ROWS_HALO_Y)}]
 set first_pair [expr {($core_y + $strip_top) / 2 - $core_y}]
 set m6_span [expr {$core_top - $core_y - 2 * $first_pair}]
-set m6_pitch [format %.3f [expr {$m6_span / round($m6_span / 5.4)}]]
+set edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pmu_tile"} {
+        set box [$inst getBBox]
+        lappend edges [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
+    }
+}
+set nearest [expr {round($m6_span / 5.4)}]
+set m6_pitch ""
+foreach count [list $nearest [expr {$nearest - 1}] [expr {$nearest + 1}] [expr {$nearest - 2}] [expr {$nearest + 2}]] {
+    set pitch [expr {$m6_span / $count}]
+    set clear 1
+    for {set pair 0} {$pair <= $count} {incr pair} {
+        set centre [expr {$core_y + $first_pair + $pair * $pitch}]
+        foreach edge $edges {
+            if {abs($centre - $edge) < 1.0 + 0.336} {
+                set clear 0
+            }
+        }
+    }
+    if {$clear} {
+        set m6_pitch [format %.3f $pitch]
+        break
+    }
+}
+if {$m6_pitch eq ""} {
+    utl::error FLW 907 "pdn.tcl: no M6 pitch near 5.4 um keeps the pairs off the tiles' edges"
+}
 set m6_offset [format %.3f [expr {$first_pair - 0.192}]]
 
 # top grid
-# M7 crosses every M6 supply pin of the tiles and every M6 strap of the rows,
-# and leaves four fifths of the layer to the top's signals.
+# M7 crosses every M6 supply pin of the tiles and every M6 strap of the rows
+# at a pitch of 2.7 um, with the widest straps that its rules allow, and M5
+# ties the rows at the same pitch. M7 keeps three fifths of its tracks for
+# the top's signals, which use a twentieth of them.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
     -offset $m6_offset
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.2
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing \
     -pitch $pair_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing \
@@ -79,10 +106,13 @@ define_pdn_grid -name tiles -macro -cells pmu_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # srams
-# Each sram draws 3 mW through its M4 supply pins, which M5 straps at 1.08 um
-# cross. The grid keeps no halo, so that the rows beside the stack keep their
-# vias up to the straps.
+# Each sram draws its current through its M4 supply pins, which M5 straps at
+# 1.08 um cross, and M6 straps at 1.536 um carry it to every M7 strap over
+# the macro. The grid keeps no halo, so that the rows beside the stack keep
+# their vias up to the straps.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 0
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 1.536 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,9 +1,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TOP_STAGE).odb $::env(TOP_STAGE).sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set database $::env(TOP_DATABASE)
+read_db $database
+set stage $::env(TOP_STAGE)
+set clocked [expr { $stage in { cts route final } }]
+if { $clocked } {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(TOP_SDC)
+source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
-set placed [expr { [string index $::env(TOP_STAGE) 0] >= 3 }]
-if { $placed } {
+set placed [expr { $stage ne "floorplan" }]
+set routed [expr { $stage in { route final } }]
+if { $clocked } {
+    set_propagated_clock [all_clocks]
+}
+if { $routed } {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner [file rootname $database].spef
+    }
+} elseif { $placed } {
     estimate_parasitics -placement
 }
 
@@ -99,7 +117,7 @@ foreach row [$block getRows] {
 }
 
 lappend figures \
-    stage $::env(TOP_STAGE) \
+    stage $stage \
     cells $total \
     logic_cells $logic_cells \
     registers [dict get $count register] \

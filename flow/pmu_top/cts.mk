@@ -1,0 +1,22 @@
+# The tree is built of LVT cells, as in the tile, which keeps its insertion
+# delay and with it the spread under the derates low. The bound on skew
+# leaves the tiles most of the specification's skew over their counter flops.
+# The upper half of the tree's levels gets the wide rule, not the nets into
+# the tiles: beside the column, the gcell at tile 0's clock pin holds one
+# wide track only.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+	BUFx16f_ASAP7_75t_L INVx4_ASAP7_75t_L INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 30 -apply_ndr half
+
+# srams off the clock net ahead of the tree, on buffers beside its leaves after it
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# the constraints are read again behind the tree, where the port budgets
+# take their reference register, and timing is repaired there
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# margins kept by every repair from here on, for the extraction at sign-off (ps)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8

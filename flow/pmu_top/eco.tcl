@@ -1,0 +1,160 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TOP_ECO_SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(TOP_ECO_SPEF_[string toupper $corner])
+}
+
+# A miss is a slack below the margin that the flow's repairs keep, since the
+# sign-off timing of one corner a session reads a few ps apart from this one.
+proc eco_misses {} {
+    dict create \
+        setup [expr {[worst_slack -max] < $::env(SETUP_SLACK_MARGIN)}] \
+        hold [expr {[worst_slack -min] < $::env(HOLD_SLACK_MARGIN)}] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]
+}
+
+proc eco_report {label} {
+    puts [format "eco %s: setup %.1f ps (%.1f total), hold %.1f ps, slew %d, capacitance %d, fanout %d" $label \
+        [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# cells and nets as they stand, to find what the repairs touched
+proc eco_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc eco_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+    }
+    return $pins
+}
+
+# extracted wires of the layout as it stands, for every corner
+define_process_corner -ext_model_index 0 X
+proc eco_extract {round} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/eco_$round.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_repair {misses} {
+    remove_fillers
+    global_route -start_incremental
+    set cells_before [eco_cells]
+    set pins_before [eco_pins]
+    if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
+        repair_design
+    }
+    if {[dict get $misses setup]} {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    }
+    if {[worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
+    if {[worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    }
+
+    # only new and resized cells move in legalizing
+    set changed {}
+    set locked {}
+    set cells_after [eco_cells]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # wires of every net whose pins changed or moved are routed again
+    set cells_after [eco_cells]
+    dict for {name cell} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+            dict set changed $name 1
+        }
+    }
+    set rerouted 0
+    set pins_after [eco_pins]
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[$net isSpecial]} {
+            continue
+        }
+        set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed [[$iterm getInst] getName]]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco: [dict size $changed] cells changed, $rerouted nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+}
+
+# Rounds of repair and routing, each judged on the wires extracted after the
+# round before. The first round judges the parasitics that were given.
+eco_report before
+set misses [eco_misses]
+if {![tcl::mathop::+ {*}[dict values $misses]]} {
+    puts "eco: nothing to repair, the layout stays as it is"
+    set out [open $::env(RESULTS_DIR)/unchanged w]
+    puts $out $::env(TOP_ECO_SOURCE)
+    close $out
+    exit
+}
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+    eco_repair $misses
+    eco_extract $round
+    eco_report "after round $round"
+    set misses [eco_misses]
+    if {![tcl::mathop::+ {*}[dict values $misses]]} {
+        break
+    }
+}
+
+# the variant's finishing steps start from here
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force [file rootname $::env(TOP_ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,27 @@
+# die
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export TILE_CHANNEL_WIDTH = 10.8
+export LANE_STRIP_WIDTH = 4.32
+export COLUMN_UTILIZATION = 50
+# cell area of the top with scan, repairs, tree and hold buffers over that of
+# the synthesis netlist, as the first routed runs measured it
+export TOP_GROWTH = 1.5
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+# scan flops in place of the plain ones
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+
+# tiles, srams, pins and soft blockages over the channels
+# the macro placer then finds every macro placed, and with no halo it adds no
+# blockage of its own
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+
+# power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
