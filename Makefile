@@ -46,7 +46,7 @@ model:
 # constraints on the placed layouts, the layout checks that the pending list
 # may excuse, and the equivalence of the last netlists
 CI := build/ci
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
 ci:

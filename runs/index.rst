@@ -45,6 +45,30 @@ core. A record of each run that decided something follows the table.
      - 5,007
      - 30,854
      - 67.7%
+   * - top-trial
+     - 096fbb7
+     - pmu_top
+     - placement
+     - +8.2
+     - 0
+     - -10.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 1,601
+     - 10,827
+     - 33.7% (west column)
+   * - top-route
+     - 8335758
+     - pmu_top
+     - ECO on the routed top, GDS
+     - +12.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,305
+     - 24,917
+     - 49.9% (west column)
 
 Records
 -------
@@ -54,3 +78,5 @@ Records
 
    tile_trial
    tile_signoff
+   top_route
+   hierarchy_checks
