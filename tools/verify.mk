@@ -218,4 +218,6 @@ eqcheck-top-layout:
 	$(call verify_need,TOP_RTL)
 	$(call eqcheck_synth,pmu_top,layout,$(EQCHECK_TOP_SYNTH_ENV))
 	$(call eqcheck_layout,pmu_top,$(call eqcheck_databases,pmu_top),$(EQCHECK_TOP_ODB))
+	@tools/eqcheck/tie_box_pins.py pmu_tile scan_in 8 $(EQCHECK)/pmu_top_layout/in/netlist.v \
+		$(EQCHECK)/pmu_top_layout/in/netlist.v
 	$(call eqcheck_run,pmu_top,layout,$(TOP_RTL),--remove-port scan_out)
