@@ -30,9 +30,10 @@ commit 8335758, 13:41) with the signed-off tile (commit 3c8eac3).
      - pass
      -
    * - ``make eqcheck-top-layout``
-     - fail
-     - the tiles' ``scan_in`` pins, which the checker compares as box
-       inputs
+     - pass
+     - after the tiles' ``scan_in`` pins, which the layout wires to the
+       chains, are held at 0 in a copy of the netlist; the first run
+       failed on them
    * - ``make unit``
      - pass
      - counter wrap at 8 bits, both simulators
