@@ -16,7 +16,7 @@ eight times.
 
 **The design is not signed off.** Every sign-off check of `pmu_tile` passes (SIGNOFF PASS,
 run `tile-signoff`). `pmu_top` is routed, meets setup and hold in both
-modes, and passes LVS, but its grid drops 2.53% against its 1.8%
+modes, and passes DRC and LVS, but its grid drops 2.53% against its 1.8%
 share of the IR budget, two equivalence items fail on the tiles' rewired
 scan inputs, its mutants are 23 of 30 against 26, and flat timing across
 the hierarchy misses by 29.3 ps of setup and 2.8 ps of hold.
