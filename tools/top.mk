@@ -29,10 +29,12 @@ TOP_TILE_CHAINS := $(TILE_FINAL)/scan_chains.tsv
 TOP_RAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 TOP_RAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# the tile's cell choices hold at the top too
+# The tile's cell choices hold at the top too. The layout steps take no SLVT
+# buffers either: the repairs would else spend them on the thousands of nets
+# into the tiles, past the specification's cap of a quarter of the cells.
 TOP_VT := $(TILE_VT)
 TOP_SYNTH_DONT_USE := $(TILE_SYNTH_DONT_USE)
-TOP_DONT_USE := $(TILE_DONT_USE)
+TOP_DONT_USE := $(TILE_DONT_USE) BUF*_ASAP7_75t_SL
 
 # the router's own settings for placement come in a hook of their own
 TOP_ORFS = $(call orfs,$(TOP_FLOW)/config.mk,$(TOP_BUILD)) \
@@ -216,6 +218,9 @@ top-checks: $(TOP_BUILD)/pmu_top_placed.def $(TOP_FINAL)/pmu_top.def
 		scripts/check_slvt $$def > $(TOP_BUILD)/checks/$$name.slvt.txt 2>&1; \
 		echo "$$name: $$(tail -1 $(TOP_BUILD)/checks/$$name.floorplan.txt), $$(tail -1 $(TOP_BUILD)/checks/$$name.slvt.txt)"; \
 	done
+	scripts/check_top_floorplan $(TOP_FINAL)/pmu_top.def --lef $(TOP_TILE_LEF) --flow-config $(TOP_FLOW)/config.mk \
+		> $(TOP_BUILD)/checks/final.floorplan.txt
+	scripts/check_slvt $(TOP_FINAL)/pmu_top.def > $(TOP_BUILD)/checks/final.slvt.txt
 
 # sign-off of the final layout: the layout's checks after each layout, and
 # the whole run
