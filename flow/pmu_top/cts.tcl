@@ -27,10 +27,10 @@ proc clock_port_of {net} {
 }
 
 # srams on the register tree
-# The clock pins of a sram load about as much as fifteen flops, too much to
-# add to a leaf of the tree. Each sram gets a buffer of its own, a sibling of
-# the leaf buffer whose driver stands nearest to its clock pins, so that it
-# is clocked with the flops around it.
+# The two clock pins of a sram load 50 fF, as much as a hundred flops, too
+# much to add to a leaf of the tree. Each sram gets a buffer of its own, a
+# sibling of the leaf buffer that stands nearest to its clock pins, so that
+# it is clocked with the flops around it.
 set leaves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
@@ -93,6 +93,45 @@ dict for {name pins} $srams {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# tile clock pins
+# The tree balances each tile's pin with its insertion delay against every
+# other sink, and leaves the near tiles' pins up to 50 ps ahead of the far
+# ones. The skew over the counter flops of all eight tiles is the tiles' own
+# plus the spread at their pins, so buffers go in front of the early pins
+# until each lies within a few picoseconds of the latest.
+proc tile_clock_arrival {tile} {
+    with_output_to_variable report { report_arrival -scene slow -digits 2 [get_pins u_tile$tile/clk] }
+    if {![regexp {\(clk \^\) r ([0-9.]+):} $report -> early]} {
+        error "cts.tcl: no clock arrival at u_tile$tile/clk"
+    }
+    return $early
+}
+set latest 0.0
+for {set tile 0} {$tile < 8} {incr tile} {
+    set latest [expr {max($latest, [tile_clock_arrival $tile])}]
+}
+for {set tile 0} {$tile < 8} {incr tile} {
+    set added 0
+    while {$added < 6} {
+        set early [expr {$latest - [tile_clock_arrival $tile]}]
+        if {$early < $::env(TILE_CLOCK_MATCH)} {
+            break
+        }
+        set buffer [insert_buffer -buffer_cell $::env(TILE_CLOCK_BUFFER) -load_pins [get_pins u_tile$tile/clk] \
+            -buffer_name clkbuf_tile${tile}_ -net_name clknet_tile${tile}_]
+        estimate_parasitics -placement
+        # a buffer that leaves the pin further off than it was goes again
+        if {abs($latest - [tile_clock_arrival $tile]) > $early} {
+            remove_buffers [get_name $buffer]
+            estimate_parasitics -placement
+            break
+        }
+        incr added
+    }
+    puts [format "cts: u_tile%d/clk %.1f ps after the latest tile pin, %d buffers added" $tile \
+        [expr {[tile_clock_arrival $tile] - $latest}] $added]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -3,8 +3,9 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export TILE_CHANNEL_WIDTH = 10.8
 export LANE_STRIP_WIDTH = 4.32
 export COLUMN_UTILIZATION = 50
-# cell area of the top with scan, repairs, tree and hold buffers over that of
-# the synthesis netlist, as the first routed runs measured it
+# growth of the top's own cell area from the synthesis netlist to the routed
+# layout, with scan, repairs, the tree and hold buffers; the column holds
+# this much, and the lane and channel buffers stand outside it
 export TOP_GROWTH = 1.5
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16

@@ -10,4 +10,5 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
 export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_R
+# the tile's own chains, for the table of the top's
 export SCAN_TILE_TABLE ?= $(PROJECT_DIR)/build/pmu_tile/final/scan_chains.tsv
