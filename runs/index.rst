@@ -69,6 +69,18 @@ core. A record of each run that decided something follows the table.
      - 3,305
      - 24,917
      - 49.9% (west column)
+   * - top-final
+     - 082aece
+     - pmu_top
+     - ECO on the routed top, GDS
+     - +4.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,739
+     - 27,400 logic, 91,544 with fill and taps
+     - 49.9% (west column)
 
 Records
 -------
@@ -79,4 +91,5 @@ Records
    tile_trial
    tile_signoff
    top_route
+   top_final
    hierarchy_checks
