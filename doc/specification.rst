@@ -379,6 +379,15 @@ channel between the rows, and the top places no cells in them. The SRAMs
 stand in the west column with their pins towards the packer and the AXI
 writer.
 
+The die follows from the tile's outline. Its height is two tiles, one
+channel between the rows and a lane strip of 4.32 um at each die edge for
+the lane port buffers. The column is sized for the top's own cells after
+scan, repair and hold buffering at about half of its rows, and the four
+SRAMs stand in one stack at its east side, centred on the die height,
+because a stack at the north corner gave the worst IR drop. In run
+``top-final`` the die is 543.24 x 197.64 um, the column 36.5 um wide and
+49.9% full, and every channel 10.8 um wide.
+
 Each channel, between tiles and between a row and its die edge, is at
 most 12 um wide. The channels carry the ring hops, the trigger and
 configuration broadcast, the clock and the scan chains. The strips at the
