@@ -30,3 +30,10 @@ seconds = echo $$(( $$(date +%s) - $(1) )) > $(2)
 
 .PHONY: FORCE
 FORCE:
+
+# the four tools of the project, before anything runs
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

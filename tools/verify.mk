@@ -16,7 +16,7 @@ SIMULATE = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREAD
 
 .PHONY: unit fourstate fourstate-tile-rtl fourstate-top-rtl fourstate-tile-netlist fourstate-top-netlist
 .PHONY: fourstate-tile-layout fourstate-top-layout
-.PHONY: eqcheck-tile eqcheck-top eqcheck-tile-layout eqcheck-top-layout
+.PHONY: equiv-tile equiv-top equiv-tile-layout equiv-top-layout
 
 # counter wrap, in the simulator and in Verilator
 UNIT_BENCH := tests/cases/pmu_counter_wrap_tb.sv
@@ -173,7 +173,7 @@ EQCHECK_TOP_SYNTH_ENV = SYNTH_VT='$(TOP_VT)' SYNTH_DONT_USE='$(TOP_SYNTH_DONT_US
 	SYNTH_MACRO_LIBS='$(TOP_TILE_SLOW_LIB) $(TOP_RAM_LIB)' SYNTH_MACRO_LEFS='$(TOP_TILE_LEF) $(TOP_RAM_LEF)' \
 	SYNTH_SLVT_MAX=$(TILE_SLVT_MAX) SYNTH_SDC=$(TOP_SDC) SYNTH_RTL='$(TOP_RTL)'
 
-eqcheck-tile: $(EQCHECK_TILE_NETLIST)
+equiv-tile: $(EQCHECK_TILE_NETLIST)
 	$(call verify_need,TILE_RTL)
 	$(call verify_need,TILE_SDC)
 	$(call eqcheck_synth,pmu_tile,synth,$(EQCHECK_TILE_SYNTH_ENV))
@@ -182,7 +182,7 @@ eqcheck-tile: $(EQCHECK_TILE_NETLIST)
 	@cp $(EQCHECK_TILE_NETLIST) $(EQCHECK)/pmu_tile_synth/in/netlist.v
 	$(call eqcheck_run,pmu_tile,synth,$(TILE_RTL),$(if $(COUNTERS),-G COUNTERS=$(COUNTERS)))
 
-eqcheck-top: $(EQCHECK_TOP_NETLIST)
+equiv-top: $(EQCHECK_TOP_NETLIST)
 	$(call verify_need,TOP_RTL)
 	$(call verify_need,TOP_SDC)
 	$(call eqcheck_synth,pmu_top,synth,$(EQCHECK_TOP_SYNTH_ENV))
@@ -208,13 +208,13 @@ define eqcheck_layout
 	@rm $(EQCHECK)/$(1)_layout/in/full.v
 endef
 
-eqcheck-tile-layout:
+equiv-tile-layout:
 	$(call verify_need,TILE_RTL)
 	$(call eqcheck_synth,pmu_tile,layout,$(EQCHECK_TILE_SYNTH_ENV))
 	$(call eqcheck_layout,pmu_tile,$(call eqcheck_databases,pmu_tile),$(EQCHECK_TILE_ODB))
 	$(call eqcheck_run,pmu_tile,layout,$(TILE_RTL),--remove-port scan_out $(if $(COUNTERS),-G COUNTERS=$(COUNTERS)))
 
-eqcheck-top-layout:
+equiv-top-layout:
 	$(call verify_need,TOP_RTL)
 	$(call eqcheck_synth,pmu_top,layout,$(EQCHECK_TOP_SYNTH_ENV))
 	$(call eqcheck_layout,pmu_top,$(call eqcheck_databases,pmu_top),$(EQCHECK_TOP_ODB))
