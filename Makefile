@@ -49,23 +49,23 @@ CI := build/ci
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
-ci:
+ci: tools-present
 	signoff run signoff/pmu_tile.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/tile_function
 	signoff run signoff/pmu_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
 	$(MAKE) unit fourstate-tile-rtl fourstate-top-rtl
 	$(MAKE) tile-eco tile-views tile-checks
 	signoff run signoff/pmu_tile.toml --early $(TILE_DEFS)/3_place.def --out $(CI)/tile_early
 	signoff run signoff/pmu_tile.toml --only $(SIGNOFF_LAYOUT) --out $(CI)/tile_layout
-	$(MAKE) eqcheck-tile-layout
+	$(MAKE) equiv-tile-layout
 	$(MAKE) top-eco top-checks
 	signoff run signoff/pmu_top.toml --early $(TOP_BUILD)/pmu_top_placed.def --out $(CI)/top_early
 	signoff run signoff/pmu_top.toml --only $(SIGNOFF_LAYOUT) --out $(CI)/top_layout
-	$(MAKE) eqcheck-top-layout
+	$(MAKE) equiv-top-layout
 
 # sign-off of both levels from a clean build, with every own check; it goes on
 # past a failure and lists what failed at the end
 SIGNOFF_STEPS := tile-eco tile-views tile-checks tile-signoff top-eco top-checks top-signoff \
-	unit fourstate flat-timing skew scan-shift eqcheck-tile eqcheck-top eqcheck-tile-layout eqcheck-top-layout
+	unit fourstate flat-timing skew scan-shift equiv-tile equiv-top equiv-tile-layout equiv-top-layout
 
 signoff:
 	@failed=""; \

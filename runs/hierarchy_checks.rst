@@ -26,10 +26,10 @@ commit 8335758, 13:41) with the signed-off tile (commit 3c8eac3).
      - fail on the top's layout netlist
      - RTL and synthesized netlists of both levels and the tile's layout
        pass; the top's ``scan_out`` is unknown in functional mode
-   * - ``make eqcheck-tile``, ``eqcheck-top``, ``eqcheck-tile-layout``
+   * - ``make equiv-tile``, ``equiv-top``, ``equiv-tile-layout``
      - pass
      -
-   * - ``make eqcheck-top-layout``
+   * - ``make equiv-top-layout``
      - pass
      - after the tiles' ``scan_in`` pins, which the layout wires to the
        chains, are held at 0 in a copy of the netlist; the first run
