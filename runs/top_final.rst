@@ -67,3 +67,11 @@ Sign-off output, run without ``drc``:
    ERROR record       runs/signoff.csv has no row for pmu_top
 
 and of ``drc`` alone: ``PASS drc 3 of 3 items passed`` on 220 windows.
+
+Recorded run
+------------
+
+A whole run with ``--record`` on the same layout (``top-record``) gave 28
+checks passed, ``mutants`` open and only the stale pending row of the
+record itself failing, which was then removed. Its figures are in
+``runs/signoff.csv`` and an excerpt in ``signoff/reports/pmu_top.txt``.

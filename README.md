@@ -17,8 +17,8 @@ eight times.
 **The design is not signed off.** Every sign-off check of `pmu_tile`
 passes (SIGNOFF PASS, run `tile-signoff`). `pmu_top` is routed and every
 sign-off check of its final layout passes (setup, hold, IR drop, DRC, LVS,
-equivalence) except two: its mutants are 23 of 30 caught against 26, and
-its figures are not yet recorded. Of the own checks, flat timing across the
+equivalence) except mutants, which are 23 of 30 caught against 26 (run
+`top-record`, 28 checks passed). Of the own checks, flat timing across the
 hierarchy misses by 29.3 ps of setup and 2.8 ps of hold, and the four-state
 check of the stitched top finds `scan_out` unknown in functional mode.
 `signoff/pending` lists each open item with its figure. The RTL was frozen
