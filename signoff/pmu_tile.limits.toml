@@ -32,3 +32,9 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"
+
+# outline at RTL freeze: 68% of the L-shaped core for the frozen cell area,
+# 1.3:1, with one row pair of rounding
+[[goal]]
+figure = "die_area_um2"
+max = 10400

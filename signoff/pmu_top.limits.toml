@@ -68,3 +68,9 @@ max = 0
 [[goal]]
 figure = "bench_trigger_load_cycles"
 max = 4
+
+# outline at RTL freeze: two rows of four tiles at the tile's outline, channels
+# of about 11 um, the lane strips and the west column
+[[goal]]
+figure = "die_area_um2"
+max = 108100
