@@ -285,6 +285,33 @@ response other than OKAY sets IRQ_STATUS.AXI_ERR and counts in
 AXI_ERR_COUNT, and the writer goes on. The data of that burst are counted
 as written.
 
+The writer decides one burst at a time. A burst at offset O holds L
+records, where L is the smallest of:
+
+* the records in the FIFO that no earlier burst holds, counted three cycles
+  before the decision;
+* the free records, (RD_PTR - O - 32) modulo BUF_SIZE, divided by 32;
+* the records up to the next 512-byte boundary;
+* 16.
+
+The smallest of the last three is the burst's full length. While the packer
+builds a snapshot, from the first beat of tile 7's packet at the receiver
+until the last record of the snapshot has entered the FIFO, the writer
+issues only bursts of full length and waits for records otherwise. Once the
+packer is idle, it flushes the waiting records in a shorter burst. Because
+the count is three cycles old, that burst can leave out the last record of
+the snapshot, which then follows in a burst of its own.
+
+A decision needs WRITER_EN, a BUF_SIZE other than 0, no address waiting for
+``awready``, fewer than 4 bursts without their write response, and an L of
+at least 1. No decision is made in the three cycles after a decision, or in
+the four cycles after the data phase of a write to CTRL, BUF_BASE_LO,
+BUF_BASE_HI, BUF_SIZE or RD_PTR, so that every decision sees the new
+pointers and settings. ``awvalid`` rises at the edge that ends the decision
+cycle. ``awaddr`` and ``awlen`` change only at that edge and hold the last
+burst while ``awvalid`` is 0. They are 0 from the second edge at which
+``rst_n`` is sampled low until the first burst after reset.
+
 When the FIFO is full the receiver withholds credits, so the ring stops
 and the snapshot stays in flight. Later triggers are skipped and counted.
 No record is dropped. A take while the FIFO is full, with no snapshot in
@@ -296,11 +323,32 @@ Registers
 All registers are 32 bits wide. Every access with ``hsize`` other than 2,
 at any address, receives the two-cycle ERROR response and changes nothing.
 A 32-bit access to an address outside the map reads 0 and ignores writes,
-with an OKAY response. Reads insert one wait state and writes none, except
-in the tile window: there a write inserts none once the tiles are out of
-reset and reaches the tile two edges after its data phase, and a read
-inserts up to 8 wait states. While the tiles are still in reset, tile
-window accesses wait. Bursts are accepted as a series of single transfers.
+with an OKAY response. Bursts are accepted as a series of single transfers.
+
+Every access inserts a fixed number of wait states, the cycles of its data
+phase in which ``hreadyout`` is 0. ``hreadyout`` is 1 in every other cycle.
+
+.. list-table:: Wait states
+   :header-rows: 1
+
+   * - Access
+     - Wait states
+   * - 32-bit read outside the tile window
+     - 1
+   * - 32-bit write outside the tile window
+     - 0
+   * - 32-bit read in the tile window
+     - 6
+   * - 32-bit write in the tile window
+     - 0, and 1 when its address phase is in the first cycle after reset
+   * - ``hsize`` other than 2
+     - 1, with ``hresp`` 1 in both cycles of the ERROR response
+
+The tiles leave reset two edges after the slave, so a tile window write in
+the first cycle after reset waits one cycle for them. A tile read passes the
+configuration stage beside the tile in both directions, which gives it 6
+wait states in every cycle after reset. A tile window write reaches the tile
+two edges after its data phase.
 
 When hardware sets an IRQ_STATUS bit in the same cycle in which software
 clears it, the bit stays set. The timer gives its first trigger INTERVAL
