@@ -252,3 +252,51 @@ top-figures:
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# Views of the top for the chip, one corner a session like the tile's, from
+# the final layout. The flow's configuration names no typical libraries, so
+# the session gets the platform's with the tile's and the sram's views.
+TOP_VIEWS := $(TOP_BUILD)/abstract
+TOP_TYPICAL_LIB_FILES = $$(TC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_TYPICAL_LIB)) $(TOP_RAM_LIB)
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,pmu_top.lef pmu_top_slow.lib pmu_top_fast.lib pmu_top_typical.lib \
+	pmu_top_slow.spef pmu_top_fast.spef pmu_top_func.sdc pmu_top_shift.sdc)
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_FILES)
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/views.sum,$(TOP_SDC) $(TOP_FLOW)/views.tcl,))
+
+$(TOP_VIEWS)/pmu_top_%.lib: $(TOP_FINAL)/pmu_top.odb $(TOP_STAMPS)/views.sum
+	@mkdir -p $(@D)
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+		TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIB_FILES)' TOP_VIEWS_ODB=$(abspath $<) \
+		TOP_VIEWS_SPEF=$(abspath $(TOP_FINAL)/pmu_top.spef) TOP_VIEWS=$(abspath $(@D))
+	@test -s $@ || { echo "$@ was not written, see $(TOP_LOGS)/base/views_$*.log"; exit 1; }
+
+$(TOP_VIEWS)/pmu_top.lef: $(TOP_VIEWS)/pmu_top_slow.lib
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
+
+# The platform has one set of extraction rules, so both corners get the same wires.
+$(TOP_VIEWS)/pmu_top_slow.spef $(TOP_VIEWS)/pmu_top_fast.spef: $(TOP_FINAL)/pmu_top.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# constraints of each mode, resolved on the final layout of each level
+HANDOFF_SDC_RUN = run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) CORNERS=slow HANDOFF_MODE=$*
+
+$(TOP_VIEWS)/pmu_top_%.sdc: $(TOP_FINAL)/pmu_top.odb $(TOP_SDC) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(TOP_ORFS) $(HANDOFF_SDC_RUN) RUN_LOG_NAME_STEM=handoff_sdc_$* HANDOFF_ODB=$(abspath $<) \
+		HANDOFF_SPEF=$(abspath $(TOP_FINAL)/pmu_top.spef) HANDOFF_CONSTRAINTS=$(abspath $(TOP_SDC)) \
+		HANDOFF_SDC=$(abspath $@)
+	@test -s $@ || { echo "$@ was not written, see $(TOP_LOGS)/base/handoff_sdc_$*.log"; exit 1; }
+
+$(TILE_VIEWS)/pmu_tile_%.sdc: $(TILE_FINAL)/pmu_tile.odb $(TILE_SDC) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(TILE_ORFS) $(HANDOFF_SDC_RUN) RUN_LOG_NAME_STEM=handoff_sdc_$* HANDOFF_ODB=$(abspath $<) \
+		HANDOFF_SPEF=$(abspath $(TILE_FINAL)/pmu_tile.spef) HANDOFF_CONSTRAINTS=$(abspath $(TILE_SDC)) \
+		HANDOFF_SDC=$(abspath $@)
+	@test -s $@ || { echo "$@ was not written, see $(TILE_LOGS)/base/handoff_sdc_$*.log"; exit 1; }
