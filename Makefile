@@ -75,11 +75,26 @@ signoff:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every step passed"
 
-# hand-off views of both levels
+# Hand-off views of both levels from their final layouts, listed with the
+# run that made them: make handoff RUN=NAME. The tile's views are those in
+# its abstract folder, which the top was built on.
 HANDOFF := build/handoff
+HANDOFF_TILE_USED := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS)
+HANDOFF_TILE := $(TILE_FINAL)/pmu_tile.gds $(addprefix $(TILE_VIEWS)/,pmu_tile.lef pmu_tile_slow.lib \
+	pmu_tile_typical.lib pmu_tile_fast.lib pmu_tile.v pmu_tile_slow.spef pmu_tile_fast.spef \
+	pmu_tile_func.sdc pmu_tile_shift.sdc)
+HANDOFF_TOP := $(TOP_FINAL)/pmu_top.gds $(TOP_FINAL)/pmu_top.v $(TOP_VIEW_FILES)
 
-handoff: tile-views top-eco
-	@mkdir -p $(HANDOFF)/pmu_tile $(HANDOFF)/pmu_top
-	cp $(TILE_FINAL)/pmu_tile.gds $(TILE_VIEW_FILES) $(HANDOFF)/pmu_tile/
-	cp $(TOP_FINAL)/pmu_top.gds $(TOP_FINAL)/pmu_top.def $(wildcard $(TOP_FINAL)/pmu_top.v $(TOP_FINAL)/pmu_top*.spef $(TOP_FINAL)/pmu_top.sdc) $(HANDOFF)/pmu_top/
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(RUN),)
+$(error name the run of the hand-off, as in make handoff RUN=release)
+endif
+endif
+
+handoff: tile-views top-views $(HANDOFF_TILE) $(HANDOFF_TOP)
+	scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF) \
+		--tile-files $(HANDOFF_TILE) --top-files $(HANDOFF_TOP) \
+		--tile-layout $(TILE_FINAL)/pmu_tile.def --top-layout $(TOP_FINAL)/pmu_top.def \
+		--tile-signoff $(TILE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
+		--top-stamps $(TOP_STAMPS)/import.sum $(TOP_STAMPS)/gds.sum --tile-used $(HANDOFF_TILE_USED)
 	ls -l $(HANDOFF)/pmu_tile $(HANDOFF)/pmu_top
