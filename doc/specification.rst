@@ -405,6 +405,18 @@ connects down to the tiles' M6 pins. Supply enters through bumps on a
 so that bumps of one rail are 70.7 um apart. Each bump is modelled as
 source points on the M9 straps under its pad.
 
+The pad is taken as a square of 16 um, about a third of the pitch, with
+three source points on each strap of its rail whose centre lies under it.
+Current enters the grid only under the pads, so a larger pad would take in
+more straps and read a smaller drop. The pad is therefore kept smaller
+than the pads that bumps at a 50 um pitch usually land on, so that the
+modelled drop errs on the high side until the package's bump drawing is
+known. With straps of 2 um, those of each rail 6.25 um apart, a 16 um pad
+covers three straps of its own rail, the outer one 7.8 um from the pad's
+centre with about 1.2 um of its width under the pad. A pad below 15.6 um
+covers two and reads a higher drop. The pad must not be enlarged without
+that drawing.
+
 The peak workload is all lanes firing 3 in each cycle, with a drain and
 the AXI writer running, at one trigger each 512 cycles. Power and IR drop
 are computed at the slow corner, with each SRAM counted at 3 mW.
