@@ -305,6 +305,8 @@ else:
         ends = reached_ports(scan_cells[node])
         if ends != {f"scan_out[{k}]"}:
             report.miss("chains", f"chain {k} ends at {', '.join(sorted(ends)) or 'no port'}, not scan_out[{k}]")
+        elif not fnmatch.fnmatchcase(node, target["scan_end_flops"]):
+            report.miss("chain_ends", f"chain {k} ends on {node}, which reset does not clear")
     extra = [name for name in following if name.startswith("scan_in[")
              and int(name[8:-1]) >= target["scan_chains"]]
     report.figure("scan_chains", sum(1 for length in lengths if length) + len(extra))

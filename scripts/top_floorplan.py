@@ -134,6 +134,40 @@ if not lane_ports:
 if wrong_side:
     report.miss("pins", f"{len(wrong_side)} ports off their edge, first {wrong_side[0]}")
 
+# scan chains end in a tile chain
+ends = {}
+for term in block.getBTerms():
+    found = re.fullmatch(r"scan_out\[(\d+)\]", plain(term.getName()))
+    if not found:
+        continue
+    net = term.getNet()
+    driver = None
+    for _ in range(64):
+        if net is None:
+            break
+        outputs = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(outputs) != 1:
+            break
+        driver = outputs[0]
+        master = driver.getInst().getMaster().getName()
+        if not (master.startswith("BUF") or master.startswith("HB")):
+            break
+        inputs = [iterm for iterm in driver.getInst().getITerms()
+                  if iterm.isInputSignal() and iterm.getNet() is not None]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    source = "nothing" if driver is None else \
+        f"{plain(driver.getInst().getName())}/{driver.getMTerm().getName()}"
+    inst_name = "" if driver is None else plain(driver.getInst().getName())
+    in_tile = driver is not None and inst_name in {name[k] for k in tiles} \
+        and driver.getMTerm().getName().startswith(target["scan_end_pin"] + "[")
+    ends[int(found.group(1))] = (in_tile, source)
+report.figure("scan_outputs", len(ends))
+if len(ends) != target["scan_chains"]:
+    report.miss("chain_ends", f"{len(ends)} scan_out ports, expected {target['scan_chains']}")
+for chain, (in_tile, source) in sorted(ends.items()):
+    if not in_tile:
+        report.miss("chain_ends", f"scan_out[{chain}] is driven by {source}, not by a tile's chain")
+
 # routing layers
 check_layers(report, block, target["top_signal_layer"], args.flow_config)
 

@@ -116,6 +116,21 @@ proc scan_order {flops start_y {window 10.0}} {
     return $order
 }
 
+# In functional mode scan_out shows the last flop of its chain, so that flop
+# must be one that reset clears, or the port stays unknown after reset. The
+# last flop of the order that matches SCAN_END_FLOPS moves to the end, which
+# costs one hop within the last strip.
+proc scan_end_on_reset {order chain} {
+    set pattern $::env(SCAN_END_FLOPS)
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {[string match $pattern [[lindex $order $index] getName]]} {
+            set last [lindex $order $index]
+            return [linsert [lreplace $order $index $index] end $last]
+        }
+    }
+    error "scan_chains.tcl: chain $chain has no flop that matches $pattern to end on"
+}
+
 # Stitches the scan flops into chains by location: the flops are cut into
 # bands of equal count from south to north, chain k takes band k from
 # scan_in[k] and ends on scan_out[k], with a buffer at each port.
@@ -141,6 +156,7 @@ proc scan_stitch {count} {
 
         set scan_in [scan_port scan_in\[$chain\]]
         set order [scan_order $band [lindex [scan_port_centre $scan_in] 1]]
+        set order [scan_end_on_reset $order $chain]
 
         if {[$scan_in getNet] eq "NULL"} {
             $scan_in connect [odb::dbNet_create $block scan_in\[$chain\]]

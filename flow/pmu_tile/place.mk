@@ -9,3 +9,6 @@ export PLACE_DENSITY = 0.74
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
+# scan_out shows the last flop of its chain in functional mode, so each chain
+# ends on a counter flop, which the group's reset stage clears
+export SCAN_END_FLOPS = *.u_counter.count*

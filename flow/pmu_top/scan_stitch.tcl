@@ -198,14 +198,17 @@ lset members($reference_chain) 0 [list [lindex $main $nearest]]
 incr room($reference_chain) -[llength [lindex $main $nearest]]
 
 # Each clk unit goes to the segment that it lengthens least, of a chain that
-# has room, nearest first.
+# has room, nearest first. The last segment, from the last tile to the
+# output port, takes none: scan_out then shows the tile chain's last flop,
+# which reset clears, where a top flop without reset would leave it unknown
+# in functional mode.
 set offers {}
 set index 0
 foreach unit $main {
     set where [scan_centre [lindex $unit 0]]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set segment 0
-        foreach ends $segments($chain) {
+        foreach ends [lrange $segments($chain) 0 end-1] {
             lassign $ends from to
             set detour [expr {[stitch_distance $from $where] + [stitch_distance $where $to] - [stitch_distance $from $to]}]
             lappend offers [list $detour $index $chain $segment]
@@ -236,7 +239,7 @@ for {set index 0} {$index < [llength $main]} {incr index} {
         }
     }
     set unit [lindex $main $index]
-    lset members($best) end [linsert [lindex $members($best) end] end $unit]
+    lset members($best) end-1 [linsert [lindex $members($best) end-1] end $unit]
     incr room($best) -[llength $unit]
 }
 
