@@ -4,19 +4,165 @@ Integration
 ``pmu_top`` is delivered as one hard macro that contains the eight
 hardened ``pmu_tile`` instances, the top's own logic and four SRAMs. It
 takes the event lanes of the eight shader clusters on its south and north
-edges and everything else on its west edge. The ports, registers and
-their behaviour are defined in the interface manual (Interface), and the
-structure and sizes in the specification (Specification).
+edges and everything else on its west edge. The tile is delivered as well,
+as the block that the top was built and signed off on. The ports,
+registers and their behaviour are defined in the interface manual
+(Interface), and the structure and sizes in the specification
+(Specification). Timing figures of the last runs are collected in the
+timing report (Timing report).
+
+Positions are in um from the lower left corner of the level's outline.
+Figures of the top's layout are from run ``top-final`` (commit 082aece),
+and figures of the tile's layout from run ``tile-signoff`` (commit
+3c8eac3), whose floorplan, pins and constraints have not changed since.
+
+Hand-off views
+--------------
+
+``make handoff RUN=NAME`` builds the views of both levels from their
+final layouts and copies them into ``build/handoff/pmu_tile`` and
+``build/handoff/pmu_top``. Each folder holds a ``MANIFEST`` that gives
+for every file its contents, source, SHA-256, the run name and the commit,
+and whether a sign-off run judged that layout. The hand-off stops when the
+top was built on other tile views than those handed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - final layout, the top's with the tiles merged in (the SRAMs have no
+       layout of their own)
+   * - ``NAME.lef``
+     - abstract with pins, supply pins, and every layer that the level uses
+       blocked over its whole outline
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), one corner a session, from the constraints without
+       driving cells
+   * - ``NAME.v``
+     - final netlist with scan, the top's with the tiles as instances
+   * - ``NAME_slow.spef``, ``NAME_fast.spef``
+     - parasitics of the final layout, the same file for both corners,
+       because the platform has one set of extraction rules
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - constraints of each mode, resolved by the timer on the final layout
+       (ps and fF)
+
+The committed constraints choose their mode by ``SIGNOFF_MODE`` and take
+the reference pin of each port budget from a helper of the sign-off
+command. The handed-off constraints are written with both resolved, so
+they read in any timer together with the netlist and the SPEF. Their
+reference pin is the port register whose clock arrival at SS is nearest
+the mean. The views are written in the flow's mode, which times ``func``
+with ``scan_en`` free, so the models also carry the scan arcs.
+
+For flat timing the top's netlist is linked with ``pmu_tile.v`` and each
+level's SPEF is read, the tile's once for each instance.
+
+Top
+---
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 543.24 x 197.64 um. All signal pins are 0.024 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``ahb_*``
+     - west
+     - M4
+     - y 4.66 to 71.42
+   * - ``irq``, ``rst_n``, ``scan_en``
+     - west
+     - M4
+     - y 72.10 to 73.49
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - M4
+     - y 74.21 to 95.76
+   * - ``trig_in``, ``clk``, ``tref_clk``, ``tref_rst_n``
+     - west
+     - M4
+     - y 96.48 to 99.46
+   * - ``axi_*``
+     - west
+     - M4
+     - y 100.94 to 193.20
+   * - ``ev_inc[1023:0]``, tiles 0 to 3
+     - south
+     - M5
+     - x 39.36 to 530.54, bits rising from west to east
+   * - ``ev_inc[2047:1024]``, tiles 4 to 7
+     - north
+     - M5
+     - x 38.45 to 529.58, bits rising from east to west
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - straps over the whole die (Power and bumps)
+
+Tile t takes ``ev_inc[256t+255:256t]``, and its 256 pins lie on the die
+edge directly below (tiles 0 to 3) or above (tiles 4 to 7) the tile. The
+lanes reach the tile through buffers only, so each cluster's event bus
+should arrive at the edge beside its tile.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the block's port registers,
+because the clusters and the fabric are clocked from the same tree as the
+block. An input budget is the time after that clock edge that the outside
+may take before the signal reaches the pin. An output budget is the time
+that the outside needs after the pin before its capturing edge. The
+minimum input delay is 0 for hold, so an input may change right after the
+clock edge at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - ``func``
+     - ``shift``
+   * - ``ahb_*``, ``rst_n``, ``trig_in``, ``irq``
+     - in and out
+     - 360 ps
+     - 360 ps
+   * - ``axi_*``
+     - in and out
+     - 330 ps
+     - 330 ps
+   * - ``ev_inc[2047:0]``
+     - in
+     - 300 ps
+     - 300 ps
+   * - ``scan_in``, ``scan_out``
+     - in and out
+     - 100 ps (not sampled)
+     - 400 ps
+
+Inputs are timed as driven by a BUFx4_ASAP7_75t_R and outputs with a
+10 fF load, with a maximum transition of 250 ps. ``tref_rst_n`` has a
+maximum delay of 2 ns to its synchronizer and no budget, and ``scan_en``
+is static in both modes.
 
 Clocks
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Function
-     - Shift
+     - ``func``
+     - ``shift``
      - Source
    * - ``clk``
      - 1.5 GHz (666.667 ps)
@@ -31,10 +177,30 @@ Clocks
 
 The event lanes, ``trig_in``, the AHB-Lite port and the AXI4 port are
 synchronous to ``clk``. The block has no clock output and no generated
-clock. In shift mode the tester drives both clock ports at 100 MHz.
+clock. Both clocks are timed with 20 ps of setup and 8 ps of hold
+uncertainty.
+
+.. list-table:: Mean clock arrival from the clock port, run top-record
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - TT
+     - FF
+   * - top's own ``clk`` registers
+     - 406.1 ps
+     - 307.3 ps
+     - 250.9 ps
+   * - ``tref_clk`` registers
+     - 68.3 ps
+     - 50.1 ps
+     - 40.2 ps
+
+The counter flip-flops of the eight tiles are clocked 449 to 479 ps after
+the ``clk`` port at SS, 30.1 ps apart at most (run ``hierarchy-checks``).
 
 Resets
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -70,16 +236,191 @@ After ``rst_n`` software sets BUF_BASE_LO, BUF_BASE_HI and BUF_SIZE, the
 lane selects and enables of the tiles and, if the timer is used, INTERVAL.
 It then sets CTRL to accept triggers and start the writer.
 
-Port budgets
-------------
+The writer keeps up to 4 bursts of up to 16 beats outstanding. At one
+trigger each 512 cycles it writes 104 beats in 512 cycles, so the write
+responses must return within about 64 / (104 / 512), or about 315
+cycles (210 ns), on average to sustain that rate.
 
-Budgets count from the mean clock arrival at the block's port registers,
-because the clusters and the fabric are clocked from the same tree as the
-block. An input budget is the time after that clock edge that the outside
-may take before the signal reaches the pin. An output budget is the time
-that the outside needs after the pin before its capturing edge. The
-minimum input delay is 0 for hold, so an input may change right after the
-clock edge at the port registers.
+Scan
+~~~~
+
+The tester holds ``rst_n`` and ``tref_rst_n`` high and ``scan_en`` at 1,
+and drives ``clk`` and ``tref_clk`` at 100 MHz from one edge. Inputs
+change and ``scan_out`` is sampled on the falling edge. Every flip-flop
+is an SDFHx*_ASAP7 whose QN output feeds the chain, so some chains invert
+their data (Output below).
+
+.. list-table:: Chains of run top-final
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+     - Tile chains in each
+     - Output
+   * - 0 to 3
+     - 4,045
+     - 4 of 955
+     - inverted
+   * - 4 to 7, 12 to 15
+     - 4,040
+     - 4 of 954
+     - not inverted
+   * - 8 to 11
+     - 4,044
+     - 4 of 955
+     - not inverted
+
+Each chain strings four tile chains and about 225 of the top's own
+flip-flops, 64,676 in all, so a full load takes 4,045 shift cycles
+(40.45 us). Chain 7 holds the 133 ``tref_clk`` flip-flops together,
+between two lockup latches (DLLx1_ASAP7), ``scan_lockup_clk`` ahead of
+them and ``scan_lockup_tref`` behind them. Each latch opens on the
+falling edge of the clock of the flip-flop ahead of it. No chain ends on
+a synchronizer's first stage. The chains are stitched in the layout, so
+the RTL drives ``scan_out`` to 0 and only the netlist shifts.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The supply pins are the top's M9 straps, 2 um wide and running north to
+south over the whole die, with a VSS and a VDD strap in each 6.25 um
+(VSS from x 3.433, VDD from x 6.558). M8 runs east to west at the same
+pitch. VDD and VSS enter through bumps on a 50 um square grid centred on
+the die, in a checkerboard, so bumps of one rail are 70.7 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - Value
+   * - grid
+     - 11 columns by 4 rows, 44 bumps, 16 um pads
+   * - first bump, VDD
+     - (21.62, 23.82)
+   * - columns
+     - x 21.62 to 521.62
+   * - rows
+     - y 23.82, 73.82, 123.82, 173.82
+   * - rail
+     - VDD where column plus row is even, VSS where it is odd
+
+Each bump is modelled in the IR analysis as source points on the M9
+straps under its pad (``signoff/pmu_top_sources.toml``). The static IR
+drop inside the block is held to 3% of the supply at 1.25 times peak
+power, which is 2.4% at peak power, of which the top's grid takes 1.8%
+and each tile 0.6%. The peak workload is all lanes firing 3 in each
+cycle, with a drain and the AXI writer running at one trigger each 512
+cycles. Drop outside the block, in the bumps and the package, is not
+part of this budget.
+
+Tile
+----
+
+Outline and notch
+~~~~~~~~~~~~~~~~~
+
+The tile's bounding box is 115.884 x 89.1 um. Its north-east quarter
+(x 57.942 to 115.884, y 44.55 to 89.1) is the notch, which holds no cell
+of the tile, no tile wire and no tile supply strap on M1 to M6. It is kept
+for the cluster's thermal sensor, which may use the device layers and M1
+to M6 there. The top's grid on M7 to M9 crosses every notch, and a few of
+the top's M7 signal wires cross four of them. Both abstracts block their
+whole outline, so the notch does not show in them. A sensor is placed by
+merging its layout into the top's within the notch.
+
+.. list-table:: Notches in the top
+   :header-rows: 1
+
+   * - Tile
+     - Orientation
+     - Notch (x, y)
+   * - ``u_tile0``
+     - R0
+     - 94.470 to 152.412, 48.870 to 93.420
+   * - ``u_tile1``
+     - R0
+     - 221.142 to 279.084, 48.870 to 93.420
+   * - ``u_tile2``
+     - R0
+     - 347.814 to 405.756, 48.870 to 93.420
+   * - ``u_tile3``
+     - R0
+     - 474.534 to 532.476, 48.870 to 93.420
+   * - ``u_tile4``
+     - R180
+     - 416.556 to 474.498, 104.220 to 148.770
+   * - ``u_tile5``
+     - R180
+     - 289.884 to 347.826, 104.220 to 148.770
+   * - ``u_tile6``
+     - R180
+     - 163.212 to 221.154, 104.220 to 148.770
+   * - ``u_tile7``
+     - R180
+     - 36.540 to 94.482, 104.220 to 148.770
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``ev_inc[255:0]``
+     - south
+     - M5
+     - x 2.83 to 113.95, bit 0 westmost
+   * - ``ring_in_valid``, ``ring_in_last``, ``ring_in_data[63:0]``,
+       ``ring_in_credit``
+     - west
+     - M4
+     - y 1.15 to 12.00
+   * - ``rst_n``, ``trig``, ``trig_skip``, ``tile_id[2:0]``, ``cfg_sel``,
+       ``cfg_wr``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
+     - west
+     - M4
+     - y 12.43 to 43.68
+   * - ``clk``
+     - west
+     - M4
+     - y 44.54
+   * - ``cfg_rdata[31:0]``
+     - west
+     - M4
+     - y 45.55 to 78.05
+   * - ``scan_en``, ``scan_in[7:0]``
+     - west
+     - M4
+     - y 79.10 to 87.50
+   * - ``ring_out_valid``, ``ring_out_last``, ``ring_out_data[63:0]``,
+       ``ring_out_credit``
+     - east, below the notch
+     - M4
+     - y 1.34 to 38.74
+   * - ``scan_out[7:0]``
+     - east, below the notch
+     - M4
+     - y 39.31 to 43.25
+   * - ``VDD``, ``VSS``
+     - top face
+     - M6
+     - straps (Supply)
+
+The ring input of each tile faces the ring output of the tile upstream
+across a channel, so a ring hop is a straight run. The tiles of the top's
+row 1 are turned by 180 degrees, so there the ring runs from east to west.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the external share of the 666.7 ps period, counted from the
+mean clock arrival at the tile's port registers, in both modes. The
+minimum input delay is 0. Inputs are timed as driven by a
+BUFx4_ASAP7_75t_R and outputs with a 5 fF load, with a maximum transition
+of 250 ps.
 
 .. list-table::
    :header-rows: 1
@@ -87,120 +428,87 @@ clock edge at the port registers.
    * - Ports
      - Direction
      - Budget
-   * - ``ahb_*``, ``rst_n``, ``trig_in``, ``irq``
-     - in and out
-     - 360 ps
-   * - ``axi_*``
-     - in and out
-     - 330 ps
-   * - ``ev_inc[2047:0]``
+     - What the top must provide
+   * - ``ev_inc``
      - in
      - 300 ps
+     - lane buffers from the die edge only
+   * - ``rst_n``, ``trig``, ``trig_skip``
+     - in
+     - 450 ps
+     - a register in the top, up to 500 um of channel
+   * - ``cfg_sel``, ``cfg_wr``, ``cfg_addr``, ``cfg_wdata``, ``tile_id``
+     - in
+     - 200 ps
+     - a register beside the tile's configuration pins
+   * - ``cfg_rdata``
+     - out
+     - 450 ps
+     - a register beside the tile
+   * - ``ring_*``
+     - in and out
+     - 400 ps
+     - the neighbouring tile's ring register, up to 150 ps of wire
    * - ``scan_in``, ``scan_out``
      - in and out
-     - 400 ps of the 10 ns shift cycle
+     - 400 ps
+     - the neighbouring chain
+   * - ``scan_en``
+     - in
+     - static
+     - a buffer tree, timed in the flow only
 
-Inputs are timed as driven by a BUFx4_ASAP7_75t_R and outputs with a
-10 fF load. ``tref_rst_n`` has no budget, and ``scan_en`` is static in
-both modes.
+Clock
+~~~~~
 
-The clock arrival at the lane registers is estimated at 380 to 480 ps
-after the ``clk`` port, so a budget taken from the port instead would be
-wrong by that much.
+The tile has one clock pin, ``clk``, whose tree reaches 7,636
+flip-flops, most of them behind the 16 group clock gates. The mean clock arrival at its
+registers, driven by a BUFx4_ASAP7_75t_R at the pin, is 179.0 ps at SS,
+129.7 ps at TT and 103.1 ps at FF, with 7.8 ps of skew (run
+``tile-signoff``). The Liberty views carry the insertion delay as minimum
+and maximum clock tree paths, and the top balances its tree to them. The
+tile's tree is built with a skew bound of 30 ps, which leaves the top most
+of the 120 ps allowed over the counter flip-flops of all eight tiles.
 
-The writer keeps up to 4 bursts of up to 16 beats outstanding. At one
-trigger each 512 cycles it writes 104 beats in 512 cycles, so the write
-responses must return within about 64 / (104 / 512), or about 315
-cycles (210 ns), on average to sustain that rate.
+Supply
+~~~~~~
 
-Placement
----------
+The tile's supply pins are horizontal M6 straps, 0.288 um wide, in pairs
+at a pitch of 5.4 um (VSS from y 1.449, VDD from y 1.833). Below the notch
+they run the full width (x 1.08 to 114.804), and above it across the west
+half (x 1.08 to 57.87). The tile has 8 VDD and 8 VSS straps of each
+length, and one more VSS strap at the top of the west half.
 
-The block is a rectangle with a west column for the top's logic and the
-SRAMs, and the tiles in two rows of four east of it. Each tile has a
-notch at one corner, kept free for its cluster's thermal sensor, and both
-rows' notches face the channel between the rows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tiles
-     - Row
-     - Orientation
-     - Lane bus
-   * - 0 to 3, west to east
-     - south
-     - unrotated
-     - south edge, ``ev_inc`` bits rising from west to east
-   * - 4 to 7, east to west
-     - north
-     - rotated by 180 degrees
-     - north edge, ``ev_inc`` bits rising from east to west
-
-Tile t takes ``ev_inc[256t+255:256t]``, and its 256 pins lie on the die
-edge directly below (tiles 0 to 3) or above (tiles 4 to 7) the tile. The
-lanes reach the tile through buffers only, so each cluster's event bus
-should arrive at the edge beside its tile. All other ports are on the
-west edge. Signals are routed on M1 to M7 inside the block, and M8 and M9
-carry its supply grid.
-
-Power
------
-
-VDD and VSS enter through bumps on a 50 um square grid over the whole
-outline, in a checkerboard, so bumps of one rail are 70.7 um apart. The
-block's grid runs on M8 and M9 and connects down to the tiles' supply pins
-on M6. The static IR drop inside the block is held to 3% of the supply at
-1.25 times peak power. That is 2.4% at peak power, of which the top's grid
-takes 1.8% and each tile 0.6%. The peak workload is all lanes firing 3 in
-each cycle, with a drain and the AXI writer running at one trigger each
-512 cycles. Each SRAM is counted at 3 mW, which is an assumption and not
-a figure of its model. Drop outside the block, in the bumps and the
-package, is not part of this budget.
+The tile expects a grid above it that crosses every M6 strap. The top runs
+M7 straps 0.544 um wide at a pitch of 2.7 um over the tiles, joined to
+the M6 pins by V6 arrays at a cut pitch of 0.34 by 0.08 um, since arrays
+at the default pitch break the cut spacing rule. Within the tile, the
+drop from its M6 pins to its cells is held to 0.6% of the supply at peak
+power.
 
 Scan
-----
+~~~~
 
-.. list-table::
-   :header-rows: 1
+The tile has 8 chains from ``scan_in`` on the west edge to ``scan_out``
+on the east edge. Chains 0 to 3 hold 955 flip-flops and chains 4 to 7
+hold 954. Every clock gate's test enable is on ``scan_en``.
 
-   * - Port
-     - Use
-   * - ``scan_en``
-     - 1 while shifting, 0 in normal operation
-   * - ``scan_in[15:0]``
-     - chain inputs
-   * - ``scan_out[15:0]``
-     - chain outputs
+Estimates
+---------
 
-The block has 16 chains, which string the 8 chains of each tile and the
-top's own flip-flops, with lockup latches where a chain passes between
-``tref_clk`` and ``clk`` flip-flops. Both clocks shift at 100 MHz. The
-chains are stitched in the layout, so the RTL drives ``scan_out`` to 0 and
-only the netlist shifts.
+These figures rest on assumptions or on abstract models, and are
+estimates:
 
-Hand-off views
---------------
-
-The hand-off views of the tile and the top are these.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-   * - GDS
-     - final layout, the top's with the tiles merged in
-   * - LEF
-     - abstract with pins, obstructions and supply pins
-   * - Liberty
-     - timing model for each sign-off corner
-   * - Netlist
-     - final Verilog netlist with scan
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - constraints for each mode (``func``, ``shift``)
-
-Timing through the SRAMs rests on their single abstract timing view, so
-the Liberty figures of the top are estimates.
+* Timing through the four SRAMs rests on their single typical timing view,
+  derated by 10%, so the top's figures for paths that touch them, and the
+  top's Liberty views there, are estimates.
+* Each SRAM is counted at 3 mW in power and IR drop, an assumption and
+  not a figure of its model.
+* The top's Liberty views leave out the exceptions with ``-to`` (the
+  crossings between ``clk`` and ``tref_clk``), so the model is tighter
+  than the layout on those paths.
+* The top is signed off on the tile's Liberty views. Flat timing across
+  the hierarchy misses by 29.3 ps of setup on ``ev_inc`` into the far
+  tiles' lane registers and 2.8 ps of hold on a scan hop (run
+  ``hierarchy-checks``), so the top's own figures are not yet borne out
+  flat (Timing report).
