@@ -57,7 +57,7 @@ def describe(level, path):
     raise HandoffError(f"{path}: no description for this kind of file")
 
 
-def signoff_note(folder, layout):
+def signoff_note(folder, layout, views=()):
     report = os.path.join(folder, "report.json")
     if not os.path.isfile(report):
         return f"no sign-off run in {folder}"
@@ -67,6 +67,13 @@ def signoff_note(folder, layout):
         return f"the sign-off run in {folder} names no {layout}"
     if judged != digest(layout):
         return f"the sign-off run in {folder} judged another layout than {layout}"
+    # the run hashes its inputs when it ends, and times its own copy of the layout
+    timed = os.path.join(folder, "layout", "final.def")
+    if os.path.isfile(timed) and digest(timed) != judged:
+        return f"the sign-off run in {folder} timed an earlier layout than {layout}, which was rewritten during the run"
+    other = [path for path in views if data["inputs"].get(path) not in (None, digest(path))]
+    if other:
+        return f"the sign-off run in {folder} judged this layout with other {', '.join(other)}"
     return f"the sign-off run in {folder} judged this layout: SIGNOFF {data['verdict']}"
 
 
@@ -144,7 +151,7 @@ def main():
                      f"the top of this hand-off was built on {used}"])
         write_level("pmu_top", options.top_files, os.path.join(options.out, "pmu_top"), options.run, commit,
                     [f"layout {options.top_layout}, sha256 {digest(options.top_layout)}",
-                     signoff_note(options.top_signoff, options.top_layout),
+                     signoff_note(options.top_signoff, options.top_layout, options.tile_used),
                      f"built on the tile's {used} of this hand-off"])
     except (HandoffError, OSError, subprocess.CalledProcessError) as error:
         print(f"handoff: FAIL, {error}", file=sys.stderr)
