@@ -20,6 +20,7 @@ package pmu_ref_pkg;
   localparam int BUFFER_ALIGN = 512;
   localparam int MAX_BURSTS = 4;
   localparam int MAX_BURST_BEATS = 16;
+  localparam int TILE_READ_WAITS = 6;
 
   // top registers
   localparam logic [15:0] REG_ID = 16'h000;
@@ -152,6 +153,17 @@ package pmu_ref_pkg;
     if (r == 0)
       return header_record(packet[0], timestamp, snapshot, time_valid);
     return count_record(packet, r);
+  endfunction
+
+  // bus timing
+  function automatic int ahb_wait_states(bit write, bit narrow, bit tile, bit first_cycle);
+    if (narrow)
+      return 1;
+    if (tile && !write)
+      return TILE_READ_WAITS;
+    if (tile && first_cycle)
+      return 1;
+    return write ? 0 : 1;
   endfunction
 
   // one tile: configuration, counting and snapshot state

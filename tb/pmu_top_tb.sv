@@ -340,6 +340,7 @@ module pmu_top_tb;
   bit address_valid;
   bit data_valid;
   int data_start;
+  int data_waits;
   int address_start;
   int request_start;
   bit error_first;
@@ -706,8 +707,11 @@ module pmu_top_tb;
         end else if (error_first) begin
           fail("ERROR response withdrawn");
         end
-        check_wait_states(cycle - data_start);
+        if (cycle - data_start == data_waits + 1)
+          check_wait_states(cycle - data_start);
       end else begin
+        if (cycle - 1 - data_start <= data_waits)
+          check_wait_states(cycle - 1 - data_start);
         if (narrow && !(ahb_hresp && error_first))
           fail($sformatf("%0d-byte access to %h ended without the two-cycle ERROR response", 1 << data_phase.size,
                          data_phase.address));
@@ -728,6 +732,8 @@ module pmu_top_tb;
       data_phase = address_phase;
       data_valid = 1'b1;
       data_start = cycle;
+      data_waits = ahb_wait_states(data_phase.write, data_phase.size != 3'd2, tile_window(data_phase.address),
+                                   cycle == release_edge + 1);
       address_valid = 1'b0;
     end
   endtask
@@ -736,16 +742,11 @@ module pmu_top_tb;
     return address >= TILE_WINDOW && address < TILE_WINDOW + 16'h800;
   endfunction
 
+  // ahb_hreadyout of a data phase, low for exactly its wait states
   task automatic check_wait_states(int waits);
-    int limit = 1;
-    if (tile_window(data_phase.address))
-      limit = (cycle - release_edge < 12) ? 24 : 8;
-    else if (data_phase.write)
-      limit = 0;
-    if (data_phase.size != 3'd2)
-      limit = 8;
-    if (waits > limit)
-      fail($sformatf("%0d wait states on %s of %h", waits, data_phase.write ? "a write" : "a read", data_phase.address));
+    if (waits != data_waits)
+      fail($sformatf("%0d wait states on %s of %h, expected %0d", waits, data_phase.write ? "a write" : "a read",
+                     data_phase.address, data_waits));
   endtask
 
   task automatic ahb_drive();
@@ -1586,15 +1587,20 @@ module pmu_top_tb;
     end
   endtask
 
-  task automatic reset_with_access(int length, bit tile_first);
+  // the first access after reset: a top register, a tile register read, or a tile register write
+  task automatic reset_with_access(int length, int first);
     @(negedge clk);
     reset_hold = length;
     while (!in_reset)
       @(negedge clk);
-    if (tile_first) begin
+    if (first == 1) begin
       void'(ahb_push(1'b0, tile_address(5, 0), '0, 3'd2, 1'b1));
       void'(ahb_push(1'b1, tile_address(3, CFG_TILE_CTRL), 32'h1, 3'd2, 1'b1));
       void'(ahb_push(1'b0, tile_address(3, CFG_TILE_CTRL), '0, 3'd2, 1'b1));
+    end else if (first == 2) begin
+      void'(ahb_push(1'b1, tile_address(6, 1), 32'h76543210, 3'd2, 1'b1));
+      void'(ahb_push(1'b1, tile_address(1, CFG_TILE_CTRL), 32'h1, 3'd2, 1'b1));
+      void'(ahb_push(1'b0, tile_address(6, 1), '0, 3'd2, 1'b1));
     end else begin
       void'(ahb_push(1'b1, REG_CTRL, 32'h4, 3'd2, 1'b1));
       void'(ahb_push(1'b0, REG_CTRL, '0, 3'd2, 1'b1));
@@ -1623,7 +1629,7 @@ module pmu_top_tb;
     wait_cycles(20);
     trigger_pin();
     wait_cycles(150);
-    reset_with_access(8, 1'b0);
+    reset_with_access(8, 0);
     check_counts();
     start(16384);
     snapshot_round(40);
@@ -1635,7 +1641,7 @@ module pmu_top_tb;
     trigger_pin();
     while (records_written < 20)
       @(negedge clk);
-    reset_with_access(8, 1'b1);
+    reset_with_access(8, 1);
     w_chance = 100;
     b_delay = 0;
     check_counts();
@@ -1645,7 +1651,17 @@ module pmu_top_tb;
     // during the wait states of a tile register read
     void'(ahb_push(1'b0, tile_address(6, CFG_TILE_INFO), '0, 3'd2, 1'b1));
     wait_cycles(2);
-    reset_with_access(8, 1'b1);
+    reset_with_access(8, 1);
+    start(16384);
+    snapshot_round(30);
+    wait_quiet();
+    check_counts();
+
+    // in mid-drain, then a tile register write in the first cycle
+    trigger_pin();
+    wait_cycles(90);
+    reset_with_access(8, 2);
+    check_counts();
     start(16384);
     snapshot_round(30);
     wait_quiet();
@@ -1713,7 +1729,7 @@ module pmu_top_tb;
       trigger_pin();
       wait_cycles(60 + 80 * n);
       fork
-        reset_with_access(8, n[0]);
+        reset_with_access(8, n % 2);
         begin
           #(n * 0.9 * period_ns);
           set_tref_reset(1'b1);
