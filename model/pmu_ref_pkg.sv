@@ -166,6 +166,15 @@ package pmu_ref_pkg;
     return write ? 0 : 1;
   endfunction
 
+  // records that a burst at offset may hold: the free space before the read
+  // pointer, the rest of its 512-byte block and the burst limit
+  function automatic int burst_limit(int offset, int read_offset, int size);
+    int free = ((read_offset - offset - RECORD_BYTES + 2 * size) % size) / RECORD_BYTES;
+    int block = (BUFFER_ALIGN - offset % BUFFER_ALIGN) / RECORD_BYTES;
+    int limit = (free < block) ? free : block;
+    return (limit < MAX_BURST_BEATS) ? limit : MAX_BURST_BEATS;
+  endfunction
+
   // one tile: configuration, counting and snapshot state
   class tile_model;
     int tile;

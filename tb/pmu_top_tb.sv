@@ -101,6 +101,9 @@ module pmu_top_tb;
   localparam int SURE_IN_FLIGHT = 390;
   // records that can be held outside the FIFO once the ring has delivered a snapshot
   localparam int RECORD_SLACK = 4;
+  // the packer is surely building a take's snapshot from this many cycles after its trigger
+  // until SURE_IN_FLIGHT
+  localparam int PACKING_FROM = 12;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
@@ -368,6 +371,11 @@ module pmu_top_tb;
   int last_w_cycle;
   int last_aw_cycle;
   bit aw_waiting;
+  bit aw_previous;
+  logic [47:0] aw_last;
+  int short_bursts [$];
+  int rd_ptr_before;
+  int rd_ptr_changed;
   logic [63:0] aw_held;
   bit w_waiting;
   logic [256:0] w_held;
@@ -484,6 +492,8 @@ module pmu_top_tb;
     buffer_base = '0;
     buffer_size = 0;
     rd_ptr = 0;
+    rd_ptr_before = 0;
+    rd_ptr_changed = -NEVER;
     issue_ptr = 0;
     acked_ptr = 0;
     acked_cycle.delete();
@@ -506,6 +516,9 @@ module pmu_top_tb;
     last_w_cycle = cycle;
     last_aw_cycle = cycle;
     aw_waiting = 1'b0;
+    aw_previous = 1'b0;
+    aw_last = '0;
+    short_bursts.delete();
     w_waiting = 1'b0;
     b_waiting = 1'b0;
   endtask
@@ -575,6 +588,8 @@ module pmu_top_tb;
       fail($sformatf("ahb_hreadyout %b in reset", ahb_hreadyout));
     if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0)
       fail($sformatf("axi_awvalid %b axi_wvalid %b in reset", axi_awvalid, axi_wvalid));
+    if (cycle >= first_low_edge + 2 && {axi_awaddr, axi_awlen} !== '0)
+      fail($sformatf("axi_awaddr %h axi_awlen %0d in reset", axi_awaddr, axi_awlen));
     if (cycle >= first_low_edge + 4 && irq !== 1'b0)
       fail($sformatf("irq %b in reset", irq));
   endtask
@@ -836,13 +851,19 @@ module pmu_top_tb;
       REG_BUF_BASE_HI: buffer_base[39:32] = data[7:0];
       REG_BUF_SIZE: begin
         buffer_size = int'(data) & ~511;
+        rd_ptr_before = rd_ptr;
+        rd_ptr_changed = complete;
         rd_ptr = 0;
         issue_ptr = 0;
         acked_ptr = 0;
         acked_cycle.push_back(complete);
         acked_value.push_back(0);
       end
-      REG_RD_PTR: rd_ptr = int'(data) & ~31;
+      REG_RD_PTR: begin
+        rd_ptr_before = rd_ptr;
+        rd_ptr_changed = complete;
+        rd_ptr = int'(data) & ~31;
+      end
       default: ;
     endcase
   endtask
@@ -999,6 +1020,12 @@ module pmu_top_tb;
         buffer_full = 0;
       else if (writer_stalled() && records_outstanding() > 0)
         buffer_full = 1;
+
+      // records wait in the FIFO and no snapshot is being packed, so the writer stops only on a full buffer
+      if (free >= RECORD_BYTES && value[STATUS_FIFO_EMPTY] === 1'b0 && writer_stalled() && ctrl[CTRL_WRITER_EN] &&
+          request_start - ctrl_changed > 8 && request_start - rd_ptr_changed > 8)
+        fail($sformatf("writer idle with records in the FIFO and %0d bytes free at offset %h, RD_PTR %h", free,
+                       issue_ptr, rd_ptr));
     end
     expect_bit("STATUS.IN_FLIGHT", value[STATUS_IN_FLIGHT], in_flight);
     if (time_judged(edge_time[request_start % 1024]))
@@ -1109,6 +1136,14 @@ module pmu_top_tb;
       fail("write address changed before awready");
     if (w_waiting && (!axi_wvalid || {axi_wdata, axi_wlast} !== w_held))
       fail("write data changed before wready");
+    if (axi_awvalid && !aw_previous)
+      new_burst();
+    if (!axi_awvalid && {axi_awaddr, axi_awlen} !== aw_last)
+      fail($sformatf("axi_awaddr %h axi_awlen %0d with awvalid low, last burst %h %0d", axi_awaddr, axi_awlen,
+                     aw_last[47:8], aw_last[7:0]));
+    if (axi_awvalid)
+      aw_last = {axi_awaddr, axi_awlen};
+    aw_previous = axi_awvalid;
     aw_waiting = axi_awvalid && !axi_awready;
     aw_held = {axi_awaddr, axi_awlen, axi_awid, axi_awsize, axi_awburst, axi_awcache, axi_awprot};
     w_waiting = axi_wvalid && !axi_wready;
@@ -1132,6 +1167,33 @@ module pmu_top_tb;
       outstanding--;
       response_active = 1'b0;
     end
+  endtask
+
+  // a burst decided in the cycle before awvalid rose, against the read pointer of that cycle
+  task automatic new_burst();
+    int decision = cycle - 1;
+    int length = int'(axi_awlen) + 1;
+    int limit;
+    if (buffer_size == 0 || $isunknown(axi_awlen))
+      return;
+    limit = burst_limit(issue_ptr, (decision <= rd_ptr_changed) ? rd_ptr_before : rd_ptr, buffer_size);
+    if (length > limit)
+      fail($sformatf("burst of %0d records at offset %h, room for %0d", length, issue_ptr, limit));
+    if (length >= limit)
+      return;
+    short_bursts.push_back(decision);
+    if (last_take >= 0)
+      check_short_bursts(triggers[last_take].cycle);
+  endtask
+
+  // while a take's snapshot is being packed, bursts wait for their full length
+  task automatic check_short_bursts(int take_trigger);
+    foreach (short_bursts[i])
+      if (short_bursts[i] >= take_trigger + PACKING_FROM && short_bursts[i] <= take_trigger + SURE_IN_FLIGHT)
+        fail($sformatf("short burst decided in cycle %0d, while the take of cycle %0d was being packed",
+                       short_bursts[i], take_trigger));
+    while (short_bursts.size() != 0 && short_bursts[0] <= take_trigger + SURE_IN_FLIGHT)
+      void'(short_bursts.pop_front());
   endtask
 
   task automatic accept_address();
@@ -1298,6 +1360,7 @@ module pmu_top_tb;
     header_skip_total += skips;
     record = triggers[take];
     record.outcome = TAKE;
+    check_short_bursts(record.cycle);
 
     // timestamp of the take
     if (header[160] !== 1'b1 && record.valid_expect == 1)
@@ -1925,6 +1988,24 @@ module pmu_top_tb;
     reg_write(REG_CTRL, 32'h5);
     software_reads = 1'b1;
     wait_snapshots(5);
+    wait_quiet();
+    check_counts();
+
+    // a wrapped buffer whose read pointer stands at 1024 bytes fills up to its last free record
+    software_reads = 1'b0;
+    reg_write(REG_BUF_SIZE, 32'(buffer_size));
+    reg_write(REG_RD_PTR, 32'h800);
+    trigger_pin();
+    wait_cycles(700);
+    reg_check(REG_STATUS);
+    reg_write(REG_RD_PTR, 32'h400);
+    wait_cycles(100);
+    trigger_pin();
+    wait_cycles(700);
+    reg_check(REG_STATUS);
+    reg_check(REG_WR_PTR);
+    software_reads = 1'b1;
+    wait_snapshots(7);
     wait_quiet();
     check_counts();
   endtask
