@@ -4,8 +4,8 @@ Design review
 The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it and recomputing its budgets.
 Each row below is a fault that was shown with a failing case, and the
-specification carries its fix. Rows R11 to R13 are later cases, which the
-specification now covers as well. A bench run is written as
+specification carries its fix. Rows R11 to R15 are later cases, found
+while the blocks were closed, which the specification now covers as well. A bench run is written as
 ``LEVEL:TEST``, the run of the tile's or the top's testbench with
 ``+test=TEST``.
 
@@ -141,6 +141,30 @@ specification now covers as well. A bench run is written as
        71% local fill, estimate).
      - ``check_tile_floorplan`` (group regions)
      - routing, slack of the tile
+   * - R14
+     - Chains stitched by location end on whatever flop lies last. Four
+       tile chains ended on shadow flops and 15 of the top's 16 on top
+       flops without reset, so ``scan_out`` stayed unknown after reset in
+       functional mode in the four-state run of the stitched top.
+     - medium
+     - Each tile chain ends on a counter flop, which the group's reset
+       stage clears, and each top chain ends in the last tile of its loop.
+     - ``check_tile_floorplan`` and ``check_top_floorplan`` (chain ends),
+       four-state runs of every netlist
+     - none (the sign-off command does not trace chains)
+   * - R15
+     - Both levels count port budgets from the mean clock arrival at their
+       own registers. The top's tree clocked the tiles' registers about
+       50 ps after the top's, so every lane needed hold buffers at the top,
+       and flat timing, whose mean is over the tiles' registers, missed
+       setup by 29 ps on the lanes and hold by 3 ps on ``ahb_hrdata``.
+     - high
+     - The top's tree clocks each tile pin at the top's mean arrival less
+       the tile's insertion delay, and the top repairs hold only after
+       global routing. The specification no longer claims that buffers
+       alone carry the lane budget to the die edge.
+     - flat timing and skew of the final layouts
+     - slack of the top
 
 No fault was found in the drain of 392 beats at N = 96, the 104 records
 of a snapshot in the 128-record FIFO, the AXI writer's load of about a

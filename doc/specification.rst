@@ -392,8 +392,12 @@ Each channel, between tiles and between a row and its die edge, is at
 most 12 um wide. The channels carry the ring hops, the trigger and
 configuration broadcast, the clock and the scan chains. The strips at the
 die edges hold the lane buffers. The lanes pass from the die edge to the tile
-pins through buffers only, so the tile's lane budget also holds at the
-die edge.
+pins through buffers only. The tile's lane budget holds at the die edge
+only while the tiles' registers are clocked with the top's own, because
+each level counts its budgets from the mean clock arrival at its own
+registers. A tile clocked 50 ps later, as in run ``top-final``, needs hold
+buffers on every lane at the top, and these cost the lane that much setup
+in flat timing.
 
 Metal and power
 ~~~~~~~~~~~~~~~
@@ -419,7 +423,9 @@ that drawing.
 
 The peak workload is all lanes firing 3 in each cycle, with a drain and
 the AXI writer running, at one trigger each 512 cycles. Power and IR drop
-are computed at the slow corner, with each SRAM counted at 3 mW.
+are computed at the slow corner. The sign-off adds the specified 3 mW to
+each SRAM's own Liberty power (8.2 mW from its typical-only view), so each
+SRAM counts at about 11.2 mW and the top's drop errs on the high side.
 
 Clocking
 --------
@@ -437,6 +443,14 @@ The clusters and the memory fabric are clocked from the same tree as the
 block. Port budgets are therefore counted from the mean clock arrival at
 the port registers, at both levels, with a minimum input delay of 0 for
 hold.
+
+The top's tree clocks each tile pin at the mean arrival at the top's own
+registers less the tile's insertion delay, which the tile's timing view
+gives as about 165 ps at SS. The tiles' registers and the top's then share
+one mean arrival, so the budgets of both levels count from the same time
+and flat timing agrees with each level's own. Hold at the top is repaired
+after global routing, since the placement's estimate of the long nets to
+the tile pins puts the tiles about 30 ps later than extraction does.
 
 ``tref_clk`` clocks only the time counter and its reset synchronizer at
 the top. Its only path into ``clk`` is the Gray crossing, which carries a

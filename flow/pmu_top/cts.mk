@@ -12,8 +12,8 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 30 -apply_ndr half
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
-# tile clock pins matched to the latest, by buffers in front of the early
-# ones, to within about half a buffer's delay (ps)
+# tile clock pins brought to the top's mean arrival less the tile's insertion
+# delay, to within about half a buffer's delay (ps)
 export TILE_CLOCK_MATCH = 10
 export TILE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 

@@ -95,26 +95,50 @@ source $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # tile clock pins
-# The tree balances each tile's pin with its insertion delay against every
-# other sink, and leaves the near tiles' pins up to 50 ps ahead of the far
-# ones. The skew over the counter flops of all eight tiles is the tiles' own
-# plus the spread at their pins, so buffers go in front of the early pins
-# until each lies within a few picoseconds of the latest.
+# Each tile's registers must be clocked with the top's own, since the port
+# budgets at both levels count from the mean clock arrival at the registers,
+# and flat timing counts it over the tiles' registers. Tiles clocked later
+# than the top's registers make every lane and port need hold buffers at the
+# top, which flat timing sees as setup loss.
+# The tree builder balances each tile pin with the view's insertion delay, to
+# within about 25 ps. A pin that comes early gets buffers in front until it
+# lies at the top's mean arrival less that delay. Taking out the buffer in
+# front of a late pin was tried and left a wire with 220 ps of slew.
 proc tile_clock_arrival {tile} {
     with_output_to_variable report { report_arrival -scene slow -digits 2 [get_pins u_tile$tile/clk] }
-    if {![regexp {\(clk \^\) r ([0-9.]+):} $report -> early]} {
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+) } $report -> early late]} {
         error "cts.tcl: no clock arrival at u_tile$tile/clk"
     }
-    return $early
+    return [expr {($early + $late) / 2}]
 }
-set latest 0.0
-for {set tile 0} {$tile < 8} {incr tile} {
-    set latest [expr {max($latest, [tile_clock_arrival $tile])}]
+
+# the mean of the view's shortest and longest clock paths, over its slews
+proc tile_insertion {liberty} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(\w+\) \u007b\s*values\("([^"]+)"}]
+        if {![regexp $pattern $text -> row]} {
+            error "cts.tcl: no $kind in $liberty"
+        }
+        lappend values {*}[split $row ,]
+    }
+    expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}
 }
+
+# the slow corner's mean over the top's own registers, as the budgets count it
+set top_mean [mean_clock_arrival clk slow]
+set insertion [tile_insertion $::env(TILE_SLOW_LIB)]
+set target [expr {$top_mean - $insertion}]
+puts [format "cts: top registers at %.1f ps, tile insertion %.1f ps, tile pins aimed at %.1f ps" \
+    $top_mean $insertion $target]
+
 for {set tile 0} {$tile < 8} {incr tile} {
     set added 0
     while {$added < 6} {
-        set early [expr {$latest - [tile_clock_arrival $tile]}]
+        set early [expr {$target - [tile_clock_arrival $tile]}]
         if {$early < $::env(TILE_CLOCK_MATCH)} {
             break
         }
@@ -122,16 +146,21 @@ for {set tile 0} {$tile < 8} {incr tile} {
             -buffer_name clkbuf_tile${tile}_ -net_name clknet_tile${tile}_]
         estimate_parasitics -placement
         # a buffer that leaves the pin further off than it was goes again
-        if {abs($latest - [tile_clock_arrival $tile]) > $early} {
+        if {abs($target - [tile_clock_arrival $tile]) > $early} {
             remove_buffers [get_name $buffer]
             estimate_parasitics -placement
             break
         }
         incr added
     }
-    puts [format "cts: u_tile%d/clk %.1f ps after the latest tile pin, %d buffers added" $tile \
-        [expr {[tile_clock_arrival $tile] - $latest}] $added]
+    puts [format "cts: u_tile%d/clk at %.1f ps, %.1f ps from its aim, %d buffers added" $tile \
+        [tile_clock_arrival $tile] [expr {[tile_clock_arrival $tile] - $target}] $added]
 }
-repair_timing_helper
+
+# Hold is repaired after global routing, on its parasitics. Here, the
+# placement's estimate of the long nets to the tile pins puts the tiles some
+# 30 ps later against the top's registers than extraction does, and hold
+# buffers fitted to it on the lanes cost setup at SS.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

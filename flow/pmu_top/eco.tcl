@@ -70,8 +70,10 @@ proc eco_repair {misses} {
     if {[dict get $misses setup]} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
     }
+    # hold buffers keep off paths within the setup margin, which on the
+    # top's bus inputs they would take below it
     if {[worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
-        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
     }
     if {[worst_slack -max] < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
