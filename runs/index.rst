@@ -81,6 +81,18 @@ core. A record of each run that decided something follows the table.
      - 3,739
      - 27,400 logic, 91,544 with fill and taps
      - 49.9% (west column)
+   * - top-balance
+     - bdb068a
+     - pmu_top
+     - ECO on the routed top, GDS
+     - +16.7 (flow)
+     - 0
+     - +8.7 (flow)
+     - 0
+     - 0
+     - 3,389
+     - 25,581 logic, 91,354 with fill and taps
+     - 47.0% (west column)
 
 Records
 -------
@@ -93,3 +105,4 @@ Records
    top_route
    top_final
    hierarchy_checks
+   top_balance
