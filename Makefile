@@ -44,23 +44,37 @@ model:
 # what every landing runs: the benches with their mutants, the flow of both
 # levels through detailed routing and the ECO, the layout's own checks, the
 # constraints on the placed layouts, the layout checks that the pending list
-# may excuse, and the equivalence of the last netlists
+# may excuse, and the equivalence of the last netlists. The two levels'
+# function checks and the layout chain run side by side, each at a fixed
+# thread count: four for each function run and six for the layout chain.
 CI := build/ci
+CI_THREADS := 4
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
+.PHONY: ci-tile-function ci-top-function ci-layout
 ci: tools-present
-	signoff run signoff/pmu_tile.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/tile_function
-	signoff run signoff/pmu_top.toml --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
-	$(MAKE) unit fourstate-tile-rtl fourstate-top-rtl
-	$(MAKE) tile-eco tile-views tile-checks
-	signoff run signoff/pmu_tile.toml --early $(TILE_DEFS)/3_place.def --out $(CI)/tile_early
-	signoff run signoff/pmu_tile.toml --only $(SIGNOFF_LAYOUT) --out $(CI)/tile_layout
-	$(MAKE) equiv-tile-layout
-	$(MAKE) top-eco top-checks
-	signoff run signoff/pmu_top.toml --early $(TOP_BUILD)/pmu_top_placed.def --out $(CI)/top_early
-	signoff run signoff/pmu_top.toml --only $(SIGNOFF_LAYOUT) --out $(CI)/top_layout
-	$(MAKE) equiv-top-layout
+	@mkdir -p $(CI)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-tile-function ci-top-function ci-layout; \
+	status=$$?; echo "ci: $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-tile-function:
+	signoff run signoff/pmu_tile.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/tile_function
+
+ci-top-function:
+	signoff run signoff/pmu_top.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
+
+ci-layout:
+	$(MAKE) -j1 unit fourstate-tile-rtl fourstate-top-rtl
+	$(MAKE) -j1 tile-eco tile-views tile-checks
+	signoff run signoff/pmu_tile.toml -j $(THREADS) --early $(TILE_DEFS)/3_place.def --out $(CI)/tile_early
+	signoff run signoff/pmu_tile.toml -j $(THREADS) --only $(SIGNOFF_LAYOUT) --out $(CI)/tile_layout
+	$(MAKE) -j1 equiv-tile-layout
+	$(MAKE) -j1 top-eco top-checks
+	signoff run signoff/pmu_top.toml -j $(THREADS) --early $(TOP_BUILD)/pmu_top_placed.def --out $(CI)/top_early
+	signoff run signoff/pmu_top.toml -j $(THREADS) --only $(SIGNOFF_LAYOUT) --out $(CI)/top_layout
+	$(MAKE) -j1 equiv-top-layout fourstate-tile-layout fourstate-top-layout
 
 # sign-off of both levels from a clean build, with every own check; it goes on
 # past a failure and lists what failed at the end
