@@ -4,7 +4,7 @@ Design review
 The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it and recomputing its budgets.
 Each row below is a fault that was shown with a failing case, and the
-specification carries its fix. Rows R11 to R15 are later cases, found
+specification carries its fix. Rows R11 to R16 are later cases, found
 while the blocks were closed, which the specification now covers as well. A bench run is written as
 ``LEVEL:TEST``, the run of the tile's or the top's testbench with
 ``+test=TEST``.
@@ -165,6 +165,17 @@ while the blocks were closed, which the specification now covers as well. A benc
        alone carry the lane budget to the die edge.
      - flat timing and skew of the final layouts
      - slack of the top
+   * - R16
+     - The interface left free when the writer flushes a short burst and
+       how many wait states an AHB access takes after reset, so a writer
+       that flushed early, a slave that skipped the reset wait, and a
+       wrong free-space sum at a read pointer of 1024 bytes all passed
+       the top's bench.
+     - medium
+     - The interface manual states the burst rule and the wait states of
+       every access exactly, and the reference model gives both.
+     - ``top:reset_clk``, ``top:full``, ``top:axi`` (every cycle)
+     - mutants
 
 No fault was found in the drain of 392 beats at N = 96, the 104 records
 of a snapshot in the 128-record FIFO, the AXI writer's load of about a

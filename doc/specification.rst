@@ -230,8 +230,10 @@ The slave's address-phase registers and ``ahb_hreadyout`` take ``rst_n``
 directly, so the slave accepts an access in the first cycle after reset.
 The slave accepts 32-bit accesses only and answers a narrower one with
 the two-cycle ERROR response, because a tile register write always
-carries all 32 bits. Tile accesses insert wait states, and more while the
-tiles are still in reset. The tiles drive 0 on ``cfg_rdata`` except after
+carries all 32 bits. A tile read inserts six wait states. A tile write
+inserts none, except one when its address phase falls in the first cycle
+after reset, while the tiles' own reset stage is still asserted. The
+interface manual gives the wait states of every access. The tiles drive 0 on ``cfg_rdata`` except after
 their own read, so the eight read buses can be combined by OR.
 
 Each tile has its own configuration stage (``pmu_cfg_stage``), a register

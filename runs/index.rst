@@ -106,3 +106,4 @@ Records
    top_final
    hierarchy_checks
    top_balance
+   top_mutants
