@@ -12,9 +12,9 @@ registers and their behaviour are defined in the interface manual
 timing report (Timing report).
 
 Positions are in um from the lower left corner of the level's outline.
-Figures of the top's layout are from run ``top-final`` (commit 082aece),
-and figures of the tile's layout from run ``tile-signoff`` (commit
-3c8eac3), whose floorplan, pins and constraints have not changed since.
+Figures of the layouts are from run ``top-balance`` (tile at commit
+e611369, top at commit bdb068a), and clock figures from the sign-off
+timing of those layouts in run ``handoff-timing``.
 
 Hand-off views
 --------------
@@ -67,7 +67,7 @@ Top
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The die is 543.24 x 197.64 um. All signal pins are 0.024 um wide.
+The die is 543.78 x 197.64 um. All signal pins are 0.024 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +99,11 @@ The die is 543.24 x 197.64 um. All signal pins are 0.024 um wide.
    * - ``ev_inc[1023:0]``, tiles 0 to 3
      - south
      - M5
-     - x 39.36 to 530.54, bits rising from west to east
+     - x 39.89 to 531.07, bits rising from west to east
    * - ``ev_inc[2047:1024]``, tiles 4 to 7
      - north
      - M5
-     - x 38.45 to 529.58, bits rising from east to west
+     - x 38.98 to 530.16, bits rising from east to west
    * - ``VDD``, ``VSS``
      - top face
      - M9
@@ -180,7 +180,7 @@ synchronous to ``clk``. The block has no clock output and no generated
 clock. Both clocks are timed with 20 ps of setup and 8 ps of hold
 uncertainty.
 
-.. list-table:: Mean clock arrival from the clock port, run top-record
+.. list-table:: Mean clock arrival from the clock port, run handoff-timing
    :header-rows: 1
 
    * - Registers
@@ -188,16 +188,16 @@ uncertainty.
      - TT
      - FF
    * - top's own ``clk`` registers
-     - 406.1 ps
-     - 307.3 ps
-     - 250.9 ps
+     - 439.1 ps
+     - 335.1 ps
+     - 275.7 ps
    * - ``tref_clk`` registers
-     - 68.3 ps
-     - 50.1 ps
-     - 40.2 ps
+     - 97.4 ps
+     - 70.9 ps
+     - 56.9 ps
 
-The counter flip-flops of the eight tiles are clocked 449 to 479 ps after
-the ``clk`` port at SS, 30.1 ps apart at most (run ``hierarchy-checks``).
+The counter flip-flops of the eight tiles are clocked 448 to 475 ps after
+the ``clk`` port at SS, 26.4 ps apart at most (run ``top-balance``).
 
 Resets
 ~~~~~~
@@ -250,7 +250,7 @@ change and ``scan_out`` is sampled on the falling edge. Every flip-flop
 is an SDFHx*_ASAP7 whose QN output feeds the chain, so some chains invert
 their data (Output below).
 
-.. list-table:: Chains of run top-final
+.. list-table:: Chains of run top-balance
    :header-rows: 1
 
    * - Chains
@@ -272,7 +272,7 @@ their data (Output below).
 
 Each chain strings four tile chains and about 225 of the top's own
 flip-flops, 64,676 in all, so a full load takes 4,045 shift cycles
-(40.45 us). Chain 7 holds the 133 ``tref_clk`` flip-flops together,
+(40.45 us). Chain 0 holds the 133 ``tref_clk`` flip-flops together,
 between two lockup latches (DLLx1_ASAP7), ``scan_lockup_clk`` ahead of
 them and ``scan_lockup_tref`` behind them. Each latch opens on the
 falling edge of the clock of the flip-flop ahead of it. No chain ends on
@@ -284,7 +284,7 @@ Power and bumps
 
 The supply pins are the top's M9 straps, 2 um wide and running north to
 south over the whole die, with a VSS and a VDD strap in each 6.25 um
-(VSS from x 3.433, VDD from x 6.558). M8 runs east to west at the same
+(VDD from x 0.577, VSS from x 3.702). M8 runs east to west at the same
 pitch. VDD and VSS enter through bumps on a 50 um square grid centred on
 the die, in a checkerboard, so bumps of one rail are 70.7 um apart.
 
@@ -296,9 +296,9 @@ the die, in a checkerboard, so bumps of one rail are 70.7 um apart.
    * - grid
      - 11 columns by 4 rows, 44 bumps, 16 um pads
    * - first bump, VDD
-     - (21.62, 23.82)
+     - (21.89, 23.82)
    * - columns
-     - x 21.62 to 521.62
+     - x 21.89 to 521.89
    * - rows
      - y 23.82, 73.82, 123.82, 173.82
    * - rail
@@ -324,7 +324,7 @@ The tile's bounding box is 115.884 x 89.1 um. Its north-east quarter
 of the tile, no tile wire and no tile supply strap on M1 to M6. It is kept
 for the cluster's thermal sensor, which may use the device layers and M1
 to M6 there. The top's grid on M7 to M9 crosses every notch, and a few of
-the top's M7 signal wires cross four of them. Both abstracts block their
+the top's M7 signal wires cross three of them. Both abstracts block their
 whole outline, so the notch does not show in them. A sensor is placed by
 merging its layout into the top's within the notch.
 
@@ -336,28 +336,28 @@ merging its layout into the top's within the notch.
      - Notch (x, y)
    * - ``u_tile0``
      - R0
-     - 94.470 to 152.412, 48.870 to 93.420
+     - 94.998 to 152.940, 48.870 to 93.420
    * - ``u_tile1``
      - R0
-     - 221.142 to 279.084, 48.870 to 93.420
+     - 221.670 to 279.612, 48.870 to 93.420
    * - ``u_tile2``
      - R0
-     - 347.814 to 405.756, 48.870 to 93.420
+     - 348.390 to 406.332, 48.870 to 93.420
    * - ``u_tile3``
      - R0
-     - 474.534 to 532.476, 48.870 to 93.420
+     - 475.062 to 533.004, 48.870 to 93.420
    * - ``u_tile4``
      - R180
-     - 416.556 to 474.498, 104.220 to 148.770
+     - 417.132 to 475.074, 104.220 to 148.770
    * - ``u_tile5``
      - R180
-     - 289.884 to 347.826, 104.220 to 148.770
+     - 290.412 to 348.354, 104.220 to 148.770
    * - ``u_tile6``
      - R180
-     - 163.212 to 221.154, 104.220 to 148.770
+     - 163.740 to 221.682, 104.220 to 148.770
    * - ``u_tile7``
      - R180
-     - 36.540 to 94.482, 104.220 to 148.770
+     - 37.068 to 95.010, 104.220 to 148.770
 
 Pins
 ~~~~
@@ -463,9 +463,9 @@ Clock
 
 The tile has one clock pin, ``clk``, whose tree reaches 7,636
 flip-flops, most of them behind the 16 group clock gates. The mean clock arrival at its
-registers, driven by a BUFx4_ASAP7_75t_R at the pin, is 179.0 ps at SS,
-129.7 ps at TT and 103.1 ps at FF, with 7.8 ps of skew (run
-``tile-signoff``). The Liberty views carry the insertion delay as minimum
+registers, driven by a BUFx4_ASAP7_75t_R at the pin, is 178.2 ps at SS,
+129.2 ps at TT and 102.9 ps at FF, with 8.8 ps of skew (run
+``handoff-timing``). The Liberty views carry the insertion delay as minimum
 and maximum clock tree paths, and the top balances its tree to them. The
 tile's tree is built with a skew bound of 30 ps, which leaves the top most
 of the 120 ps allowed over the counter flip-flops of all eight tiles.
@@ -507,8 +507,6 @@ estimates:
 * The top's Liberty views leave out the exceptions with ``-to`` (the
   crossings between ``clk`` and ``tref_clk``), so the model is tighter
   than the layout on those paths.
-* The top is signed off on the tile's Liberty views. Flat timing across
-  the hierarchy misses by 29.3 ps of setup on ``ev_inc`` into the far
-  tiles' lane registers and 2.8 ps of hold on a scan hop (run
-  ``hierarchy-checks``), so the top's own figures are not yet borne out
-  flat (Timing report).
+* The top is timed on the tile's Liberty views, which leave out the
+  paths inside the tiles. Flat timing of both levels' netlists and
+  parasitics bears it out (Timing report).
