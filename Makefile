@@ -15,7 +15,7 @@ include tools/tile.mk
 -include tools/verify.mk
 -include tools/hier.mk
 
-.PHONY: help synth floorplan place figures model ci signoff handoff
+.PHONY: help synth floorplan place figures model ci signoff handoff reports
 help:
 	@echo "make synth | floorplan | place     every level, up to that stage"
 	@echo "make tile-synth | tile-floorplan | tile-place | tile-cts | tile-route | tile-eco"
@@ -25,7 +25,8 @@ help:
 	@echo "make model                         the protocol models"
 	@echo "make ci                            what every landing runs"
 	@echo "make signoff                       every level from the RTL to GDS, sign-off and the own checks"
-	@echo "make handoff                       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make handoff RUN=NAME              GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make reports RUN=NAME COMMIT=SHA   IR and timing reports from the whole sign-off runs"
 
 synth: tile-synth
 floorplan: tile-floorplan
@@ -112,3 +113,12 @@ handoff: tile-views top-views $(HANDOFF_TILE) $(HANDOFF_TOP)
 		--tile-signoff $(TILE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
 		--top-stamps $(TOP_STAMPS)/import.sum $(TOP_STAMPS)/gds.sum --tile-used $(HANDOFF_TILE_USED)
 	ls -l $(HANDOFF)/pmu_tile $(HANDOFF)/pmu_top
+
+# the IR drop and timing reports of the hand-off, from the whole sign-off
+# runs of both levels and the flat timing, named by their run and commit
+reports:
+	$(if $(and $(RUN),$(COMMIT)),,$(error name the run and its commit, as in make reports RUN=release COMMIT=abc1234))
+	$(or $(PYTHON_EXE),python3) scripts/ir_report.py --tile build/signoff/pmu_tile --tile-run $(RUN) \
+		--tile-commit $(COMMIT) --top build/signoff/pmu_top --top-run $(RUN) --top-commit $(COMMIT) \
+		--out doc/ir_report.rst
+	python3 scripts/timing_report.py --run $(RUN) --commit $(COMMIT)
