@@ -16,6 +16,9 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # delay, to within about half a buffer's delay (ps)
 export TILE_CLOCK_MATCH = 10
 export TILE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# slew at a tile pin, at SS on the placement's estimate, up to which a late
+# pin's leaf may take its input from further up the tree (ps)
+export TILE_CLOCK_SLEW = 60
 
 # the constraints are read again behind the tree, where the port budgets
 # take their reference register, and timing is repaired there

@@ -100,10 +100,10 @@ estimate_parasitics -placement
 # and flat timing counts it over the tiles' registers. Tiles clocked later
 # than the top's registers make every lane and port need hold buffers at the
 # top, which flat timing sees as setup loss.
-# The tree builder balances each tile pin with the view's insertion delay, to
-# within about 25 ps. A pin that comes early gets buffers in front until it
-# lies at the top's mean arrival less that delay. Taking out the buffer in
-# front of a late pin was tried and left a wire with 220 ps of slew.
+# The tree builder balances each tile pin with the view's insertion delay,
+# but only to within about 40 ps, so each pin is then brought to the top's
+# mean arrival less that delay. Taking out the buffer in front of a late pin
+# was tried and left a wire with 220 ps of slew.
 proc tile_clock_arrival {tile} {
     with_output_to_variable report { report_arrival -scene slow -digits 2 [get_pins u_tile$tile/clk] }
     if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+) } $report -> early late]} {
@@ -128,17 +128,95 @@ proc tile_insertion {liberty} {
     expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}
 }
 
-# the slow corner's mean over the top's own registers, as the budgets count it
-set top_mean [mean_clock_arrival clk slow]
-set insertion [tile_insertion $::env(TILE_SLOW_LIB)]
-set target [expr {$top_mean - $insertion}]
-puts [format "cts: top registers at %.1f ps, tile insertion %.1f ps, tile pins aimed at %.1f ps" \
-    $top_mean $insertion $target]
+# the slow corner's mean over the top's own registers, as the budgets count
+# it, and each tile pin's distance from its aim, late positive
+set ::insertion [tile_insertion $::env(TILE_SLOW_LIB)]
+proc tile_lateness {} {
+    set target [expr {[mean_clock_arrival clk slow] - $::insertion}]
+    set lateness {}
+    for {set tile 0} {$tile < 8} {incr tile} {
+        dict set lateness $tile [expr {[tile_clock_arrival $tile] - $target}]
+    }
+    return $lateness
+}
 
+proc tile_worst {lateness} {
+    tcl::mathfunc::max {*}[dict values $lateness]
+}
+
+# the pins' lateness added up, early pins counting 0
+proc tile_total {lateness} {
+    tcl::mathop::+ {*}[lmap late [dict values $lateness] { expr {max($late, 0.0)} }]
+}
+
+# the tree's cell that drives a net, and the net at its input
+proc tile_tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set cell [$iterm getInst]
+            return [list $cell [[$cell findITerm A] getNet]]
+        }
+    }
+    return {}
+}
+
+proc tile_pin {tile} {
+    [[ord::get_db_block] findInst u_tile$tile] findITerm clk
+}
+
+# The latest pin's own leaf buffer takes its input from one level further up
+# the tree, past a buffer. The leaf stays beside the tile, so the pin keeps a
+# short net, but the longer net above it slows the other sinks of that level,
+# so a step is kept only where the pins' lateness added up falls and every
+# slew stays within the limit. Pins that can't move further drop out.
+set lateness [tile_lateness]
+puts [format "cts: tile insertion %.1f ps, tile pins from %.1f to %.1f ps late" $::insertion \
+    [tcl::mathfunc::min {*}[dict values $lateness]] [tile_worst $lateness]]
+set settled {}
+set skipped [dict create 0 0 1 0 2 0 3 0 4 0 5 0 6 0 7 0]
+while {[dict size $settled] < 8} {
+    set worst ""
+    dict for {tile late} $lateness {
+        if {![dict exists $settled $tile] && ($worst eq "" || $late > [dict get $lateness $worst])} {
+            set worst $tile
+        }
+    }
+    if {[dict get $lateness $worst] <= $::env(TILE_CLOCK_MATCH)} {
+        break
+    }
+    set pin [tile_pin $worst]
+    lassign [tile_tree_driver [$pin getNet]] leaf leaf_net
+    set upper ""
+    if {$leaf ne "" && [llength [[$pin getNet] getITerms]] == 2} {
+        lassign [tile_tree_driver $leaf_net] upper upper_net
+    }
+    if {$upper eq "" || $upper_net eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
+        dict set settled $worst 1
+        continue
+    }
+    set slew_misses [sta::max_slew_violation_count]
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $upper_net
+    estimate_parasitics -placement
+    set moved [tile_lateness]
+    if {[tile_total $moved] >= [tile_total $lateness] - 1.0 || [sta::max_slew_violation_count] > $slew_misses \
+            || [get_property [get_pins u_tile$worst/clk] slew_max] > $::env(TILE_CLOCK_SLEW)} {
+        $input disconnect
+        $input connect $leaf_net
+        estimate_parasitics -placement
+        dict set settled $worst 1
+        continue
+    }
+    set lateness $moved
+    dict incr skipped $worst
+}
+
+# an early pin gets buffers in front
 for {set tile 0} {$tile < 8} {incr tile} {
     set added 0
     while {$added < 6} {
-        set early [expr {$target - [tile_clock_arrival $tile]}]
+        set early [expr {-[dict get [tile_lateness] $tile]}]
         if {$early < $::env(TILE_CLOCK_MATCH)} {
             break
         }
@@ -146,15 +224,15 @@ for {set tile 0} {$tile < 8} {incr tile} {
             -buffer_name clkbuf_tile${tile}_ -net_name clknet_tile${tile}_]
         estimate_parasitics -placement
         # a buffer that leaves the pin further off than it was goes again
-        if {abs($target - [tile_clock_arrival $tile]) > $early} {
+        if {abs([dict get [tile_lateness] $tile]) > $early} {
             remove_buffers [get_name $buffer]
             estimate_parasitics -placement
             break
         }
         incr added
     }
-    puts [format "cts: u_tile%d/clk at %.1f ps, %.1f ps from its aim, %d buffers added" $tile \
-        [tile_clock_arrival $tile] [expr {[tile_clock_arrival $tile] - $target}] $added]
+    puts [format "cts: u_tile%d/clk at %.1f ps, %.1f ps from its aim, %d levels skipped, %d buffers added" $tile \
+        [tile_clock_arrival $tile] [dict get [tile_lateness] $tile] [dict get $skipped $tile] $added]
 }
 
 # Hold is repaired after global routing, on its parasitics. Here, the

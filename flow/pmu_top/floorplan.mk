@@ -22,6 +22,12 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
 
 # power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+# M7 straps, VDD and VSS in each pitch, their centres counted from the core's
+# west edge (um); the srams are placed between them
+export TOP_M7_OFFSET = 1.2
+export TOP_M7_WIDTH = 0.544
+export TOP_M7_SPACING = 0.806
+export TOP_M7_PITCH = 2.7
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

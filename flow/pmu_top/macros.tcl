@@ -40,6 +40,32 @@ set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set sram_pitch [expr {$sram_height + $::env(MACRO_ROWS_HALO_Y)}]
 set sram_x [expr {$array_x - 2 * $::env(MACRO_ROWS_HALO_X) - $sram_width}]
+
+# Both edges of the stack lie between M7 straps. Where a strap crosses an
+# edge, the srams' grid and the top's grid each put a V6 array on it, 150 nm
+# apart, which breaks the V6 spacing rule. The stack moves west until both
+# edges lie at least a quarter of the gap from either strap.
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set strap_width $::env(TOP_M7_WIDTH)
+set strap_step [expr {$strap_width + $::env(TOP_M7_SPACING)}]
+set gap $::env(TOP_M7_SPACING)
+proc sram_edge_clear {x} {
+    upvar core_x core_x strap_width strap_width strap_step strap_step gap gap
+    set into [expr {fmod($x - $core_x - $::env(TOP_M7_OFFSET) - $strap_width / 2, $strap_step)}]
+    if {$into < 0} {
+        set into [expr {$into + $strap_step}]
+    }
+    expr {$into >= $gap / 4 && $into <= $gap * 3 / 4}
+}
+set moved 0.0
+while {!([sram_edge_clear $sram_x] && [sram_edge_clear [expr {$sram_x + $sram_width}]])} {
+    set sram_x [expr {$sram_x - 0.054}]
+    set moved [expr {$moved + 0.054}]
+    if {$moved > 2 * $strap_step} {
+        utl::error FLW 908 "macros.tcl: no place for the sram stack between the M7 straps"
+    }
+}
+puts [format "macros: sram stack at x %.3f um, %.3f um west of the column's edge" $sram_x $moved]
 set sram_y [expr {($die_height - 4 * $sram_pitch + $::env(MACRO_ROWS_HALO_Y)) / 2}]
 foreach name $srams {
     place_macro -macro_name $name -location [list $sram_x $sram_y] -orientation R0

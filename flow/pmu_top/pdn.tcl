@@ -87,7 +87,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
     -offset $m6_offset
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.2
+add_pdn_stripe -grid top -layer M7 -width $::env(TOP_M7_WIDTH) -spacing $::env(TOP_M7_SPACING) \
+    -pitch $::env(TOP_M7_PITCH) -offset $::env(TOP_M7_OFFSET)
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing \
     -pitch $pair_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing \
