@@ -93,6 +93,30 @@ core. A record of each run that decided something follows the table.
      - 3,389
      - 25,581 logic, 91,354 with fill and taps
      - 47.0% (west column)
+   * - top-check
+     - bdb068a
+     - pmu_top
+     - whole sign-off of top-balance
+     - +15.6
+     - 0
+     - +8.4
+     - 0
+     - 18 V6 markers
+     - 3,389
+     - 25,581 logic
+     - 47.0% (west column)
+   * - stack moved, leaves moved up
+     - ac23462
+     - pmu_top
+     - ECO on the routed top, GDS
+     - +16.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 3,445
+     - 25,163 logic, 91,553 with fill and taps
+     - 47.9% (west column)
 
 Records
 -------
@@ -107,3 +131,4 @@ Records
    hierarchy_checks
    top_balance
    top_mutants
+   top_grid
