@@ -15,16 +15,16 @@ pmu_tile,wire_length_um,137664
 pmu_top,bench_drain_cycles,392
 pmu_top,bench_skipped_snapshots,0
 pmu_top,bench_trigger_load_cycles,4
-pmu_top,cell_area_um2,3739.35
-pmu_top,core_area_um2,106567
-pmu_top,die_area_um2,107366
+pmu_top,cell_area_um2,3444.79
+pmu_top,core_area_um2,106673
+pmu_top,die_area_um2,107473
 pmu_top,excepted_endpoints,270
 pmu_top,exceptions,8
-pmu_top,hold_slack_ns,0.009622
+pmu_top,hold_slack_ns,0.009714
 pmu_top,max_delays_ns,2.6
 pmu_top,period_ns,0.666667
-pmu_top,power_mw,181.817
-pmu_top,setup_slack_ns,0.004244
-pmu_top,synth_cells,11704
+pmu_top,power_mw,181.747
+pmu_top,setup_slack_ns,0.018506
+pmu_top,synth_cells,11729
 pmu_top,timed_endpoints,21546
-pmu_top,wire_length_um,283988
+pmu_top,wire_length_um,290696
