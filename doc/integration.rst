@@ -12,9 +12,9 @@ registers and their behaviour are defined in the interface manual
 timing report (Timing report).
 
 Positions are in um from the lower left corner of the level's outline.
-Figures of the layouts are from run ``top-balance`` (tile at commit
-e611369, top at commit bdb068a), and clock figures from the sign-off
-timing of those layouts in run ``handoff-timing``.
+Figures of the layouts are from run ``release-build``, ``make signoff``
+from a clean checkout of commit ac23462, and clock figures from the
+sign-off timing of those layouts in run ``release``.
 
 Hand-off views
 --------------
@@ -180,7 +180,7 @@ synchronous to ``clk``. The block has no clock output and no generated
 clock. Both clocks are timed with 20 ps of setup and 8 ps of hold
 uncertainty.
 
-.. list-table:: Mean clock arrival from the clock port, run handoff-timing
+.. list-table:: Mean clock arrival from the clock port, run release
    :header-rows: 1
 
    * - Registers
@@ -196,8 +196,8 @@ uncertainty.
      - 70.9 ps
      - 56.9 ps
 
-The counter flip-flops of the eight tiles are clocked 448 to 475 ps after
-the ``clk`` port at SS, 26.4 ps apart at most (run ``top-balance``).
+The counter flip-flops of the eight tiles are clocked 431 to 462 ps after
+the ``clk`` port at SS, 31.6 ps apart at most (run ``release-build``).
 
 Resets
 ~~~~~~
@@ -250,7 +250,7 @@ change and ``scan_out`` is sampled on the falling edge. Every flip-flop
 is an SDFHx*_ASAP7 whose QN output feeds the chain, so some chains invert
 their data (Output below).
 
-.. list-table:: Chains of run top-balance
+.. list-table:: Chains of run release-build
    :header-rows: 1
 
    * - Chains
@@ -465,8 +465,10 @@ The tile has one clock pin, ``clk``, whose tree reaches 7,636
 flip-flops, most of them behind the 16 group clock gates. The mean clock arrival at its
 registers, driven by a BUFx4_ASAP7_75t_R at the pin, is 178.2 ps at SS,
 129.2 ps at TT and 102.9 ps at FF, with 8.8 ps of skew (run
-``handoff-timing``). The Liberty views carry the insertion delay as minimum
-and maximum clock tree paths, and the top balances its tree to them. The
+``release``). The Liberty views carry the insertion delay as minimum
+and maximum clock tree paths. The top clocks each tile pin at the mean
+arrival at its own registers less that delay, so that both levels' port
+budgets count from the same time, and a cluster must do the same. The
 tile's tree is built with a skew bound of 30 ps, which leaves the top most
 of the 120 ps allowed over the counter flip-flops of all eight tiles.
 
@@ -502,8 +504,9 @@ estimates:
 * Timing through the four SRAMs rests on their single typical timing view,
   derated by 10%, so the top's figures for paths that touch them, and the
   top's Liberty views there, are estimates.
-* Each SRAM is counted at 3 mW in power and IR drop, an assumption and
-  not a figure of its model.
+* Each SRAM is counted in power and IR drop at the power of its
+  typical-only view plus the 3 mW that the specification assumes, about
+  11.2 mW, which is not a figure of its model.
 * The top's Liberty views leave out the exceptions with ``-to`` (the
   crossings between ``clk`` and ``tref_clk``), so the model is tighter
   than the layout on those paths.
