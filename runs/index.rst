@@ -117,6 +117,18 @@ core. A record of each run that decided something follows the table.
      - 3,445
      - 25,163 logic, 91,553 with fill and taps
      - 47.9% (west column)
+   * - release
+     - b9e2047
+     - both
+     - ``make signoff`` from a clean checkout, ``signoff run --release``
+     - tile +17.9, top +18.5
+     - 0
+     - tile +4.2, top +9.7
+     - 0
+     - 0
+     - 5,004 and 3,445
+     - 30,745 and 25,163 logic
+     - 67.6% (tile), 47.9% (west column)
 
 Records
 -------
@@ -132,3 +144,4 @@ Records
    top_balance
    top_mutants
    top_grid
+   release

@@ -14,49 +14,77 @@ eight times.
 
 ![Routed top: the west column with the SRAMs and the top's logic, and the eight tiles in two rows](doc/pmu_top.png)
 
-**The design is not signed off.** Every sign-off check of `pmu_tile`
-passes (SIGNOFF PASS, run `tile-signoff`). `pmu_top` is routed and every
-sign-off check of its final layout passes (setup, hold, IR drop, DRC, LVS,
-equivalence) except mutants, which are 23 of 30 caught against 26 (run
-`top-record`, 28 checks passed). Of the own checks, flat timing across the
-hierarchy misses by 29.3 ps of setup and 2.8 ps of hold, and the four-state
-check of the stitched top finds `scan_out` unknown in functional mode.
-`signoff/pending` lists each open item with its figure. The RTL was frozen
-at commit 7a343e5; later RTL changes need a reason recorded in `runs/`.
+## Status
+
+Release 1.0 is signed off at both levels. In run `release`, `make
+signoff` from a clean checkout of commit b9e2047 rebuilt both levels from
+the RTL, gave SIGNOFF PASS for `pmu_tile` and `pmu_top`, and every own
+check passed (flat timing, counter skew, scan shift, four-state reset,
+equivalence). `signoff run --release` of both levels then gave SIGNOFF
+PASS on the same layouts. `signoff/pending` is empty. The layouts are
+those of commit ac23462; later commits changed records and documents
+only. The run and its figures are in `runs/release.rst`.
+
+These points stand without failing a check:
+
+- Placed cells are 271,123 against the planned 310,000. The tile already
+  has the most counters (96) that the drain limit allows, and no logic was
+  added to reach a size.
+- Four mutants of the top survive, none reachable from its pins within a
+  bench run: the 32-bit wrap of an accumulator (two), bit 26 of the drain
+  counter and the tile's busy path (`runs/top_mutants.rst`).
+- The DRC deck runs on a sample of each die's windows (36 of 108 for the
+  tile, 220 of 1,100 for the top).
+- The sign-off adds the specified 3 mW to each SRAM's own power of 8.2 mW
+  from its typical-only view, so the top's power and drop are estimates
+  that err on the high side.
+- The top's Liberty views for the hand-off leave out the exceptions
+  written with `-to` (the crossings between `clk` and `tref_clk`).
+- `make handoff` runs the ECO of both levels again after a sign-off run
+  has rewritten the parasitics that it reads. In run `release` it gave
+  the same layouts, but GDS files whose dates differ from those judged.
 
 ## Targets and results
 
 Figures are from the sign-off command unless the run is an own check.
 Runs are described in `runs/`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C | 1.5 GHz, slack at least 0 | tile +14.1 ps, top +4.2 ps (both modes) | tile-signoff 3c8eac3, top-final 082aece |
-| Hold at FF | slack at least 0 | tile +9.8 ps, top +9.6 ps | the same |
-| Flat timing across the levels | slack at least 0 | setup -29.3 ps (func SS), hold -2.8 ps (FF): **open** | hierarchy-checks 082aece |
-| Uncertainty | 20 ps setup, 8 ps hold | held by the sdc check at both levels | the same runs |
-| Lane input delay | 300 ps | met at the tile and at the top (flat: see above) | tile-signoff, top-final |
-| AHB-Lite and AXI4 port delays | 360 ps and 330 ps | met | top-final |
-| Skew over all counter flops of the eight tiles | at most 120 ps | 30.1 ps at SS, 24.1 ps at FF | hierarchy-checks (`make skew`) |
-| SLVT share | at most 25% | tile 6.3%, top 12.7% | `check_slvt` on the final DEFs |
-| Tile utilization | 68% of the L-shaped core | 67.7% | `check_tile_floorplan`, tile-signoff |
-| Top channels | at most 12 um | 10.8 um | `check_top_floorplan`, top-final |
-| Static IR drop at peak | tile 0.6%, top 1.8% | tile 0.385%, top 1.49% | tile-signoff, top-final |
+| Clock, setup at SS 0.63 V 100 C | 1.5 GHz, slack at least 0 | tile +17.9 ps, top +18.5 ps (both modes) | release |
+| Hold at FF | slack at least 0 | tile +4.2 ps, top +9.7 ps | release |
+| Flat timing across the levels | slack at least 0 | setup +12.1 ps (func SS), hold +7.9 ps (FF), shift +197.7 and +7.9 ps | release (`make flat-timing`) |
+| Uncertainty | 20 ps setup, 8 ps hold | held by the sdc check at both levels | release |
+| Lane input delay | 300 ps | met at the tile, at the top and flat (worst lane +12.1 ps) | release |
+| AHB-Lite and AXI4 port delays | 360 ps and 330 ps | met | release |
+| Skew over all counter flops of the eight tiles | at most 120 ps | 31.6 ps at SS, 33.1 ps at FF | release (`make skew`) |
+| SLVT share | at most 25% | tile 4.5%, top 11.6% | `check_slvt` on the final DEFs, release |
+| Tile utilization | 68% of the L-shaped core | 67.6% | `check_tile_floorplan`, release |
+| Die area | tile at most 10,400 um2, top at most 108,100 um2 | 10,325 um2 (115.88 x 89.10 um), 107,473 um2 (543.78 x 197.64 um) | release |
+| Top channels | at most 12 um | 10.8 um | `check_top_floorplan`, release |
+| Static IR drop at peak | tile 0.6%, top 1.8% | tile 0.410%, top 1.493% | release |
+| Static IR drop of both levels at 1.25 times peak | 3% per rail | VDD 2.379%, VSS 2.278% (estimate) | release, `doc/ir_report.rst` |
 | Trigger to shadow load | at most 4 cycles, equal in every tile | 4 in every tile | bench `workload` |
 | Drain of one snapshot | at most 400 cycles | 392 | bench `workload` |
 | Trigger every 512 cycles at peak | no skipped snapshot | 0 skipped | bench `workload` |
-| Placed cells | about 310,000 | about 274,000 (8 x 30,854 + 27,400) | tile-signoff, top-final |
-| Mutants caught | 85% general, 70% control | tile pass; top 76.7% and 90%: **open** | tile-signoff, top-final |
-| Coverage | 90% of lines and branches | tile 97.4% and 97.6%, top 98.8% and 98.6% | the same |
+| Placed cells | about 310,000 | 271,123 (8 x 30,745 + 25,163) | release |
+| Mutants caught | 85% general, 70% control | tile 90% and 90%, top 86.7% and 90% | release |
+| Coverage | 90% of lines and branches | tile 97.4% and 97.6%, top 99.3% and 98.9% | release |
+| Scan and reset | every chain shifts, no unknown output after reset | 8 + 16 chains shift, four-state runs pass on every netlist | release (`make scan-shift fourstate`) |
 
-The tile has 96 counters, the largest count that the drain limit allows,
-and still places 30,854 cells against the planned 36,000; the top's own
-logic is about 11,700 cells against the planned 22,000. No logic was added
-to reach a size. Power at the peak workload is 15.9 mW for a tile and
-181.8 mW for the whole block; the SRAM figures rest on the 3 mW per macro
-that the specification assumes.
-
-![Routed tile: the north-east notch is kept free for the cluster's thermal sensor](doc/pmu_tile.png)
+Run `release` is `make signoff` from a clean checkout of commit b9e2047
+and `signoff run --release` of both levels on its layouts; run
+`release-build` is the same `make signoff` of commit ac23462, which built
+the same layouts (`runs/release.rst`). The tile has 96 counters, the largest
+count that the drain limit allows, and places 30,745 cells against the
+planned 36,000; the top's own logic synthesizes to 11,729 cells against
+the planned 22,000 and places 25,163 with its buffers. No logic was added to reach a
+size. Power at the peak workload is 15.9 mW for a tile and 181.7 mW for
+the whole block, an estimate, since the SRAMs have a typical view only and
+each counts at its own power plus the 3 mW that the specification
+assumes. The IR drop of both levels together at 1.25 times peak power, and
+the timing of each mode and corner, are in `doc/ir_report.rst` and
+`doc/timing_report.rst`.
 
 ## Build and test
 
@@ -64,24 +92,27 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's function checks (design, bench and mutants)
-at both levels, the counter wrap test and the four-state reset check, the
-flow of both levels through detailed routing and the ECO, the own
-floorplan, SLVT and scan checks, the early constraint checks on the placed
-layouts, the sign-off layout and timing checks (a miss fails unless
-`signoff/pending` lists it), and the equivalence of the last netlists with
-the RTL.
+It runs the sign-off command's function checks (design, bench, coverage
+and mutants) of both levels beside the layout chain: the counter wrap test
+and the four-state reset check, the flow of both levels through detailed
+routing and the ECO, the own floorplan, chain, SLVT and scan checks, the
+early constraint checks on the placed layouts, the sign-off layout and
+timing checks (a miss fails unless `signoff/pending` lists it), the
+equivalence of the last netlists with the RTL and the four-state runs of
+both routed netlists. In run `ci-clean`, `bash .ci/run` on a clean
+checkout of commit 7efd268 with `build/` empty took 1,676 s (28 min), with
+a whole sign-off of the top running beside it at 8 threads; the three
+parts run side by side at 4, 4 and 6 threads.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the whole
 sign-off of each level and every own check (flat timing, counter skew,
 scan shift, four-state reset, equivalence), and lists what failed.
-`make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both
-levels in `build/handoff`. `make model` runs the ring protocol models,
-outside CI.
-
-`make ci` has not yet been timed end to end on a clean checkout. Its
-longest parts are the top's bench build and mutant run (about 40 minutes
-together in run `top-final`), so it takes over the 30 minutes aimed at.
+`make handoff RUN=NAME` collects GDS, LEF, Liberty at three corners,
+netlist, SPEF and the SDC of each mode of both levels in `build/handoff`,
+with a list of each file and the run that made it. `make reports RUN=NAME
+COMMIT=SHA` writes the IR drop report (`doc/ir_report.rst`) and the timing
+report (`doc/timing_report.rst`) from the whole sign-off runs. `make model`
+runs the ring protocol models, outside CI.
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from
 the committed files, and a stage runs again when the content of its inputs
@@ -105,9 +136,11 @@ KLayout, Verilator, Python 3 and, for `make model`, the Debian package
 | `tb/` | testbenches of both levels |
 | `tests/cases/` | unit, reset, scan and check inputs written here |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
-| `flow/` | floorplan, pins, grid, scan, clock, route and ECO scripts |
+| `flow/` | floorplan, pins, grid, scan, clock, route, ECO and view scripts |
 | `tools/` | make includes and scripts of the four tools |
-| `scripts/` | own checks of targets that sign-off doesn't measure |
-| `signoff/` | sign-off configurations, locked limits, pending list |
-| `doc/` | specification, interface, integration notes, review table |
+| `scripts/` | own checks of targets that sign-off doesn't measure, report generators |
+| `signoff/` | sign-off configurations, locked limits, pending list, report excerpts |
+| `doc/` | specification, interface, integration notes, review table, IR and timing reports |
 | `runs/` | table of runs and their records |
+
+![Routed tile: the north-east notch is kept free for the cluster's thermal sensor](doc/pmu_tile.png)
