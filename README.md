@@ -101,8 +101,8 @@ timing checks (a miss fails unless `signoff/pending` lists it), the
 equivalence of the last netlists with the RTL and the four-state runs of
 both routed netlists. In run `ci-clean`, `bash .ci/run` on a clean
 checkout of commit 4bf962f with `build/` empty and an empty `HOME` passed
-in 1,486 s (24.8 min); the three parts run side by side at 4, 4 and 6
-threads. An earlier measurement of commit 7efd268 took 1,676 s with a
+in 1,486 s (24.8 min), with `make handoff` running beside it for its
+first minutes; the three parts run side by side at 4, 4 and 6 threads. An earlier measurement of commit 7efd268 took 1,676 s with a
 whole sign-off of the top running beside it at 8 threads.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the whole
