@@ -111,6 +111,15 @@ headers (1,152 and 1,124 bytes, compared with ``cmp``). The manifest,
 which compares SHA-256, therefore reports the top as judged with another
 tile GDS. This weakness of the make rules is not mended in the release.
 
+CI
+--
+
+In run ``ci-clean``, ``bash .ci/run`` on a clean checkout of commit
+4bf962f, with ``build/`` empty and an empty ``HOME``, passed in 1,486 s.
+The tile's and the top's function checks ran beside the layout chain at 4,
+4 and 6 threads, and ``make handoff`` of run release ran beside them for
+the first minutes. Before the parts ran side by side, CI took 2,039 s.
+
 Not checked
 -----------
 
