@@ -118,7 +118,8 @@ In run ``ci-clean``, ``bash .ci/run`` on a clean checkout of commit
 4bf962f, with ``build/`` empty and an empty ``HOME``, passed in 1,486 s.
 The tile's and the top's function checks ran beside the layout chain at 4,
 4 and 6 threads, and ``make handoff`` of run release ran beside them for
-the first minutes. Before the parts ran side by side, CI took 2,039 s.
+the first minutes. The CI run of the previous landing, with the parts
+one after another, took 2,039 s.
 
 Not checked
 -----------
