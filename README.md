@@ -16,9 +16,9 @@ eight times.
 
 ## Status
 
-Release 1.0 is signed off at both levels. In run `release`, `make
-signoff` from a clean checkout of commit b9e2047 rebuilt both levels from
-the RTL, gave SIGNOFF PASS for `pmu_tile` and `pmu_top`, and every own
+Release 1.0, commit b9e2047, is signed off at both levels. In run
+`release`, `make signoff` from a clean checkout of that commit rebuilt
+both levels from the RTL, gave SIGNOFF PASS for `pmu_tile` and `pmu_top`, and every own
 check passed (flat timing, counter skew, scan shift, four-state reset,
 equivalence). `signoff run --release` of both levels then gave SIGNOFF
 PASS on the same layouts. `signoff/pending` is empty. The layouts are
