@@ -12,14 +12,14 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
 	OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(THREADS)
 
-# $(call content_stamp,STAMP,FILES,WORDS) makes a rule for STAMP, whose time
-# changes only with the content of FILES or with WORDS, so that a stage that
-# depends on it is redone only then
+# $(call content_stamp,STAMP,FILES,WORDS) keeps STAMP, whose time changes
+# only with the content of FILES or with WORDS, so that a stage that depends
+# on it is redone only then. The stamp is brought up to date while the
+# makefile is read, so that make -n and make -q see it as it will be; a file
+# that is missing then counts as a content of its own.
 define content_stamp
-$(1): FORCE
-	@mkdir -p $$(@D)
-	@{ sha256sum $(2) && printf '%s\n' '$(strip $(3))'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+$(shell mkdir -p $(dir $(1)); { sha256sum $(2) 2>&1; printf '%s\n' '$(strip $(3))'; } > $(1).new; if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi)
+$(1): ;
 endef
 
 # $(call copy_changed,FROM,TO) leaves TO and its time alone when FROM is the same
@@ -27,9 +27,6 @@ copy_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 
 # seconds since START, into FILE: $(call seconds,START,FILE)
 seconds = echo $$(( $$(date +%s) - $(1) )) > $(2)
-
-.PHONY: FORCE
-FORCE:
 
 # the four tools of the project, before anything runs
 .PHONY: tools-present

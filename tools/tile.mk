@@ -42,7 +42,7 @@ tile-floorplan: tile-synth $(TILE_FIGURES)/floorplan.txt $(TILE_DEFS)/2_floorpla
 tile-place: tile-floorplan $(TILE_FIGURES)/place.txt $(TILE_DEFS)/3_place.def
 tile-cts: tile-place $(TILE_FIGURES)/cts.txt
 tile-route: tile-cts $(TILE_FIGURES)/route.txt
-tile-eco: tile-route $(TILE_FIGURES)/final.txt
+tile-eco: tile-route $(TILE_FIGURES)/final.txt $(TILE_FINAL)/pmu_tile.gds
 tile-views: tile-eco $(addprefix $(TILE_BUILD)/views/,slow.lib fast.lib typical.lib handoff)
 tile-picture: $(TILE_FINAL)/pmu_tile.png
 
@@ -60,8 +60,8 @@ $(TILE_SYNTH)/done: $(TILE_STAMPS)/synth.sum
 	$(SYNTHESIS) tools/synth.tcl > $(TILE_SYNTH)/run/synth.log 2>&1 \
 	|| { tail -20 $(TILE_SYNTH)/run/synth.log; exit 1; }; \
 	$(call seconds,$$start,$(TILE_SYNTH)/run/seconds)
-	$(call copy_changed,$(TILE_SYNTH)/run/pmu_tile.v,$(TILE_NETLIST))
-	touch $@
+	if cmp -s $(TILE_SYNTH)/run/pmu_tile.v $(TILE_NETLIST); then touch $@; \
+	else cp $(TILE_SYNTH)/run/pmu_tile.v $(TILE_NETLIST) && touch -r $(TILE_NETLIST) $@; fi
 
 $(TILE_NETLIST): $(TILE_SYNTH)/done ;
 
@@ -103,63 +103,64 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/route.sum,$(TILE_FLOW)/route.mk,))
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/route.sum
 	$(TILE_ORFS) do-route
 
-# the routed tile: database, DEF, netlist, extracted wires and GDS, before the
-# ECO. The final DEF is written from the database, which keeps the notch's
-# obstructions that the flow's own DEF leaves out.
+# the routed tile: database, DEF, netlist and the flow's report
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
-	$(TILE_ORFS) do-finish do-gds
+	$(TILE_ORFS) do-finish
 
-# The ECO judges the routed tile on the parasitics of the sign-off run where
-# that run judged this very layout, which it keeps beside the layout's hash,
-# and on the flow's own extraction otherwise. Without a miss it leaves the
-# layout alone, else the variant finishes again from its repaired database.
-# A new sign-off report starts it again.
-$(eval $(call content_stamp,$(TILE_STAMPS)/eco.sum,$(TILE_FLOW)/eco.tcl,))
+# Wires of a database, extracted in a session of their own with the cut
+# resistances that the technology LEF leaves out, as sign-off extracts them.
+TILE_EXTRACT = $(TILE_ORFS) run RUN_SCRIPT=$(abspath $(COMMON)/extract.tcl) EXTRACT_RC=$(abspath $(COMMON)/extract_rc.tcl)
 
-TILE_ECO_PARASITICS := $(TILE_BUILD)/eco_parasitics
-tile_hash = $$(sha256sum $(1) | cut -d' ' -f1)
-tile_judged = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
-	$(TILE_SIGNOFF)/report.json $(TILE_FINAL)/pmu_tile.def $(call tile_hash,$(TILE_FINAL)/pmu_tile.def)
+# The ECO times the routed tile on its own extraction and repairs what
+# misses the flow's margins. Without a miss the layout stays as routed, else
+# the variant finishes again from its repaired database and is extracted
+# again. The final folder then holds the chosen variant's files, and names it
+# in final/variant for the GDS stage.
+$(eval $(call content_stamp,$(TILE_STAMPS)/eco.sum,$(TILE_FLOW)/eco.tcl $(COMMON)/extract.tcl $(COMMON)/extract_rc.tcl,))
 
-$(TILE_FINAL)/pmu_tile.odb: $(TILE_RESULTS)/6_final.odb $(TILE_STAMPS)/eco.sum $(wildcard $(TILE_SIGNOFF)/report.json)
+$(TILE_FINAL)/pmu_tile.odb: $(TILE_RESULTS)/6_final.odb $(TILE_STAMPS)/eco.sum
 	@mkdir -p $(TILE_FINAL) $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS)
-	rm -f $(TILE_ECO_RESULTS)/unchanged $(TILE_ECO_RESULTS)/6_1_fill.odb
+	rm -f $(TILE_ECO_RESULTS)/unchanged $(TILE_ECO_RESULTS)/6_1_fill.odb $(TILE_FINAL)/variant
 	date +%s > $(TILE_ECO_LOGS)/start
-	base=$(call tile_hash,$(TILE_RESULTS)/6_final.odb); \
-	if [ "$$(cat $(TILE_FINAL)/unchanged_from 2>/dev/null)" = "$$base" ] \
-		&& [ -f $(TILE_SIGNOFF)/parasitics/SS.spef ] && [ -f $(TILE_SIGNOFF)/parasitics/FF.spef ] \
-		&& $(tile_judged); then \
-		mkdir -p $(TILE_ECO_PARASITICS); \
-		cp $(TILE_SIGNOFF)/parasitics/SS.spef $(TILE_SIGNOFF)/parasitics/FF.spef $(TILE_ECO_PARASITICS)/; \
-		echo $$base > $(TILE_ECO_PARASITICS)/layout; \
-	fi; \
-	if [ "$$(cat $(TILE_ECO_PARASITICS)/layout 2>/dev/null)" = "$$base" ]; then \
-		slow=$(TILE_ECO_PARASITICS)/SS.spef; fast=$(TILE_ECO_PARASITICS)/FF.spef; \
-	else \
-		slow=$(TILE_RESULTS)/6_final.spef; fast=$$slow; \
-	fi; \
-	echo "eco: parasitics $$slow and $$fast"; \
+	$(TILE_EXTRACT) RUN_LOG_NAME_STEM=extract_routed EXTRACT_ODB=$(abspath $<) \
+		EXTRACT_SPEF=$(abspath $(TILE_RESULTS)/6_final_extracted.spef)
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TILE_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco \
-		TILE_ECO_SOURCE=$(abspath $(TILE_RESULTS)/6_final.odb) \
-		TILE_ECO_SPEF_SLOW=$(abspath $$slow) TILE_ECO_SPEF_FAST=$(abspath $$fast)
-	rm -f $(TILE_FINAL)/unchanged_from
+		EXTRACT_RC=$(abspath $(COMMON)/extract_rc.tcl) TILE_ECO_SOURCE=$(abspath $<) \
+		TILE_ECO_SPEF=$(abspath $(TILE_RESULTS)/6_final_extracted.spef)
 	if [ -f $(TILE_ECO_RESULTS)/unchanged ]; then \
-		from=$(TILE_RESULTS); \
+		variant=base; \
 	else \
-		$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
+		variant=eco; \
+		$(TILE_ORFS) FLOW_VARIANT=eco do-6_report || exit 1; \
 		cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc; \
-		from=$(TILE_ECO_RESULTS); \
+		$(TILE_EXTRACT) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=extract_final \
+			EXTRACT_ODB=$(abspath $(TILE_ECO_RESULTS)/6_final.odb) \
+			EXTRACT_SPEF=$(abspath $(TILE_ECO_RESULTS)/6_final_extracted.spef) || exit 1; \
 	fi; \
-	for kind in gds v spef sdc odb; do cp $$from/6_final.$$kind $(TILE_FINAL)/pmu_tile.$$kind || exit 1; done
+	from=$(TILE_BUILD)/results/asap7/pmu_tile/$$variant; \
+	cp $$from/6_final.odb $@ && \
+	for kind in v sdc; do cp $$from/6_final.$$kind $(TILE_FINAL)/pmu_tile.$$kind || exit 1; done && \
+	cp $$from/6_final_extracted.spef $(TILE_FINAL)/pmu_tile.spef && \
+	echo $$variant > $(TILE_FINAL)/variant
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW)/def.tcl) RUN_LOG_NAME_STEM=def_final \
 		TILE_DEF_ODB=$(abspath $@) TILE_DEF=$(abspath $(TILE_FINAL)/pmu_tile.def)
-	[ ! -f $(TILE_ECO_RESULTS)/unchanged ] || echo $(call tile_hash,$(TILE_RESULTS)/6_final.odb) > $(TILE_FINAL)/unchanged_from
+	cd $(TILE_FINAL) && sha256sum pmu_tile.odb pmu_tile.def pmu_tile.v pmu_tile.spef > layout.sha256
 	$(call seconds,$$(cat $(TILE_ECO_LOGS)/start),$(TILE_ECO_LOGS)/seconds)
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath $(COMMON)/scan_describe.tcl) RUN_LOG_NAME_STEM=scan_chains \
 		SCAN_DATABASE=$(abspath $@) SCAN_TABLE=$(abspath $(TILE_FINAL)/scan_chains.tsv)
 
-$(TILE_FINAL)/pmu_tile.def $(TILE_FINAL)/pmu_tile.gds $(TILE_FINAL)/pmu_tile.v $(TILE_FINAL)/pmu_tile.spef: \
+$(TILE_FINAL)/pmu_tile.def $(TILE_FINAL)/pmu_tile.v $(TILE_FINAL)/pmu_tile.spef $(TILE_FINAL)/variant: \
 	$(TILE_FINAL)/pmu_tile.odb ;
+
+# The GDS of the chosen variant, streamed once. The stream's dates are set to
+# zero, so that the same database always gives the same bytes.
+$(eval $(call content_stamp,$(TILE_STAMPS)/gds.sum,scripts/gds_dates.py,))
+
+$(TILE_FINAL)/pmu_tile.gds: $(TILE_FINAL)/pmu_tile.odb $(TILE_STAMPS)/gds.sum
+	variant=$$(cat $(TILE_FINAL)/variant) && \
+	$(TILE_ORFS) FLOW_VARIANT=$$variant do-gds && \
+	python3 scripts/gds_dates.py $(TILE_BUILD)/results/asap7/pmu_tile/$$variant/6_final.gds && \
+	cp $(TILE_BUILD)/results/asap7/pmu_tile/$$variant/6_final.gds $@
 
 # DEFs of the earlier stages, for the own checks and the early sign-off
 $(TILE_DEFS)/2_floorplan.def: $(TILE_RESULTS)/2_floorplan.odb
@@ -218,7 +219,7 @@ $(TILE_FINAL)/pmu_tile.png: $(TILE_FINAL)/pmu_tile.def $(TILE_FLOW)/picture.tcl
 		|| { tail -5 $(TILE_FINAL)/picture.log; exit 1; }
 
 # sign-off of the final layout
-tile-signoff: $(TILE_FINAL)/pmu_tile.def
+tile-signoff: $(TILE_FINAL)/pmu_tile.def $(TILE_FINAL)/pmu_tile.gds
 	signoff run signoff/pmu_tile.toml
 
 # figures of a stage, with the run time of its steps and the overflow and

@@ -51,22 +51,21 @@ TOP_ORFS = $(call orfs,$(TOP_FLOW)/config.mk,$(TOP_BUILD)) \
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-timing top-picture \
 	top-sources top-checks top-signoff-layout top-signoff top-figures top-clean
 top-synth: $(TOP_FIGURES)/synth.txt
-top-floorplan: top-synth $(TOP_FIGURES)/floorplan.txt signoff/pmu_top_sources.toml
+top-floorplan: top-synth $(TOP_FIGURES)/floorplan.txt $(TOP_BUILD)/sources.done
 top-place: top-floorplan $(TOP_FIGURES)/place.txt $(TOP_BUILD)/pmu_top_placed.def
 top-cts: top-place $(TOP_FIGURES)/cts.txt
 top-route: top-cts $(TOP_FIGURES)/route.txt
-top-eco: top-route $(TOP_FIGURES)/final.txt $(TOP_FINAL)/scan_chains.tsv
+top-eco: top-route $(TOP_FIGURES)/final.txt $(TOP_FINAL)/pmu_top.gds $(TOP_FINAL)/scan_chains.tsv
 top-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_TIMING)/$(mode)_$(corner).figures))
 top-picture: $(TOP_FINAL)/pmu_top.png
-top-sources: signoff/pmu_top_sources.toml
+top-sources: $(TOP_BUILD)/sources.done
 
 # synthesis, with the tiles and srams as cells of their views
 $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sum,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl \
 	$(TOP_TILE_SLOW_LIB) $(TOP_TILE_LEF),\
 	$(TILE_SLVT_MAX) $(TOP_VT) $(TOP_SYNTH_DONT_USE) $(SYNTHESIS_VERSION)))
-$(TOP_STAMPS)/synth.sum: $(TOP_TILE_SLOW_LIB) $(TOP_TILE_LEF)
 
-$(TOP_SYNTH)/done: $(TOP_STAMPS)/synth.sum
+$(TOP_SYNTH)/done: $(TOP_STAMPS)/synth.sum | $(TOP_TILE_SLOW_LIB) $(TOP_TILE_LEF)
 	@mkdir -p $(TOP_SYNTH)/run $(TOP_FIGURES)
 	start=$$(date +%s); \
 	SYNTH_TOP=pmu_top SYNTH_OUT=$(TOP_SYNTH)/run PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -76,8 +75,8 @@ $(TOP_SYNTH)/done: $(TOP_STAMPS)/synth.sum
 	$(SYNTHESIS) tools/synth.tcl > $(TOP_SYNTH)/run/synth.log 2>&1 \
 	|| { tail -20 $(TOP_SYNTH)/run/synth.log; exit 1; }; \
 	$(call seconds,$$start,$(TOP_SYNTH)/run/seconds)
-	$(call copy_changed,$(TOP_SYNTH)/run/pmu_top.v,$(TOP_NETLIST))
-	touch $@
+	if cmp -s $(TOP_SYNTH)/run/pmu_top.v $(TOP_NETLIST); then touch $@; \
+	else cp $(TOP_SYNTH)/run/pmu_top.v $(TOP_NETLIST) && touch -r $(TOP_NETLIST) $@; fi
 
 $(TOP_NETLIST): $(TOP_SYNTH)/done ;
 
@@ -89,9 +88,8 @@ $(TOP_FIGURES)/synth.txt: $(TOP_SYNTH)/done
 # the tile that the layout reads counts by its content
 $(eval $(call content_stamp,$(TOP_STAMPS)/import.sum,$(TOP_FLOW)/config.mk $(TOP_SDC) $(COMMON)/clock_rc.tcl \
 	$(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB),$(TOP_DONT_USE) $(ROUTER_VERSION)))
-$(TOP_STAMPS)/import.sum: $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_STAMPS)/import.sum
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_STAMPS)/import.sum | $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
 	$(TOP_ORFS) do-yosys do-1_synth
 
 # floorplan: die, scan flops, tiles, srams, pins, taps and grid
@@ -122,54 +120,64 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/route.sum,$(TOP_FLOW)/route.mk,))
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sum
 	$(TOP_ORFS) do-route
 
-# extraction, final netlist and report
+# final database, DEF, netlist and the flow's report, with the grid's
+# upper straps given resistance for its drop analysis
 $(eval $(call content_stamp,$(TOP_STAMPS)/finish.sum,$(TOP_FLOW)/final_rc.tcl,))
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sum
 	$(TOP_ORFS) do-finish
 
-# GDS with the tile's layout merged in
-$(eval $(call content_stamp,$(TOP_STAMPS)/gds.sum,$(TOP_TILE_GDS),))
+# The ECO times the routed top on its own extraction, made as sign-off
+# makes it, and repairs what misses the flow's margins. Where it finds
+# nothing to repair the layout stays as routed; else the variant finishes
+# again from its database and is extracted again. The final folder then
+# holds the chosen variant's files, and names it in final/variant.
+TOP_EXTRACT = $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(COMMON)/extract.tcl) EXTRACT_RC=$(abspath $(COMMON)/extract_rc.tcl)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/gds.sum
-	$(TOP_ORFS) do-gds
+$(eval $(call content_stamp,$(TOP_STAMPS)/eco.sum,$(TOP_FLOW)/eco.tcl $(COMMON)/extract.tcl $(COMMON)/extract_rc.tcl,))
 
-# The ECO repairs the routed top on the sign-off run's parasitics where that
-# run judged this very layout, and on the flow's own extraction otherwise.
-# It runs in every build, and where it finds nothing to repair the layout
-# stays as routed; else the variant finishes again from its database.
-$(eval $(call content_stamp,$(TOP_STAMPS)/eco.sum,$(TOP_FLOW)/eco.tcl,))
-
-$(TOP_FINAL)/pmu_top.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/eco.sum \
-		$(TOP_STAMPS)/gds.sum
+$(TOP_FINAL)/pmu_top.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.sum
 	@mkdir -p $(TOP_FINAL) $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
-	rm -f $(TOP_ECO_RESULTS)/unchanged $(TOP_ECO_RESULTS)/6_1_fill.odb
+	rm -f $(TOP_ECO_RESULTS)/unchanged $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FINAL)/variant
 	date +%s > $(TOP_ECO_LOGS)/start
-	spef=$(TOP_RESULTS)/6_final.spef; \
-	if [ -f $(TOP_SIGNOFF)/report.json ] && [ -f $(TOP_SIGNOFF)/parasitics/SS.spef ] \
-		&& python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
-			$(TOP_SIGNOFF)/report.json $(TOP_FINAL)/pmu_top.def \
-			$$(sha256sum $(TOP_RESULTS)/6_final.def | cut -d' ' -f1); then \
-		slow=$(TOP_SIGNOFF)/parasitics/SS.spef; fast=$(TOP_SIGNOFF)/parasitics/FF.spef; \
-	else slow=$$spef; fast=$$spef; fi; \
-	echo "eco: parasitics $$slow $$fast"; \
+	$(TOP_EXTRACT) RUN_LOG_NAME_STEM=extract_routed EXTRACT_ODB=$(abspath $<) \
+		EXTRACT_SPEF=$(abspath $(TOP_RESULTS)/6_final_extracted.spef)
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=eco \
-		TOP_ECO_SOURCE=$(abspath $(TOP_RESULTS)/6_final.odb) \
-		TOP_ECO_SPEF_SLOW=$(abspath $$slow) TOP_ECO_SPEF_FAST=$(abspath $$fast)
+		EXTRACT_RC=$(abspath $(COMMON)/extract_rc.tcl) TOP_ECO_SOURCE=$(abspath $<) \
+		TOP_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final_extracted.spef)
 	if [ -f $(TOP_ECO_RESULTS)/unchanged ]; then \
-		from=$(TOP_RESULTS); \
+		variant=base; \
 	else \
-		$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
+		variant=eco; \
+		$(TOP_ORFS) FLOW_VARIANT=eco do-6_report || exit 1; \
 		cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc; \
-		from=$(TOP_ECO_RESULTS); \
+		$(TOP_EXTRACT) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=extract_final \
+			EXTRACT_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) \
+			EXTRACT_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final_extracted.spef) || exit 1; \
 	fi; \
-	for kind in gds v spef sdc odb; do cp $$from/6_final.$$kind $(TOP_FINAL)/pmu_top.$$kind || exit 1; done
+	from=$(TOP_BUILD)/results/asap7/pmu_top/$$variant; \
+	cp $$from/6_final.odb $@ && \
+	for kind in v sdc; do cp $$from/6_final.$$kind $(TOP_FINAL)/pmu_top.$$kind || exit 1; done && \
+	cp $$from/6_final_extracted.spef $(TOP_FINAL)/pmu_top.spef && \
+	echo $$variant > $(TOP_FINAL)/variant
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/def.tcl) RUN_LOG_NAME_STEM=def_final \
 		TOP_DEF_ODB=$(abspath $@) TOP_DEF=$(abspath $(TOP_FINAL)/pmu_top.def)
+	cd $(TOP_FINAL) && sha256sum pmu_top.odb pmu_top.def pmu_top.v pmu_top.spef > layout.sha256
 	$(call seconds,$$(cat $(TOP_ECO_LOGS)/start),$(TOP_ECO_LOGS)/seconds)
 
-$(TOP_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.gds $(TOP_FINAL)/pmu_top.v $(TOP_FINAL)/pmu_top.spef: \
+$(TOP_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.v $(TOP_FINAL)/pmu_top.spef $(TOP_FINAL)/variant: \
 	$(TOP_FINAL)/pmu_top.odb ;
+
+# The GDS of the chosen variant with the tile's layout merged in, streamed
+# once for each database and tile layout. The stream's dates are set to
+# zero, so that the same database always gives the same bytes.
+$(eval $(call content_stamp,$(TOP_STAMPS)/gds.sum,$(TOP_TILE_GDS) scripts/gds_dates.py,))
+
+$(TOP_FINAL)/pmu_top.gds: $(TOP_FINAL)/pmu_top.odb $(TOP_STAMPS)/gds.sum
+	variant=$$(cat $(TOP_FINAL)/variant) && \
+	$(TOP_ORFS) FLOW_VARIANT=$$variant do-gds && \
+	python3 scripts/gds_dates.py $(TOP_BUILD)/results/asap7/pmu_top/$$variant/6_final.gds && \
+	cp $(TOP_BUILD)/results/asap7/pmu_top/$$variant/6_final.gds $@
 
 # the chains of the final layout, for the scan shift simulation
 $(TOP_FINAL)/scan_chains.tsv: $(TOP_FINAL)/pmu_top.odb $(TOP_FLOW)/scan_describe.tcl $(TOP_FLOW)/scan_trace.tcl \
@@ -187,11 +195,12 @@ $(TOP_BUILD)/pmu_top_placed.def: $(TOP_RESULTS)/3_place.odb
 
 # bump sources for the top's sign-off, from the grid of the floorplan; the file
 # is committed, and a new die or grid changes it
-signoff/pmu_top_sources.toml: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/bumps.tcl
+$(TOP_BUILD)/sources.done: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/bumps.tcl
 	rm -f $(TOP_BUILD)/sources.new
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/bumps.tcl) RUN_LOG_NAME_STEM=bumps \
 		GRID_DB=$(abspath $<) SOURCES_FILE=$(abspath $(TOP_BUILD)/sources.new)
-	$(call copy_changed,$(TOP_BUILD)/sources.new,$@)
+	$(call copy_changed,$(TOP_BUILD)/sources.new,signoff/pmu_top_sources.toml)
+	touch $@
 
 # timing of the final layout, one mode and one corner a session, on its
 # extracted wires
@@ -200,6 +209,17 @@ $(TOP_TIMING)/%.figures: $(TOP_FINAL)/pmu_top.odb $(TOP_FLOW)/timing.tcl $(TOP_S
 	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/timing.tcl) RUN_LOG_NAME_STEM=timing_$* CORNERS=$$corner \
 		TOP_DATABASE=$(abspath $<) TOP_MODE=$$mode TOP_REPORT=$(abspath $(TOP_TIMING))
+
+# port paths into and out of the tref_clk registers, which decide what the
+# timing models' missing -to exceptions could touch
+.PHONY: top-crossings
+top-crossings: $(TOP_TIMING)/crossing_ports.txt
+
+$(TOP_TIMING)/crossing_ports.txt: $(TOP_FINAL)/pmu_top.odb $(TOP_FLOW)/crossing_ports.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/crossing_ports.tcl) RUN_LOG_NAME_STEM=crossing_ports CORNERS=slow \
+		TOP_DATABASE=$(abspath $<) TOP_REPORT=$(abspath $@)
+	cat $@
 
 # picture of the routed top
 $(TOP_FINAL)/pmu_top.png: $(TOP_FINAL)/pmu_top.def $(TOP_FLOW)/picture.tcl
