@@ -7,8 +7,11 @@ read_sdc $::env(TOP_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# the routed layout's wires, extracted in a session of their own as sign-off
+# extracts them, for every corner
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(TOP_ECO_SPEF_[string toupper $corner])
+    read_spef -corner $corner $::env(TOP_ECO_SPEF)
 }
 
 # A miss is a slack below the margin that the flow's repairs keep, since the
@@ -26,6 +29,10 @@ proc eco_report {label} {
     puts [format "eco %s: setup %.1f ps (%.1f total), hold %.1f ps, slew %d, capacitance %d, fanout %d" $label \
         [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    foreach corner $::env(CORNERS) {
+        puts [format "eco %s at %s: setup %.1f ps, hold %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
 }
 
 # cells and nets as they stand, to find what the repairs touched
@@ -49,7 +56,7 @@ proc eco_pins {} {
 }
 
 # extracted wires of the layout as it stands, for every corner
-define_process_corner -ext_model_index 0 X
+source $::env(EXTRACT_RC)
 proc eco_extract {round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/eco_$round.spef
