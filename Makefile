@@ -90,15 +90,20 @@ signoff:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every step passed"
 
-# Hand-off views of both levels from their final layouts, listed with the
-# run that made them: make handoff RUN=NAME. The tile's views are those in
-# its abstract folder, which the top was built on.
+# Hand-off of both levels: make handoff RUN=NAME. It builds none of the
+# files that sign-off judges. It stops unless the final layouts are up to
+# date with this checkout and each level's GDS, DEF and synthesized netlist
+# are those that its last whole sign-off run recorded, with the tile's GDS
+# and views that the top's run read. It then builds the views that sign-off
+# does not judge and copies what differs into build/handoff, with a MANIFEST.
 HANDOFF := build/handoff
-HANDOFF_TILE_USED := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS)
-HANDOFF_TILE := $(TILE_FINAL)/pmu_tile.gds $(addprefix $(TILE_VIEWS)/,pmu_tile.lef pmu_tile_slow.lib \
-	pmu_tile_typical.lib pmu_tile_fast.lib pmu_tile.v pmu_tile_slow.spef pmu_tile_fast.spef \
+HANDOFF_TILE_USED := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_GDS)
+HANDOFF_TILE_JUDGED := $(TILE_FINAL)/pmu_tile.def $(TILE_FINAL)/pmu_tile.gds $(TILE_NETLIST)
+HANDOFF_TOP_JUDGED := $(TOP_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.gds $(TOP_NETLIST)
+HANDOFF_TILE := $(TILE_FINAL)/pmu_tile.gds $(TILE_FINAL)/pmu_tile.def $(addprefix $(TILE_VIEWS)/,pmu_tile.lef \
+	pmu_tile_slow.lib pmu_tile_typical.lib pmu_tile_fast.lib pmu_tile.v pmu_tile_slow.spef pmu_tile_fast.spef \
 	pmu_tile_func.sdc pmu_tile_shift.sdc)
-HANDOFF_TOP := $(TOP_FINAL)/pmu_top.gds $(TOP_FINAL)/pmu_top.v $(TOP_VIEW_FILES)
+HANDOFF_TOP := $(TOP_FINAL)/pmu_top.gds $(TOP_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.v $(TOP_VIEW_FILES)
 
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifeq ($(RUN),)
@@ -106,13 +111,17 @@ $(error name the run of the hand-off, as in make handoff RUN=release)
 endif
 endif
 
-handoff: tile-views top-views $(HANDOFF_TILE) $(HANDOFF_TOP)
+handoff:
+	@$(MAKE) --no-print-directory -q $(HANDOFF_TILE_JUDGED) $(HANDOFF_TOP_JUDGED) \
+		$(addprefix $(TILE_BUILD)/views/,slow.lib fast.lib typical.lib) \
+		|| { echo "handoff: FAIL, the final layouts are out of date with this checkout; run make signoff"; exit 1; }
+	@$(MAKE) --no-print-directory tile-views top-views $(TILE_VIEWS)/pmu_tile_func.sdc $(TILE_VIEWS)/pmu_tile_shift.sdc
 	scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF) \
 		--tile-files $(HANDOFF_TILE) --top-files $(HANDOFF_TOP) \
-		--tile-layout $(TILE_FINAL)/pmu_tile.def --top-layout $(TOP_FINAL)/pmu_top.def \
+		--tile-judged $(HANDOFF_TILE_JUDGED) --top-judged $(HANDOFF_TOP_JUDGED) \
+		--tile-hashes $(TILE_FINAL)/layout.sha256 --top-hashes $(TOP_FINAL)/layout.sha256 \
 		--tile-signoff $(TILE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
 		--top-stamps $(TOP_STAMPS)/import.sum $(TOP_STAMPS)/gds.sum --tile-used $(HANDOFF_TILE_USED)
-	ls -l $(HANDOFF)/pmu_tile $(HANDOFF)/pmu_top
 
 # the IR drop and timing reports of the hand-off, from the whole sign-off
 # runs of both levels and the flat timing, named by their run and commit

@@ -41,6 +41,8 @@ def describe(level, path):
     mode = re.search(r"_(func|shift)\.sdc$", name)
     if name.endswith(".gds"):
         return "final layout" + (", with the eight tiles' layout merged in" if level == "pmu_top" else "")
+    if name.endswith(".def"):
+        return "final layout as placed and routed, the DEF that sign-off judged"
     if name.endswith(".lef"):
         return "abstract: outline, pins, supply pins, every routing layer that it uses blocked"
     if name.endswith(".lib") and corner:
@@ -48,8 +50,8 @@ def describe(level, path):
     if name.endswith(".v"):
         return "final netlist, with scan" + (", the tiles as instances of pmu_tile" if level == "pmu_top" else "")
     if name.endswith(".spef") and corner:
-        return (f"parasitics of the final layout for {CORNERS[corner.group(1)]}; the platform has one set of "
-                "extraction rules, so both corners carry the same wires"
+        return (f"parasitics of the final layout for {CORNERS[corner.group(1)]}, extracted as sign-off extracts "
+                "them; the platform has one set of extraction rules, so both corners carry the same wires"
                 + (", and the tiles' own wires are in pmu_tile's SPEF" if level == "pmu_top" else ""))
     if name.endswith(".sdc") and mode:
         return (f"constraints of mode {mode.group(1)}, resolved on the final layout from constraints/{level}.sdc "
@@ -57,24 +59,43 @@ def describe(level, path):
     raise HandoffError(f"{path}: no description for this kind of file")
 
 
-def signoff_note(folder, layout, views=()):
+def judged_by(folder, judged, views=()):
+    """Checks that the sign-off run in folder judged exactly these files and names the run."""
     report = os.path.join(folder, "report.json")
     if not os.path.isfile(report):
-        return f"no sign-off run in {folder}"
+        raise HandoffError(f"no sign-off run in {folder}")
     data = json.load(open(report))
-    judged = data["inputs"].get(layout)
-    if judged is None:
-        return f"the sign-off run in {folder} names no {layout}"
-    if judged != digest(layout):
-        return f"the sign-off run in {folder} judged another layout than {layout}"
+    if data["verdict"] not in ("PASS", "OPEN", "FAIL"):
+        raise HandoffError(f"the sign-off run in {folder} was no whole run (SIGNOFF {data['verdict']})")
+    for path in list(judged) + list(views):
+        recorded = data["inputs"].get(path)
+        if recorded is None:
+            raise HandoffError(f"the sign-off run in {folder} names no {path}")
+        if recorded != digest(path):
+            raise HandoffError(f"{path} differs from the file that the sign-off run in {folder} judged")
     # the run hashes its inputs when it ends, and times its own copy of the layout
+    layout = next(path for path in judged if path.endswith(".def"))
     timed = os.path.join(folder, "layout", "final.def")
-    if os.path.isfile(timed) and digest(timed) != judged:
-        return f"the sign-off run in {folder} timed an earlier layout than {layout}, which was rewritten during the run"
-    other = [path for path in views if data["inputs"].get(path) not in (None, digest(path))]
-    if other:
-        return f"the sign-off run in {folder} judged this layout with other {', '.join(other)}"
-    return f"the sign-off run in {folder} judged this layout: SIGNOFF {data['verdict']}"
+    if os.path.isfile(timed) and digest(timed) != digest(layout):
+        raise HandoffError(f"the sign-off run in {folder} timed an earlier layout than {layout}")
+    release = ", with the release bars" if data.get("release") else ""
+    return f"the sign-off run in {folder} judged these files: SIGNOFF {data['verdict']}{release}"
+
+
+def written_with(hashes, layout, level, files):
+    """Checks that the final stage wrote the netlist and parasitics beside the judged DEF."""
+    recorded = {}
+    for line in open(hashes):
+        found = re.match(r"^([0-9a-f]{64})  (\S+)$", line.strip())
+        if not found:
+            raise HandoffError(f"{hashes}: unreadable line {line.strip()!r}")
+        recorded[found.group(2)] = found.group(1)
+    if recorded.get(os.path.basename(layout)) != digest(layout):
+        raise HandoffError(f"{hashes} was written beside another layout than {layout}")
+    for path in files:
+        kind = os.path.splitext(path)[1]
+        if kind in (".v", ".spef") and recorded.get(level + kind) != digest(path):
+            raise HandoffError(f"{path} is not the {level}{kind} that the final stage wrote beside the judged layout")
 
 
 def built_on(stamps, files):
@@ -103,22 +124,38 @@ def commit_note():
     return note
 
 
+def copy_changed(source, target):
+    if os.path.isfile(target) and digest(target) == digest(source):
+        return False
+    shutil.copyfile(source, target + ".new")
+    os.replace(target + ".new", target)
+    return True
+
+
 def write_level(level, files, out, run, commit, notes):
-    if os.path.isdir(out):
-        shutil.rmtree(out)
-    os.makedirs(out)
+    """Copies the files that differ and writes the manifest if it differs; returns what changed."""
+    os.makedirs(out, exist_ok=True)
+    names = {os.path.basename(path) for path in files} | {"MANIFEST"}
+    stale = sorted(name for name in os.listdir(out) if name not in names)
+    for name in stale:
+        os.remove(os.path.join(out, name))
+    changed = stale[:]
     rows = []
     for path in files:
         name = os.path.basename(path)
-        shutil.copyfile(path, os.path.join(out, name))
+        if copy_changed(path, os.path.join(out, name)):
+            changed.append(name)
         rows.append((name, describe(level, path), path, digest(path)))
-    with open(os.path.join(out, "MANIFEST"), "w") as manifest:
-        manifest.write(f"{level} hand-off, run {run}, {commit}\n")
-        manifest.write("written by scripts/handoff_manifest.py\n")
-        for note in notes:
-            manifest.write(note + "\n")
-        for name, text, source, sha in rows:
-            manifest.write(f"\n{name}\n  {text}\n  from {source}\n  sha256 {sha}\n")
+    text = f"{level} hand-off, run {run}, {commit}\nwritten by scripts/handoff_manifest.py\n"
+    text += "".join(note + "\n" for note in notes)
+    text += "".join(f"\n{name}\n  {about}\n  from {source}\n  sha256 {sha}\n" for name, about, source, sha in rows)
+    manifest = os.path.join(out, "MANIFEST")
+    if not os.path.isfile(manifest) or open(manifest).read() != text:
+        with open(manifest + ".new", "w") as stream:
+            stream.write(text)
+        os.replace(manifest + ".new", manifest)
+        changed.append("MANIFEST")
+    return changed
 
 
 def main():
@@ -127,8 +164,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--tile-files", nargs="+", required=True)
     parser.add_argument("--top-files", nargs="+", required=True)
-    parser.add_argument("--tile-layout", required=True)
-    parser.add_argument("--top-layout", required=True)
+    parser.add_argument("--tile-judged", nargs="+", required=True, help="the tile's DEF, GDS and synthesized netlist")
+    parser.add_argument("--top-judged", nargs="+", required=True, help="the top's DEF, GDS and synthesized netlist")
+    parser.add_argument("--tile-hashes", required=True, help="hashes that the tile's final stage wrote")
+    parser.add_argument("--top-hashes", required=True, help="hashes that the top's final stage wrote")
     parser.add_argument("--tile-signoff", required=True)
     parser.add_argument("--top-signoff", required=True)
     parser.add_argument("--top-stamps", nargs="+", required=True, help="stamps that list the tile views the top read")
@@ -136,27 +175,34 @@ def main():
     options = parser.parse_args()
 
     try:
-        for path in options.tile_files + options.top_files:
+        for path in options.tile_files + options.top_files + options.tile_judged + options.top_judged:
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 raise HandoffError(f"{path} is missing or empty")
         for path in options.tile_used:
             if path not in options.tile_files:
                 raise HandoffError(f"{path} is not among the tile's hand-off files")
+        tile_layout = next(path for path in options.tile_judged if path.endswith(".def"))
+        top_layout = next(path for path in options.top_judged if path.endswith(".def"))
+        tile_note = judged_by(options.tile_signoff, options.tile_judged)
+        top_note = judged_by(options.top_signoff, options.top_judged, options.tile_used)
+        written_with(options.tile_hashes, tile_layout, "pmu_tile", options.tile_files)
+        written_with(options.top_hashes, top_layout, "pmu_top", options.top_files)
         built_on(options.top_stamps, options.tile_used)
         commit = commit_note()
         used = ", ".join(os.path.basename(path) for path in options.tile_used)
-        write_level("pmu_tile", options.tile_files, os.path.join(options.out, "pmu_tile"), options.run, commit,
-                    [f"layout {options.tile_layout}, sha256 {digest(options.tile_layout)}",
-                     signoff_note(options.tile_signoff, options.tile_layout),
-                     f"the top of this hand-off was built on {used}"])
-        write_level("pmu_top", options.top_files, os.path.join(options.out, "pmu_top"), options.run, commit,
-                    [f"layout {options.top_layout}, sha256 {digest(options.top_layout)}",
-                     signoff_note(options.top_signoff, options.top_layout, options.tile_used),
-                     f"built on the tile's {used} of this hand-off"])
+        changed = write_level("pmu_tile", options.tile_files, os.path.join(options.out, "pmu_tile"), options.run,
+                              commit, [f"layout {tile_layout}, sha256 {digest(tile_layout)}", tile_note,
+                                       f"the top of this hand-off was built on {used}"])
+        changed += write_level("pmu_top", options.top_files, os.path.join(options.out, "pmu_top"), options.run,
+                               commit, [f"layout {top_layout}, sha256 {digest(top_layout)}", top_note,
+                                        f"built on the tile's {used} of this hand-off, which its sign-off run judged"])
     except (HandoffError, OSError, subprocess.CalledProcessError) as error:
         print(f"handoff: FAIL, {error}", file=sys.stderr)
         return 1
-    print(f"handoff: {options.out}/pmu_tile and {options.out}/pmu_top written, run {options.run}, {commit}")
+    if changed:
+        print(f"handoff: {options.out} written, run {options.run}, {commit}: {', '.join(changed)}")
+    else:
+        print(f"handoff: {options.out} already holds these files, run {options.run}, {commit}")
     return 0
 
 
