@@ -74,9 +74,13 @@ if {$mode eq "func"} {
 }
 
 # port electrical
-# The slew limit keeps a fifth of the library's 320 ps for the routed wires.
+# Timing views are written with SDC_VIEWS set, because a driving cell on the
+# clock ports would be counted into every arc of the view. The slew limit
+# keeps a fifth of the library's 320 ps for the routed wires.
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::env(SDC_VIEWS)] || !$::env(SDC_VIEWS)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_max_transition 250 [current_design]
 
 # port budgets, counted from the mean clock arrival at the port registers

@@ -19,12 +19,23 @@ sign-off timing of those layouts in run ``release``.
 Hand-off views
 --------------
 
-``make handoff RUN=NAME`` builds the views of both levels from their
-final layouts and copies them into ``build/handoff/pmu_tile`` and
-``build/handoff/pmu_top``. Each folder holds a ``MANIFEST`` that gives
-for every file its contents, source, SHA-256, the run name and the commit,
-and whether a sign-off run judged that layout. The hand-off stops when the
-top was built on other tile views than those handed off.
+``make handoff RUN=NAME`` copies the signed-off files of both levels into
+``build/handoff/pmu_tile`` and ``build/handoff/pmu_top``. It builds none
+of the files that sign-off judges. It stops unless the final layouts are
+up to date with the checkout, unless each level's GDS, DEF and synthesized
+netlist are those that its last whole sign-off run recorded as inputs, and
+unless the top's run read the tile GDS and Liberty views that are handed
+off. The final netlist and SPEF must be those that the final stage wrote
+beside the judged DEF. It then builds the views that sign-off does not
+judge (the top's Liberty, LEF and SPEF copies, and the constraints of both
+levels), and copies only the files that differ, so that a second call
+changes nothing. Each folder holds a ``MANIFEST`` that gives for every
+file its contents, source and SHA-256, with the run name, the commit and
+the verdict of the sign-off run that judged the layout.
+
+The GDS is streamed once for each database, with the dates of the library
+and its structures set to zero, so that the same database always gives the
+same bytes.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +45,8 @@ top was built on other tile views than those handed off.
    * - ``NAME.gds``
      - final layout, the top's with the tiles merged in (the SRAMs have no
        layout of their own)
+   * - ``NAME.def``
+     - final placement and routing, the DEF that sign-off judged
    * - ``NAME.lef``
      - abstract with pins, supply pins, and every layer that the level uses
        blocked over its whole outline
@@ -44,8 +57,9 @@ top was built on other tile views than those handed off.
    * - ``NAME.v``
      - final netlist with scan, the top's with the tiles as instances
    * - ``NAME_slow.spef``, ``NAME_fast.spef``
-     - parasitics of the final layout, the same file for both corners,
-       because the platform has one set of extraction rules
+     - parasitics of the final layout, extracted with the cut resistances
+       of the platform as sign-off extracts them, the same file for both
+       corners, because the platform has one set of extraction rules
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - constraints of each mode, resolved by the timer on the final layout
        (ps and fF)
@@ -60,6 +74,26 @@ with ``scan_en`` free, so the models also carry the scan arcs.
 
 For flat timing the top's netlist is linked with ``pmu_tile.v`` and each
 level's SPEF is read, the tile's once for each instance.
+
+The timer leaves the exceptions written with ``-to`` out of the timing
+models that it writes. In the top's constraints these are the 600 ps
+bounds between ``clk`` and ``tref_clk`` in both directions and the hold
+false paths beside them. Every path that they cover lies inside the top:
+from the time counter's Gray register into its two-flop synchronizers and
+from the lockup latch ``scan_lockup_tref`` into tile 0's scan input
+(``tref_clk`` to ``clk``), and the scan chain's step into
+``u_timebase.gray_q[16]`` (``clk`` to ``tref_clk``). On the final layout
+no path from an input pin or to an output pin reaches or leaves a
+``tref_clk`` register except ``tref_rst_n`` into its synchronizer, whose
+exceptions name only ``-from`` and stay in the model (``make
+top-crossings``, run ``release-101``). So no arc of the top's Liberty
+views and no pin of its LEF is affected, and an integrator who uses the
+models needs no constraint in their place. ``tref_rst_n`` appears with a
+setup arc against ``tref_clk`` and no hold arc. The models' minimum
+period of ``tref_clk`` (2,884 ps at SS) comes from the time counter's
+carry chain within ``tref_clk``. Flat timing of the chip with the netlist
+and SPEF reads the handed-off constraints, which carry all four
+exceptions.
 
 Top
 ---
@@ -507,9 +541,6 @@ estimates:
 * Each SRAM is counted in power and IR drop at the power of its
   typical-only view plus the 3 mW that the specification assumes, about
   11.2 mW, which is not a figure of its model.
-* The top's Liberty views leave out the exceptions with ``-to`` (the
-  crossings between ``clk`` and ``tref_clk``), so the model is tighter
-  than the layout on those paths.
 * The top is timed on the tile's Liberty views, which leave out the
   paths inside the tiles. Flat timing of both levels' netlists and
   parasitics bears it out (Timing report).

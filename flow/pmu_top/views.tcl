@@ -1,20 +1,13 @@
 # One corner per session, since with several loaded every view would get the
-# slow corner's clock to output.
+# slow corner's clock to output. The constraints are read without driving
+# cells, which the timing model would count into every arc.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOP_VIEWS_ODB)
-
-# The constraints set a driving cell on every input, clk and tref_clk too,
-# which the timing model would count into every arc. The command is made a
-# no-op while they are read, so the view leaves the drive to its user.
-rename set_driving_cell set_driving_cell_held
-proc set_driving_cell {args} {}
+set ::env(SDC_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-rename set_driving_cell {}
-rename set_driving_cell_held set_driving_cell
-
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(TOP_VIEWS_SPEF)
