@@ -98,6 +98,7 @@ signoff:
 # does not judge and copies what differs into build/handoff, with a MANIFEST.
 HANDOFF := build/handoff
 HANDOFF_TILE_USED := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_GDS)
+HANDOFF_TILE_BUILT_ON := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS)
 HANDOFF_TILE_JUDGED := $(TILE_FINAL)/pmu_tile.def $(TILE_FINAL)/pmu_tile.gds $(TILE_NETLIST)
 HANDOFF_TOP_JUDGED := $(TOP_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.gds $(TOP_NETLIST)
 HANDOFF_TILE := $(TILE_FINAL)/pmu_tile.gds $(TILE_FINAL)/pmu_tile.def $(addprefix $(TILE_VIEWS)/,pmu_tile.lef \
@@ -121,7 +122,8 @@ handoff:
 		--tile-judged $(HANDOFF_TILE_JUDGED) --top-judged $(HANDOFF_TOP_JUDGED) \
 		--tile-hashes $(TILE_FINAL)/layout.sha256 --top-hashes $(TOP_FINAL)/layout.sha256 \
 		--tile-signoff $(TILE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
-		--top-stamps $(TOP_STAMPS)/import.sum $(TOP_STAMPS)/gds.sum --tile-used $(HANDOFF_TILE_USED)
+		--top-stamps $(TOP_STAMPS)/import.sum $(TOP_STAMPS)/gds.sum --tile-used $(HANDOFF_TILE_USED) \
+		--tile-built-on $(HANDOFF_TILE_BUILT_ON)
 
 # the IR drop and timing reports of the hand-off, from the whole sign-off
 # runs of both levels and the flat timing, named by their run and commit

@@ -171,14 +171,17 @@ def main():
     parser.add_argument("--tile-signoff", required=True)
     parser.add_argument("--top-signoff", required=True)
     parser.add_argument("--top-stamps", nargs="+", required=True, help="stamps that list the tile views the top read")
-    parser.add_argument("--tile-used", nargs="+", required=True, help="tile views that the top must have read")
+    parser.add_argument("--tile-used", nargs="+", required=True,
+                        help="tile views and GDS that the top's sign-off run must have read")
+    parser.add_argument("--tile-built-on", nargs="+", required=True,
+                        help="tile views and GDS that the top's layout must have been built on")
     options = parser.parse_args()
 
     try:
         for path in options.tile_files + options.top_files + options.tile_judged + options.top_judged:
             if not os.path.isfile(path) or os.path.getsize(path) == 0:
                 raise HandoffError(f"{path} is missing or empty")
-        for path in options.tile_used:
+        for path in options.tile_used + options.tile_built_on:
             if path not in options.tile_files:
                 raise HandoffError(f"{path} is not among the tile's hand-off files")
         tile_layout = next(path for path in options.tile_judged if path.endswith(".def"))
@@ -187,7 +190,7 @@ def main():
         top_note = judged_by(options.top_signoff, options.top_judged, options.tile_used)
         written_with(options.tile_hashes, tile_layout, "pmu_tile", options.tile_files)
         written_with(options.top_hashes, top_layout, "pmu_top", options.top_files)
-        built_on(options.top_stamps, options.tile_used)
+        built_on(options.top_stamps, options.tile_built_on)
         commit = commit_note()
         used = ", ".join(os.path.basename(path) for path in options.tile_used)
         changed = write_level("pmu_tile", options.tile_files, os.path.join(options.out, "pmu_tile"), options.run,
