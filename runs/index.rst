@@ -129,6 +129,19 @@ core. A record of each run that decided something follows the table.
      - 5,004 and 3,445
      - 30,745 and 25,163 logic
      - 67.6% (tile), 47.9% (west column)
+   * - release-101
+     - e794b2d
+     - both
+     - ``make signoff`` from a clean checkout, ``signoff run --release``,
+       hand-off checked by hash; the layouts of release 1.0
+     - tile +17.9, top +18.5
+     - 0
+     - tile +4.2, top +9.7
+     - 0
+     - 0
+     - 5,004 and 3,445
+     - 30,745 and 25,163 logic
+     - 67.6% (tile), 47.9% (west column)
 
 Records
 -------
@@ -145,3 +158,4 @@ Records
    top_mutants
    top_grid
    release
+   release_101
