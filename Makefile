@@ -14,6 +14,7 @@ include tools/tile.mk
 -include tools/top.mk
 -include tools/verify.mk
 -include tools/hier.mk
+-include tools/eco.mk
 
 .PHONY: help synth floorplan place figures model ci signoff handoff reports
 help:
@@ -43,21 +44,22 @@ model:
 	$(MAKE) -C model
 
 # what every landing runs: the benches with their mutants, the flow of both
-# levels through detailed routing and the ECO, the layout's own checks, the
-# constraints on the placed layouts, the layout checks that the pending list
-# may excuse, and the equivalence of the last netlists. The two levels'
-# function checks and the layout chain run side by side, each at a fixed
-# thread count: four for each function run and six for the layout chain.
+# levels through detailed routing and the ECO, the fill-level ECO on the
+# routed top, the layout's own checks, the constraints on the placed
+# layouts, the layout checks that the pending list may excuse, and the
+# equivalence of the last netlists. The function checks of both levels and
+# of the ECO'd top, and the layout chain, run side by side, each at a fixed
+# thread count: three for each function run and six for the layout chain.
 CI := build/ci
-CI_THREADS := 4
+CI_THREADS := 3
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
-.PHONY: ci-tile-function ci-top-function ci-layout
+.PHONY: ci-tile-function ci-top-function ci-eco-function ci-layout
 ci: tools-present
 	@mkdir -p $(CI)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-tile-function ci-top-function ci-layout; \
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-tile-function ci-top-function ci-eco-function ci-layout; \
 	status=$$?; echo "ci: $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-tile-function:
@@ -65,6 +67,10 @@ ci-tile-function:
 
 ci-top-function:
 	signoff run signoff/pmu_top.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
+
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/pmu_top_eco.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/eco_function
 
 ci-layout:
 	$(MAKE) -j1 unit fourstate-tile-rtl fourstate-top-rtl
@@ -76,11 +82,16 @@ ci-layout:
 	signoff run signoff/pmu_top.toml -j $(THREADS) --early $(TOP_BUILD)/pmu_top_placed.def --out $(CI)/top_early
 	signoff run signoff/pmu_top.toml -j $(THREADS) --only $(SIGNOFF_LAYOUT) --out $(CI)/top_layout
 	$(MAKE) -j1 equiv-top-layout fourstate-tile-layout fourstate-top-layout
+	$(MAKE) -j1 eco-layout eco-check eco-frozen
+	signoff run signoff/pmu_top_eco.toml -j $(THREADS) --early $(ECO_FINAL)/pmu_top.def --out $(CI)/eco_early
+	signoff run signoff/pmu_top_eco.toml -j $(THREADS) --only $(SIGNOFF_LAYOUT),frozen --out $(CI)/eco_layout
+	$(MAKE) -j1 eco-equiv eco-fourstate eco-floorplan
 
 # sign-off of both levels from a clean build, with every own check; it goes on
 # past a failure and lists what failed at the end
 SIGNOFF_STEPS := tile-eco tile-views tile-checks tile-signoff top-eco top-checks top-signoff \
-	unit fourstate flat-timing skew scan-shift equiv-tile equiv-top equiv-tile-layout equiv-top-layout
+	unit fourstate flat-timing skew scan-shift equiv-tile equiv-top equiv-tile-layout equiv-top-layout \
+	eco-layout eco-check eco-signoff eco-checks
 
 signoff:
 	@failed=""; \
@@ -89,6 +100,27 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every step passed"
+
+# The fill-level ECO of release 1.1 on the routed top of release 1.0.1: its
+# whole sign-off, and the own checks on its layout with the tile beneath it
+# (flat timing in both modes at SS and FF, counter skew, scan shift through
+# every chain, the four-state run, equivalence, SLVT and channels).
+ECO_OWN := HIER_TOP=$(ECO_BUILD) FLAT=$(ECO_BUILD)/flat SCAN=$(ECO_BUILD)/scanshift
+.PHONY: eco-signoff eco-checks eco-fourstate eco-floorplan
+eco-signoff: eco-layout eco-frozen
+	signoff run signoff/pmu_top_eco.toml
+
+eco-checks: eco-equiv eco-fourstate eco-floorplan
+	$(MAKE) --no-print-directory flat-timing skew scan-shift-top $(ECO_OWN)
+
+eco-fourstate: $(ECO_FINAL)/pmu_top.v
+	$(MAKE) --no-print-directory fourstate-top-layout FOURSTATE_TOP_LAYOUT=$(ECO_FINAL)/pmu_top.v VERIFY=$(ECO_BUILD)/verify
+
+eco-floorplan: $(ECO_FINAL)/pmu_top.def
+	@mkdir -p $(ECO_BUILD)/checks
+	scripts/check_top_floorplan $< --lef $(TOP_TILE_LEF) --flow-config $(TOP_FLOW)/config.mk \
+		| tee $(ECO_BUILD)/checks/final.floorplan.txt | tail -3
+	scripts/check_slvt $< | tee $(ECO_BUILD)/checks/final.slvt.txt | tail -2
 
 # Hand-off of both levels: make handoff RUN=NAME. It builds none of the
 # files that sign-off judges. It stops unless the final layouts are up to

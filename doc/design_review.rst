@@ -5,7 +5,10 @@ The architecture was reviewed against the requirements before design work
 began, by working concrete cases through it and recomputing its budgets.
 Each row below is a fault that was shown with a failing case, and the
 specification carries its fix. Rows R11 to R16 are later cases, found
-while the blocks were closed, which the specification now covers as well. A bench run is written as
+while the blocks were closed, which the specification now covers as well.
+Rows R17 to R21 come from the review of the fill-level interrupt of release
+1.1, whose specification, the section Fill level of the interface manual,
+and RTL patch were worked through before its layout change. A bench run is written as
 ``LEVEL:TEST``, the run of the tile's or the top's testbench with
 ``+test=TEST``.
 
@@ -176,6 +179,56 @@ while the blocks were closed, which the specification now covers as well. A benc
        every access exactly, and the reference model gives both.
      - ``top:reset_clk``, ``top:full``, ``top:axi`` (every cycle)
      - mutants
+   * - R17
+     - FILL is set at a level of 1,024 bytes. Software then writes
+       FILL_LEVEL with 0, or writes BUF_SIZE, and FILL and ``irq`` stay 1,
+       where the text said that a level of 0 turns the interrupt off.
+     - medium
+     - The manual says that a level of 0 stops hardware from setting FILL
+       and that a set FILL stays until it is cleared, so software clears it
+       after writing a level of 0 or BUF_SIZE.
+     - ``top:fill`` (FILL kept after a level of 0 and after BUF_SIZE 0)
+     - bench, mutants
+   * - R18
+     - With BUF_SIZE 0, a write of 0x20 to RD_PTR makes the unread amount
+       0xFFFFFFE0, so FILL is set and ``irq`` rises with no buffer and
+       nothing to read.
+     - medium
+     - FILL is set only while BUF_SIZE is not 0. The manual says that
+       RD_PTR must stay below BUF_SIZE for the amount to count unread
+       bytes.
+     - ``top:fill`` (BUF_SIZE 0 with RD_PTR written)
+     - bench, mutants
+   * - R19
+     - A byte write to RD_PTR receives the ERROR response in the cycle in
+       which WR_PTR advances. The text could be read to drop the next
+       comparison for it, as for a write that lands.
+     - medium
+     - Only a 32-bit write to RD_PTR or BUF_SIZE with an OKAY response
+       drops the comparison.
+     - ``top:fill_meet`` (ERROR write at the advance)
+     - bench
+   * - R20
+     - ``rst_n`` is asserted with two bursts outstanding while the memory
+       side runs on. A response after the reset moves WR_PTR with BUF_SIZE
+       0, FILL can rise at the first level written, and five bursts can be
+       outstanding afterwards.
+     - medium
+     - The writer is frozen, so the manual requires ``rst_n`` to be
+       asserted together with the reset of the AXI interconnect, or while
+       no burst is outstanding. No RTL change.
+     - none; the bench's AXI model drops its bursts at each ``rst_n``, as a
+       reset interconnect does, so a late response is not driven
+     - not checked
+   * - R21
+     - The fill timing table gave edges for a BUF_SIZE write that can never
+       set FILL, the ``irq`` column assumed no other enabled status bit,
+       and the unused bits of IRQ_STATUS and IRQ_ENABLE were not stated.
+     - low
+     - The table and the register text are corrected, and the manual says
+       how software tells release 1.1 from 1.0.1.
+     - ``top:registers`` (bits 31:4 written and read back as 0)
+     - bench
 
 No fault was found in the drain of 392 beats at N = 96, the 104 records
 of a snapshot in the 128-record FIFO, the AXI writer's load of about a

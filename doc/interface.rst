@@ -280,10 +280,10 @@ The writer only issues INCR bursts of 32-byte beats (``awsize`` 5,
 ``bready`` is always 1. Up to 4 bursts may be outstanding. Write data
 follows the order of the addresses, and a burst's data may start before
 its address is accepted.
-WR_PTR advances by the burst's size when its write response arrives. A
-response other than OKAY sets IRQ_STATUS.AXI_ERR and counts in
-AXI_ERR_COUNT, and the writer goes on. The data of that burst are counted
-as written.
+WR_PTR advances by the burst's size at edge b+3 for a write response in
+cycle b (``bvalid`` 1 in that cycle). A response other than OKAY sets
+IRQ_STATUS.AXI_ERR and counts in AXI_ERR_COUNT, and the writer goes on.
+The data of that burst are counted as written.
 
 The writer decides one burst at a time. A burst at offset O holds L
 records, where L is the smallest of:
@@ -317,6 +317,115 @@ and the snapshot stays in flight. Later triggers are skipped and counted.
 No record is dropped. A take while the FIFO is full, with no snapshot in
 flight, loads the shadows as usual, and its packets wait in the tiles.
 
+Fill level
+----------
+
+IRQ_STATUS.FILL tells software that the memory buffer holds at least
+FILL_LEVEL bytes of unread records, so that it does not need to poll
+WR_PTR. FILL_LEVEL and the FILL bit exist from release 1.1 on, and release
+1.0.1 reads 0 at offset 0x048 and has no bit 3 in IRQ_STATUS or IRQ_ENABLE.
+ID is the same in both, so software tells release 1.1 by writing a level
+other than 0 to FILL_LEVEL and reading it back.
+
+FILL_LEVEL is a byte count, like the pointers. Bits 31:5 are written and
+bits 4:0 read 0, so the level is a whole number of 32-byte records. A level
+of 0, the reset value, stops hardware from setting FILL. FILL keeps its
+value until it is cleared, so software clears it after writing a level of
+0 or BUF_SIZE.
+
+The unread amount U is computed in bytes from the values that WR_PTR,
+RD_PTR and BUF_SIZE hold in one cycle. U is WR_PTR - RD_PTR when RD_PTR is
+not above WR_PTR, and WR_PTR - RD_PTR + BUF_SIZE otherwise, modulo 2^32.
+While both pointers lie inside the buffer, U is at most BUF_SIZE - 32,
+because the writer never lets WR_PTR reach RD_PTR. Software must keep
+RD_PTR below BUF_SIZE. Otherwise U still follows the rule, but it no
+longer counts unread bytes.
+
+The comparison is pipelined. With U(c) and L(c) the unread amount and
+FILL_LEVEL in cycle c, hardware sets FILL at edge c+1 when all of the
+following hold:
+
+* L(c) is not 0;
+* BUF_SIZE in cycle c is not 0;
+* U(c-2) is at least L(c);
+* neither cycle c-1 nor cycle c-2 is the data phase of a 32-bit write
+  (OKAY response) to RD_PTR or BUF_SIZE.
+
+FILL is set at every edge at which these hold, not only at the first, so a
+clear written while the buffer is still at or above the level is
+overridden and the interrupt is not lost. The last condition drops the
+two comparisons made with the old RD_PTR or BUF_SIZE. Software can
+therefore write RD_PTR after reading records and clear FILL in the next
+transfer, and FILL is set again, two edges after the clear at the
+earliest, only if the unread records still reach the level.
+
+.. list-table:: Fill timing
+   :header-rows: 1
+
+   * - Event
+     - Register changes at edge
+     - First edge that sets FILL from the new value
+     - ``irq`` rises at edge
+   * - write response in cycle b
+     - b+3 (WR_PTR)
+     - b+6
+     - b+7
+   * - RD_PTR write, data phase in cycle d
+     - d+1
+     - d+4
+     - d+5
+   * - BUF_SIZE write, data phase in cycle d
+     - d+1 (BUF_SIZE, and both pointers cleared)
+     - none, because U is 0 until WR_PTR advances
+     - none
+   * - FILL_LEVEL write, data phase in cycle d
+     - d+1
+     - d+2
+     - d+3
+
+The ``irq`` column applies when IRQ_ENABLE bit 3 is 1, FILL was 0 and no
+other enabled status bit is 1.
+
+.. list-table:: Fill level where requests meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - RD_PTR or FILL_LEVEL write whose data phase ends at the edge at
+       which WR_PTR advances
+     - Both registers take their new values at that edge. No order is
+       needed, because the rule above is applied in every cycle.
+   * - BUF_SIZE write whose data phase ends at the edge at which WR_PTR
+       would advance
+     - The write wins. Both pointers are 0 after that edge, the burst is
+       not added, and U is 0 until a pointer changes again.
+   * - write of 1 to FILL whose data phase ends at an edge that sets FILL
+     - FILL stays 1.
+   * - write of 1 to FILL in the transfer after an RD_PTR write, with data
+       phases in cycles d and d+1
+     - FILL is 0 after edges d+2 and d+3, and is set at edge d+4 only if
+       U(d+1) reaches the level.
+   * - ``rst_n``
+     - FILL_LEVEL, FILL and IRQ_ENABLE bit 3 are 0 from the second edge at
+       which ``rst_n`` is sampled low, and ``irq`` is 0 from that edge.
+       FILL is not set again until a level other than 0 is written.
+   * - ``tref_rst_n``
+     - FILL_LEVEL, FILL and ``irq`` are not affected.
+   * - FILL_LEVEL 0
+     - FILL is never set by hardware. A FILL that was set before the level
+       was written stays set until it is cleared.
+   * - FILL_LEVEL above BUF_SIZE - 32
+     - The level is kept as written. It is never reached while the
+       pointers lie inside the buffer, so FILL is not set.
+   * - BUF_SIZE 0
+     - The writer is stopped and FILL is not set, whatever RD_PTR holds. A
+       FILL that was set before stays set until it is cleared.
+   * - ``rst_n`` while bursts are outstanding
+     - The writer forgets them, and a write response that arrives after
+       the reset moves WR_PTR as any other. ``rst_n`` must therefore be
+       asserted together with the reset of the AXI interconnect, or while
+       no burst is outstanding.
+
 Registers
 ---------
 
@@ -327,6 +436,8 @@ with an OKAY response. Bursts are accepted as a series of single transfers.
 
 Every access inserts a fixed number of wait states, the cycles of its data
 phase in which ``hreadyout`` is 0. ``hreadyout`` is 1 in every other cycle.
+A read outside the tile window returns the values that the registers
+hold in its wait state.
 
 .. list-table:: Wait states
    :header-rows: 1
@@ -350,12 +461,18 @@ configuration stage beside the tile in both directions, which gives it 6
 wait states in every cycle after reset. A tile window write reaches the tile
 two edges after its data phase.
 
-When hardware sets an IRQ_STATUS bit in the same cycle in which software
-clears it, the bit stays set. The timer gives its first trigger INTERVAL
-cycles after TIMER_EN is set, and an INTERVAL below 2 gives a trigger in
-every cycle. A write to BUF_SIZE while bursts are outstanding leaves their
-responses out of WR_PTR, so software must clear WRITER_EN and wait for
-idle before it changes the buffer.
+A write of 1 to an IRQ_STATUS bit clears the bit at the edge that ends
+the write's data phase. Bits 31:4 of IRQ_STATUS and IRQ_ENABLE read 0 and
+ignore writes. When hardware sets an IRQ_STATUS bit in the same
+cycle in which software clears it, the bit stays set. ``irq`` comes from a
+register, and it is 1 in cycle c+1 when an IRQ_STATUS bit and the same
+IRQ_ENABLE bit are both 1 in cycle c. The timer gives its first trigger
+INTERVAL cycles after TIMER_EN is set, and an INTERVAL below 2 gives a
+trigger in every cycle. A write to BUF_SIZE with its data phase in cycle d
+clears WR_PTR and RD_PTR at edge d+1. A response in cycle d-2 or later to
+a burst whose ``awvalid`` rose at edge d+1 or earlier is not added to
+WR_PTR, so software must clear WRITER_EN and wait for idle before it
+changes the buffer.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -397,7 +514,8 @@ idle before it changes the buffer.
      - RW1C
      - 0
      - bit 0 SNAPSHOT (the last record of a snapshot entered the FIFO),
-       1 SKIP (a trigger was skipped), 2 AXI_ERR
+       1 SKIP (a trigger was skipped), 2 AXI_ERR, 3 FILL (the unread
+       records reached FILL_LEVEL)
    * - 0x018
      - IRQ_ENABLE
      - RW
@@ -460,6 +578,12 @@ idle before it changes the buffer.
      - RO
      - 0
      - write responses other than OKAY, saturating
+   * - 0x048
+     - FILL_LEVEL
+     - RW
+     - 0
+     - unread bytes in the memory buffer that set IRQ_STATUS.FILL, bits
+       4:0 read 0; 0 turns FILL off
 
 The tile window starts at 0x1000. Register a (0 to 63) of tile t is at
 0x1000 + 0x100 t + 4a, and reaches the tile as ``cfg_addr`` = a.
