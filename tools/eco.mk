@@ -234,3 +234,38 @@ eco-equiv: $(ECO_FINAL)/pmu_top.odb $(ECO_SRC)/rtl.done
 .PHONY: eco-frozen
 eco-frozen: $(ECO_FINAL)/frozen.toml
 	$(call copy_changed,$<,signoff/pmu_top_eco_frozen.toml)
+
+# Views of the patched top for the chip, one corner a session, from its final
+# database and extraction. Their stamp is abstract.sum, because views.sum
+# already holds the tile views that the patch was laid out on.
+ECO_VIEWS := $(ECO_BUILD)/abstract
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/,pmu_top.lef pmu_top_slow.lib pmu_top_fast.lib pmu_top_typical.lib \
+	pmu_top_slow.spef pmu_top_fast.spef pmu_top_func.sdc pmu_top_shift.sdc)
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEW_FILES)
+
+$(eval $(call content_stamp,$(ECO_STAMPS)/abstract.sum,$(TOP_SDC) $(TOP_FLOW)/views.tcl,))
+
+$(ECO_VIEWS)/pmu_top_%.lib: $(ECO_FINAL)/pmu_top.odb $(ECO_FINAL)/pmu_top.spef $(ECO_STAMPS)/abstract.sum
+	@mkdir -p $(@D)
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+		TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIB_FILES)' TOP_VIEWS_ODB=$(abspath $<) \
+		TOP_VIEWS_SPEF=$(abspath $(ECO_FINAL)/pmu_top.spef) TOP_VIEWS=$(abspath $(@D))
+	@test -s $@ || { echo "$@ was not written, see $(ECO_BUILD)/logs/asap7/pmu_top/base/views_$*.log"; exit 1; }
+
+$(ECO_VIEWS)/pmu_top.lef: $(ECO_VIEWS)/pmu_top_slow.lib
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(ECO_VIEWS)/pmu_top_slow.spef $(ECO_VIEWS)/pmu_top_fast.spef: $(ECO_FINAL)/pmu_top.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/pmu_top_%.sdc: $(ECO_FINAL)/pmu_top.odb $(ECO_FINAL)/pmu_top.spef $(TOP_SDC) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(ECO_ORFS) $(HANDOFF_SDC_RUN) RUN_LOG_NAME_STEM=handoff_sdc_$* HANDOFF_ODB=$(abspath $<) \
+		HANDOFF_SPEF=$(abspath $(ECO_FINAL)/pmu_top.spef) HANDOFF_CONSTRAINTS=$(abspath $(TOP_SDC)) \
+		HANDOFF_SDC=$(abspath $@)
+	@test -s $@ || { echo "$@ was not written, see $(ECO_BUILD)/logs/asap7/pmu_top/base/handoff_sdc_$*.log"; exit 1; }
