@@ -26,7 +26,8 @@ help:
 	@echo "make model                         the protocol models"
 	@echo "make ci                            what every landing runs"
 	@echo "make signoff                       every level from the RTL to GDS, sign-off and the own checks"
-	@echo "make handoff RUN=NAME              GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make handoff RUN=NAME              signed-off files and views of the tile and the 1.1 top"
+	@echo "                                   (TOP_RELEASE=1.0.1 for the top without the ECO)"
 	@echo "make reports RUN=NAME COMMIT=SHA   IR and timing reports from the whole sign-off runs"
 
 synth: tile-synth
@@ -122,39 +123,65 @@ eco-floorplan: $(ECO_FINAL)/pmu_top.def
 		| tee $(ECO_BUILD)/checks/final.floorplan.txt | tail -3
 	scripts/check_slvt $< | tee $(ECO_BUILD)/checks/final.slvt.txt | tail -2
 
-# Hand-off of both levels: make handoff RUN=NAME. It builds none of the
-# files that sign-off judges. It stops unless the final layouts are up to
-# date with this checkout and each level's GDS, DEF and synthesized netlist
-# are those that its last whole sign-off run recorded, with the tile's GDS
-# and views that the top's run read. It then builds the views that sign-off
-# does not judge and copies what differs into build/handoff, with a MANIFEST.
+# Hand-off of both levels: make handoff RUN=NAME. The top is that of release
+# 1.1, the routed top of release 1.0.1 with the fill-level ECO, unless
+# TOP_RELEASE=1.0.1 asks for the earlier one. It builds none of the files
+# that sign-off judges. It stops unless the final layouts are up to date with
+# this checkout and each level's GDS, DEF and synthesized netlist are those
+# that its last whole sign-off run recorded, with the tile's GDS and views
+# that the top's run read and that the top's stamps list. It then builds the
+# views that sign-off does not judge and copies what differs into
+# build/handoff, with a MANIFEST.
 HANDOFF := build/handoff
+TOP_RELEASE ?= 1.1
 HANDOFF_TILE_USED := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_GDS)
 HANDOFF_TILE_BUILT_ON := $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) $(TOP_TILE_GDS)
 HANDOFF_TILE_JUDGED := $(TILE_FINAL)/pmu_tile.def $(TILE_FINAL)/pmu_tile.gds $(TILE_NETLIST)
-HANDOFF_TOP_JUDGED := $(TOP_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.gds $(TOP_NETLIST)
 HANDOFF_TILE := $(TILE_FINAL)/pmu_tile.gds $(TILE_FINAL)/pmu_tile.def $(addprefix $(TILE_VIEWS)/,pmu_tile.lef \
 	pmu_tile_slow.lib pmu_tile_typical.lib pmu_tile_fast.lib pmu_tile.v pmu_tile_slow.spef pmu_tile_fast.spef \
 	pmu_tile_func.sdc pmu_tile_shift.sdc)
-HANDOFF_TOP := $(TOP_FINAL)/pmu_top.gds $(TOP_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.v $(TOP_VIEW_FILES)
+
+# the top of each release, its sign-off run and the stamps of the tile
+# views that its layout read
+ifeq ($(TOP_RELEASE),1.0.1)
+HANDOFF_TOP_FINAL := $(TOP_FINAL)
+HANDOFF_TOP_NETLIST := $(TOP_NETLIST)
+HANDOFF_TOP_VIEWS := top-views
+HANDOFF_TOP_VIEW_FILES := $(TOP_VIEW_FILES)
+HANDOFF_TOP_SIGNOFF := $(TOP_SIGNOFF)
+HANDOFF_TOP_STAMPS := $(TOP_STAMPS)/import.sum $(TOP_STAMPS)/gds.sum
+else
+HANDOFF_TOP_FINAL := $(ECO_FINAL)
+HANDOFF_TOP_NETLIST := $(ECO_NETLIST)
+HANDOFF_TOP_VIEWS := eco-views
+HANDOFF_TOP_VIEW_FILES := $(ECO_VIEW_FILES)
+HANDOFF_TOP_SIGNOFF := build/signoff/pmu_top_eco
+HANDOFF_TOP_STAMPS := $(ECO_STAMPS)/views.sum $(ECO_STAMPS)/gds.sum
+endif
+HANDOFF_TOP_JUDGED := $(HANDOFF_TOP_FINAL)/pmu_top.def $(HANDOFF_TOP_FINAL)/pmu_top.gds $(HANDOFF_TOP_NETLIST)
+HANDOFF_TOP := $(HANDOFF_TOP_FINAL)/pmu_top.gds $(HANDOFF_TOP_FINAL)/pmu_top.def $(HANDOFF_TOP_FINAL)/pmu_top.v \
+	$(HANDOFF_TOP_VIEW_FILES)
 
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifeq ($(RUN),)
 $(error name the run of the hand-off, as in make handoff RUN=release)
 endif
+ifeq ($(filter $(TOP_RELEASE),1.1 1.0.1),)
+$(error TOP_RELEASE is 1.1, the top with the fill-level ECO, or 1.0.1)
+endif
 endif
 
 handoff:
-	@$(MAKE) --no-print-directory -q $(HANDOFF_TILE_JUDGED) $(HANDOFF_TOP_JUDGED) \
+	@$(MAKE) --no-print-directory -q $(HANDOFF_TILE_JUDGED) $(HANDOFF_TOP_JUDGED) $(HANDOFF_TOP_FINAL)/layout.sha256 \
 		$(addprefix $(TILE_BUILD)/views/,slow.lib fast.lib typical.lib) \
 		|| { echo "handoff: FAIL, the final layouts are out of date with this checkout; run make signoff"; exit 1; }
-	@$(MAKE) --no-print-directory tile-views top-views $(TILE_VIEWS)/pmu_tile_func.sdc $(TILE_VIEWS)/pmu_tile_shift.sdc
-	scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF) \
+	@$(MAKE) --no-print-directory tile-views $(HANDOFF_TOP_VIEWS) $(TILE_VIEWS)/pmu_tile_func.sdc $(TILE_VIEWS)/pmu_tile_shift.sdc
+	scripts/handoff_manifest.py --run $(RUN) --out $(HANDOFF) --top-release $(TOP_RELEASE) \
 		--tile-files $(HANDOFF_TILE) --top-files $(HANDOFF_TOP) \
 		--tile-judged $(HANDOFF_TILE_JUDGED) --top-judged $(HANDOFF_TOP_JUDGED) \
-		--tile-hashes $(TILE_FINAL)/layout.sha256 --top-hashes $(TOP_FINAL)/layout.sha256 \
-		--tile-signoff $(TILE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
-		--top-stamps $(TOP_STAMPS)/import.sum $(TOP_STAMPS)/gds.sum --tile-used $(HANDOFF_TILE_USED) \
+		--tile-hashes $(TILE_FINAL)/layout.sha256 --top-hashes $(HANDOFF_TOP_FINAL)/layout.sha256 \
+		--tile-signoff $(TILE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+		--top-stamps $(HANDOFF_TOP_STAMPS) --tile-used $(HANDOFF_TILE_USED) \
 		--tile-built-on $(HANDOFF_TILE_BUILT_ON)
 
 # the IR drop and timing reports of the hand-off, from the whole sign-off

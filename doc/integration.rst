@@ -33,6 +33,18 @@ changes nothing. Each folder holds a ``MANIFEST`` that gives for every
 file its contents, source and SHA-256, with the run name, the commit and
 the verdict of the sign-off run that judged the layout.
 
+The top that is handed off by default is that of release 1.1, the
+fill-level ECO on the routed top of release 1.0.1. Its GDS, DEF and
+netlist come from ``build/pmu_top_eco/final`` and are checked against the
+ECO's sign-off run (``signoff/pmu_top_eco.toml``). Its Liberty, LEF, SPEF
+and constraints are written from the ECO's final database into
+``build/pmu_top_eco/abstract``. The ECO was laid out on the tile views in
+``build/pmu_tile/abstract``, and its stamps must list the same tile views
+and GDS that are handed off. ``make handoff RUN=NAME TOP_RELEASE=1.0.1``
+hands off the top of release 1.0.1 from ``build/pmu_top/final`` instead,
+checked against the sign-off run of ``signoff/pmu_top.toml``. The tile is
+the same in both cases, and each ``MANIFEST`` names the release of the top.
+
 The GDS is streamed once for each database, with the dates of the library
 and its structures set to zero, so that the same database always gives the
 same bytes.

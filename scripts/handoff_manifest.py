@@ -11,6 +11,11 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+TOPS = {
+    "1.1": ("the release 1.1 top (fill-level ECO)",
+            "top of release 1.1, the routed top of release 1.0.1 with the fill-level interrupt ECO"),
+    "1.0.1": ("the release 1.0.1 top", "top of release 1.0.1, without the fill-level interrupt ECO"),
+}
 BUILD_INPUTS = ("rtl", "constraints", "flow", "tools", "scripts", "model")
 
 
@@ -35,26 +40,28 @@ def liberty_corner(path):
     return f"{float(voltage.group(1)):.2f} V, {float(temperature.group(1)):.0f} C"
 
 
-def describe(level, path):
+def describe(level, path, top):
     name = os.path.basename(path)
     corner = re.search(r"_(slow|typical|fast)\.(lib|spef)$", name)
     mode = re.search(r"_(func|shift)\.sdc$", name)
+    of = f" of {top}" if top else ""
     if name.endswith(".gds"):
-        return "final layout" + (", with the eight tiles' layout merged in" if level == "pmu_top" else "")
+        return f"final layout{of}" + (", with the eight tiles' layout merged in" if top else "")
     if name.endswith(".def"):
-        return "final layout as placed and routed, the DEF that sign-off judged"
+        return f"final layout{of} as placed and routed, the DEF that sign-off judged"
     if name.endswith(".lef"):
-        return "abstract: outline, pins, supply pins, every routing layer that it uses blocked"
+        return f"abstract{of}: outline, pins, supply pins, every routing layer that it uses blocked"
     if name.endswith(".lib") and corner:
-        return f"timing model at {CORNERS[corner.group(1)]}, {liberty_corner(path)}, read without driving cells"
+        return (f"timing model{of} at {CORNERS[corner.group(1)]}, {liberty_corner(path)}, "
+                "read without driving cells")
     if name.endswith(".v"):
-        return "final netlist, with scan" + (", the tiles as instances of pmu_tile" if level == "pmu_top" else "")
+        return f"final netlist{of}, with scan" + (", the tiles as instances of pmu_tile" if top else "")
     if name.endswith(".spef") and corner:
-        return (f"parasitics of the final layout for {CORNERS[corner.group(1)]}, extracted as sign-off extracts "
-                "them; the platform has one set of extraction rules, so both corners carry the same wires"
-                + (", and the tiles' own wires are in pmu_tile's SPEF" if level == "pmu_top" else ""))
+        return (f"parasitics of the final layout{of} for {CORNERS[corner.group(1)]}, extracted as sign-off "
+                "extracts them; the platform has one set of extraction rules, so both corners carry the same wires"
+                + (", and the tiles' own wires are in pmu_tile's SPEF" if top else ""))
     if name.endswith(".sdc") and mode:
-        return (f"constraints of mode {mode.group(1)}, resolved on the final layout from constraints/{level}.sdc "
+        return (f"constraints of mode {mode.group(1)}, resolved on the final layout{of} from constraints/{level}.sdc "
                 "by the timer (ps, fF), port budgets against the reference pin of the mean clock arrival at SS")
     raise HandoffError(f"{path}: no description for this kind of file")
 
@@ -113,6 +120,18 @@ def built_on(stamps, files):
             raise HandoffError(f"the top was built on another {path} than the one handed off; rebuild the top")
 
 
+def gather(checks):
+    """Runs every check and returns their results with the reasons to stop, so that one call lists them all."""
+    results, failures = [], []
+    for check, *arguments in checks:
+        try:
+            results.append(check(*arguments))
+        except (HandoffError, OSError) as error:
+            results.append(None)
+            failures.append(str(error))
+    return results, failures
+
+
 def commit_note():
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
     changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", *BUILD_INPUTS],
@@ -132,7 +151,7 @@ def copy_changed(source, target):
     return True
 
 
-def write_level(level, files, out, run, commit, notes):
+def write_level(level, top, files, out, run, commit, notes):
     """Copies the files that differ and writes the manifest if it differs; returns what changed."""
     os.makedirs(out, exist_ok=True)
     names = {os.path.basename(path) for path in files} | {"MANIFEST"}
@@ -145,7 +164,7 @@ def write_level(level, files, out, run, commit, notes):
         name = os.path.basename(path)
         if copy_changed(path, os.path.join(out, name)):
             changed.append(name)
-        rows.append((name, describe(level, path), path, digest(path)))
+        rows.append((name, describe(level, path, top), path, digest(path)))
     text = f"{level} hand-off, run {run}, {commit}\nwritten by scripts/handoff_manifest.py\n"
     text += "".join(note + "\n" for note in notes)
     text += "".join(f"\n{name}\n  {about}\n  from {source}\n  sha256 {sha}\n" for name, about, source, sha in rows)
@@ -162,6 +181,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-release", required=True, choices=sorted(TOPS), help="release of the top handed off")
     parser.add_argument("--tile-files", nargs="+", required=True)
     parser.add_argument("--top-files", nargs="+", required=True)
     parser.add_argument("--tile-judged", nargs="+", required=True, help="the tile's DEF, GDS and synthesized netlist")
@@ -186,19 +206,29 @@ def main():
                 raise HandoffError(f"{path} is not among the tile's hand-off files")
         tile_layout = next(path for path in options.tile_judged if path.endswith(".def"))
         top_layout = next(path for path in options.top_judged if path.endswith(".def"))
-        tile_note = judged_by(options.tile_signoff, options.tile_judged)
-        top_note = judged_by(options.top_signoff, options.top_judged, options.tile_used)
-        written_with(options.tile_hashes, tile_layout, "pmu_tile", options.tile_files)
-        written_with(options.top_hashes, top_layout, "pmu_top", options.top_files)
-        built_on(options.top_stamps, options.tile_built_on)
+        (tile_note, top_note, *_), failures = gather([
+            (judged_by, options.tile_signoff, options.tile_judged),
+            (judged_by, options.top_signoff, options.top_judged, options.tile_used),
+            (written_with, options.tile_hashes, tile_layout, "pmu_tile", options.tile_files),
+            (written_with, options.top_hashes, top_layout, "pmu_top", options.top_files),
+            (built_on, options.top_stamps, options.tile_built_on),
+        ])
+        if failures:
+            for failure in failures:
+                print(f"handoff: FAIL, {failure}", file=sys.stderr)
+            return 1
+
         commit = commit_note()
+        top, release = TOPS[options.top_release]
         used = ", ".join(os.path.basename(path) for path in options.tile_used)
-        changed = write_level("pmu_tile", options.tile_files, os.path.join(options.out, "pmu_tile"), options.run,
-                              commit, [f"layout {tile_layout}, sha256 {digest(tile_layout)}", tile_note,
-                                       f"the top of this hand-off was built on {used}"])
-        changed += write_level("pmu_top", options.top_files, os.path.join(options.out, "pmu_top"), options.run,
-                               commit, [f"layout {top_layout}, sha256 {digest(top_layout)}", top_note,
-                                        f"built on the tile's {used} of this hand-off, which its sign-off run judged"])
+        changed = write_level("pmu_tile", None, options.tile_files, os.path.join(options.out, "pmu_tile"),
+                              options.run, commit,
+                              [f"layout {tile_layout}, sha256 {digest(tile_layout)}", tile_note,
+                               f"{top} of this hand-off was built on {used}"])
+        changed += write_level("pmu_top", top, options.top_files, os.path.join(options.out, "pmu_top"),
+                               options.run, commit,
+                               [release, f"layout {top_layout}, sha256 {digest(top_layout)}", top_note,
+                                f"built on the tile's {used} of this hand-off, which its sign-off run judged"])
     except (HandoffError, OSError, subprocess.CalledProcessError) as error:
         print(f"handoff: FAIL, {error}", file=sys.stderr)
         return 1
