@@ -185,10 +185,15 @@ handoff:
 		--tile-built-on $(HANDOFF_TILE_BUILT_ON)
 
 # the IR drop and timing reports of the hand-off, from the whole sign-off
-# runs of both levels and the flat timing, named by their run and commit
+# runs of the tile and of the handed-off top and from the flat timing, named
+# by their run and commit
+REPORT_TOP := $(if $(filter 1.0.1,$(TOP_RELEASE)),build/signoff/pmu_top,build/signoff/pmu_top_eco)
+REPORT_TOP_CONFIG := $(if $(filter 1.0.1,$(TOP_RELEASE)),signoff/pmu_top.toml,signoff/pmu_top_eco.toml)
+REPORT_FLAT := $(if $(filter 1.0.1,$(TOP_RELEASE)),$(FLAT),$(ECO_BUILD)/flat)
+
 reports:
 	$(if $(and $(RUN),$(COMMIT)),,$(error name the run and its commit, as in make reports RUN=release COMMIT=abc1234))
 	$(or $(PYTHON_EXE),python3) scripts/ir_report.py --tile build/signoff/pmu_tile --tile-run $(RUN) \
-		--tile-commit $(COMMIT) --top build/signoff/pmu_top --top-run $(RUN) --top-commit $(COMMIT) \
-		--out doc/ir_report.rst
-	python3 scripts/timing_report.py --run $(RUN) --commit $(COMMIT)
+		--tile-commit $(COMMIT) --top $(REPORT_TOP) --top-config $(REPORT_TOP_CONFIG) --top-run $(RUN) \
+		--top-commit $(COMMIT) --out doc/ir_report.rst
+	python3 scripts/timing_report.py --run $(RUN) --commit $(COMMIT) --top $(REPORT_TOP) --flat $(REPORT_FLAT)
