@@ -108,7 +108,7 @@ signoff:
 # every chain, the four-state run, equivalence, SLVT and channels).
 ECO_OWN := HIER_TOP=$(ECO_BUILD) FLAT=$(ECO_BUILD)/flat SCAN=$(ECO_BUILD)/scanshift
 .PHONY: eco-signoff eco-checks eco-fourstate eco-floorplan
-eco-signoff: eco-layout eco-frozen
+eco-signoff: eco-src eco-layout eco-frozen
 	signoff run signoff/pmu_top_eco.toml
 
 eco-checks: eco-equiv eco-fourstate eco-floorplan
