@@ -698,7 +698,7 @@ diff -ruN a/tb/pmu_top_tb.sv b/tb/pmu_top_tb.sv
          void'(ahb_push(1'b1, top_map[i], 32'(source.next_word()), 3'd2, 1'b1));
      foreach (unmapped[i])
        void'(ahb_push(1'b1, unmapped[i], 32'(source.next_word()), 3'd2, 1'b1));
-@@ -2206,8 +2280,283 @@
+@@ -2206,8 +2280,313 @@
      reg_check(REG_TIME_HI);
    endtask
  
@@ -786,6 +786,7 @@ diff -ruN a/tb/pmu_top_tb.sv b/tb/pmu_top_tb.sv
 +
 +  task automatic run_fill();
 +    int target;
++    logic [31:0] split_levels [$];
 +    software_reads = 1'b0;
 +    consume_every = 20;
 +    start(4096);
@@ -836,6 +837,35 @@ diff -ruN a/tb/pmu_top_tb.sv b/tb/pmu_top_tb.sv
 +    wait_cycles(6);
 +    reg_check(REG_IRQ_STATUS);
 +    reg_check(REG_FILL_LEVEL);
++
++    // levels above BUF_SIZE - 32 with 640 bytes unread
++    // the compare is split at bit 18, so each level bit from 4096 up is tried alone, and a few levels
++    // have only bits 17:13 set to leave the upper half equal
++    wait_unread(640);
++    for (int k = 12; k < 32; k++) begin
++      reg_write(REG_FILL_LEVEL, 32'd1 << k);
++      wait_cycles(3);
++    end
++    split_levels = '{32'h3E000, 32'h3FFE0, 32'h2A000, 32'h14000, 32'h6000};
++    foreach (split_levels[i]) begin
++      reg_write(REG_FILL_LEVEL, split_levels[i]);
++      wait_cycles(3);
++    end
++    wait_cycles(4);
++    reg_check(REG_IRQ_STATUS);
++    reg_write(REG_FILL_LEVEL, 32'h0);
++
++    // an RD_PTR above the buffer makes U 0x40000, below each level bit from 19 up
++    reg_write(REG_RD_PTR, fill_reference.write_offset + fill_reference.size - 32'h40000);
++    wait_unread(32'h40000);
++    for (int k = 19; k < 32; k++) begin
++      reg_write(REG_FILL_LEVEL, 32'd1 << k);
++      wait_cycles(3);
++    end
++    wait_cycles(4);
++    reg_check(REG_IRQ_STATUS);
++    reg_write(REG_FILL_LEVEL, 32'h0);
++    reg_write(REG_RD_PTR, read_offset_for(640));
 +
 +    // a full buffer holds BUF_SIZE - 32 bytes, so only a level up to that is reached
 +    read_and_clear(2048);
@@ -983,7 +1013,7 @@ diff -ruN a/tb/pmu_top_tb.sv b/tb/pmu_top_tb.sv
      @(negedge clk);
      while (in_reset)
        @(negedge clk);
-@@ -2221,6 +2570,8 @@
+@@ -2221,6 +2600,8 @@
        "full": run_full();
        "config": run_config();
        "registers": run_registers();
