@@ -117,6 +117,16 @@ eco-checks: eco-equiv eco-fourstate eco-floorplan
 eco-fourstate: $(ECO_FINAL)/pmu_top.v
 	$(MAKE) --no-print-directory fourstate-top-layout FOURSTATE_TOP_LAYOUT=$(ECO_FINAL)/pmu_top.v VERIFY=$(ECO_BUILD)/verify
 
+# picture of the ECO'd top, as the README shows it
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/pmu_top.png
+
+$(ECO_FINAL)/pmu_top.png: $(ECO_FINAL)/pmu_top.def $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(abspath $<) TOP_PICTURE=$(abspath $@) \
+		TOP_PICTURE_LEFS='$(abspath $(TOP_TILE_LEF)) $(TOP_RAM_LEF)' PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -gui -no_splash -exit $(TOP_FLOW)/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+		|| { tail -5 $(ECO_BUILD)/picture.log; exit 1; }
+
 eco-floorplan: $(ECO_FINAL)/pmu_top.def
 	@mkdir -p $(ECO_BUILD)/checks
 	scripts/check_top_floorplan $< --lef $(TOP_TILE_LEF) --flow-config $(TOP_FLOW)/config.mk \
