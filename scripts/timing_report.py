@@ -102,8 +102,10 @@ class Run:
         self.level = level
         self.name = name
         self.report = json.load(open(need(os.path.join(folder, "report.json"))))
-        if self.report.get("name") != level:
-            raise ReportError(f"{folder}/report.json is of {self.report.get('name')}, not {level}")
+        # the top's ECO has a configuration of its own, named after the level
+        self.config = self.report.get("name")
+        if self.config not in (level, f"{level}_eco"):
+            raise ReportError(f"{folder}/report.json is of {self.config}, not {level}")
         self.verdict = self.report["verdict"]
         if self.verdict == "PARTIAL" and not partial:
             raise ReportError(f"{folder}/report.json: the run is partial, and the report needs a whole one")
@@ -114,19 +116,23 @@ class Run:
         self.changed = changed_inputs(self.report["inputs"], commit)
         self.sessions = {(mode, corner): Session(os.path.join(folder, "timing", mode, corner))
                          for mode in MODES for corner in CORNERS}
-        layout = [digest for path, digest in self.report["inputs"].items() if path.endswith(".def")]
-        if len(layout) != 1:
-            raise ReportError(f"{folder}/report.json: {len(layout)} layouts among the inputs")
+        # The ECO's run also reads the release's DEF that its frozen check
+        # starts from, so the timed layout must be one of the inputs' DEFs.
+        layouts = [digest for path, digest in self.report["inputs"].items() if path.endswith(".def")]
+        if not layouts:
+            raise ReportError(f"{folder}/report.json: no layout among the inputs")
         # The run hashes its inputs when it ends, so a layout rewritten during
         # the run is named in place of the copy that it timed.
         timed = file_digest(need(os.path.join(folder, "layout", "final.def")))
-        if timed != layout[0]:
+        if timed not in layouts:
             raise ReportError(f"{folder}: the layout changed while the run was under way")
         self.layout = timed[:12]
 
     @property
     def label(self):
         text = f"run {self.name}, commit {self.commit}"
+        if self.config != self.level:
+            text += f", configuration {self.config}"
         if self.changed:
             text += " with " + ", ".join(f"``{path}``" for path in self.changed) + " changed"
         return text
