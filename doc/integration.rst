@@ -11,6 +11,17 @@ registers and their behaviour are defined in the interface manual
 (Specification). Timing figures of the last runs are collected in the
 timing report (Timing report).
 
+Release 1.1 is the top of release 1.0.1 with the fill-level interrupt
+(Interface, Fill level), made as a functional ECO on its routed database.
+The die, the pins, the bumps, the tiles, the SRAMs, the clock tree and every
+cell that the change does not touch are those of release 1.0.1, and the
+tile is the same block with the same views. What an integrator sees change
+is the register FILL_LEVEL, bit 3 of IRQ_STATUS and IRQ_ENABLE, the timing
+of ``irq`` when FILL is enabled, and scan chain 2, which holds 86 more
+flip-flops (Scan). The figures of this document are those of release
+1.0.1 where the ECO left them alone, and the ECO's own runs are described
+in its run record (Runs, Fill-level ECO).
+
 Positions are in um from the lower left corner of the level's outline.
 Figures of the layouts are from run ``release-build``, ``make signoff``
 from a clean checkout of commit ac23462, and clock figures from the
@@ -296,15 +307,19 @@ change and ``scan_out`` is sampled on the falling edge. Every flip-flop
 is an SDFHx*_ASAP7 whose QN output feeds the chain, so some chains invert
 their data (Output below).
 
-.. list-table:: Chains of run release-build
+.. list-table:: Chains of run release-build, and of release 1.1
    :header-rows: 1
 
    * - Chains
      - Flip-flops
      - Tile chains in each
      - Output
-   * - 0 to 3
+   * - 0, 1, 3
      - 4,045
+     - 4 of 955
+     - inverted
+   * - 2
+     - 4,045, and 4,131 in release 1.1
      - 4 of 955
      - inverted
    * - 4 to 7, 12 to 15
@@ -318,7 +333,10 @@ their data (Output below).
 
 Each chain strings four tile chains and about 225 of the top's own
 flip-flops, 64,676 in all, so a full load takes 4,045 shift cycles
-(40.45 us). Chain 0 holds the 133 ``tref_clk`` flip-flops together,
+(40.45 us). In release 1.1 the 86 flip-flops of the fill-level ECO join
+chain 2 between ``u_ahb_slave.base_lo_q[30]`` and
+``u_ahb_slave.size_q[10]``, which gives 64,762 flip-flops and 4,131 shift
+cycles (41.31 us) for a full load. Chain 0 holds the 133 ``tref_clk`` flip-flops together,
 between two lockup latches (DLLx1_ASAP7), ``scan_lockup_clk`` ahead of
 them and ``scan_lockup_tref`` behind them. Each latch opens on the
 falling edge of the clock of the flip-flop ahead of it. No chain ends on

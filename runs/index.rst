@@ -142,6 +142,55 @@ core. A record of each run that decided something follows the table.
      - 5,004 and 3,445
      - 30,745 and 25,163 logic
      - 67.6% (tile), 47.9% (west column)
+   * - fill ECO, one-stage unread amount
+     - d6185b1 (first patch)
+     - pmu_top
+     - functional ECO on the routed top of release 1.0.1
+     - -28.9 (ECO's extraction)
+     - -299
+     - +9.2
+     - 0
+     - 0
+     -
+     - 1,214 added, 443 removed
+     -
+   * - fill ECO, two stages
+     - d6185b1 (second patch)
+     - pmu_top
+     - functional ECO
+     - +1.4 (ECO's extraction)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     -
+     - 1,309 added, 443 removed
+     -
+   * - eco-record
+     - a9b8b08
+     - pmu_top_eco
+     - functional ECO, compare in two halves, whole sign-off with
+       ``--record``
+     - +13.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,528
+     - 25,819 logic (1,099 added, 443 removed)
+     - not measured
+   * - release-11
+     - 168f86b to a14a844
+     - all three
+     - ``make signoff`` from a clean checkout, ``signoff run --release``
+     - tile +17.9, top +18.5, ECO'd top +13.9
+     - 0
+     - tile +4.2, top +9.7, ECO'd top +8.2
+     - 0
+     - 0
+     - 5,004, 3,445 and 3,528
+     - 30,745, 25,163 and 25,819 logic
+     - 67.6% (tile)
 
 Records
 -------
@@ -159,3 +208,4 @@ Records
    top_grid
    release
    release_101
+   eco_fill
