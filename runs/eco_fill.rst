@@ -202,6 +202,17 @@ The IR drop of both levels at 1.25 times peak power, with the ECO'd top, is
 2.380% on VDD and 2.279% on VSS against 3% (estimate, ``make reports
 RUN=release-11 COMMIT=a14a844``).
 
+CI
+--
+
+``make ci`` now runs the ECO's function checks as a fourth part beside the
+others, and the ECO's layout, its early, layout and frozen checks, its
+equivalence, four-state run and floorplan checks at the end of the layout
+chain. In run ``ci-eco``, ``bash .ci/run`` on a clean checkout of commit
+bfae269 with ``build/`` empty and an empty ``HOME`` passed in 1,881 s with
+nothing else on the machine. In run ``ci-loaded``, on commit 46525b7, it
+passed in 3,388 s beside the three release sign-off runs.
+
 Not checked
 -----------
 
