@@ -21,6 +21,7 @@ package pmu_ref_pkg;
   localparam int MAX_BURSTS = 4;
   localparam int MAX_BURST_BEATS = 16;
   localparam int TILE_READ_WAITS = 6;
+  localparam int RESPONSE_TO_WR_PTR = 3;
 
   // top registers
   localparam logic [15:0] REG_ID = 16'h000;
@@ -41,6 +42,7 @@ package pmu_ref_pkg;
   localparam logic [15:0] REG_TIME_LO = 16'h03C;
   localparam logic [15:0] REG_TIME_HI = 16'h040;
   localparam logic [15:0] REG_AXI_ERR_COUNT = 16'h044;
+  localparam logic [15:0] REG_FILL_LEVEL = 16'h048;
   localparam logic [15:0] TILE_WINDOW = 16'h1000;
 
   localparam logic [31:0] ID_VALUE = 32'h504D5501;
@@ -59,6 +61,7 @@ package pmu_ref_pkg;
   localparam int IRQ_SNAPSHOT = 0;
   localparam int IRQ_SKIP = 1;
   localparam int IRQ_AXI_ERR = 2;
+  localparam int IRQ_FILL = 3;
 
   // tile registers
   localparam int CFG_LANE_SEL = 0;
@@ -263,6 +266,205 @@ package pmu_ref_pkg;
 
     function packet_t load();
       return load_at(total);
+    endfunction
+  endclass
+
+  // unread bytes in the memory buffer, modulo 2^32
+  function automatic logic [31:0] unread_bytes(logic [31:0] write_offset, logic [31:0] read_offset, logic [31:0] size);
+    if (read_offset <= write_offset)
+      return write_offset - read_offset;
+    return write_offset - read_offset + size;
+  endfunction
+
+  // buffer pointers, FILL_LEVEL, IRQ_STATUS.FILL, IRQ_ENABLE and irq, stepped at every clk edge
+  class fill_model;
+    logic [31:0] write_offset;
+    logic [31:0] read_offset;
+    logic [31:0] size;
+    logic [31:0] level;
+    logic [3:0] enable;
+    bit fill;
+    int size_write_cycle;
+    int read_clear_edge;
+    int advance_edge [$];
+    int advance_bytes [$];
+    int advance_rise [$];
+
+    // recent cycles, newest first
+    logic [31:0] unread_before [3];
+    bit read_write_before [2];
+    bit size_write_before [2];
+    logic [31:0] level_before;
+    bit write_moved [3];
+    bit read_moved [3];
+
+    int hits [string];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      write_offset = '0;
+      read_offset = '0;
+      size = '0;
+      level = '0;
+      enable = '0;
+      fill = 1'b0;
+      size_write_cycle = -(1 << 30);
+      read_clear_edge = -(1 << 30);
+      advance_edge.delete();
+      advance_bytes.delete();
+      advance_rise.delete();
+      unread_before = '{default: '0};
+      read_write_before = '{default: 1'b0};
+      size_write_before = '{default: 1'b0};
+      level_before = '0;
+      write_moved = '{default: 1'b0};
+      read_moved = '{default: 1'b0};
+    endfunction
+
+    function void hit(string name);
+      if (hits.exists(name))
+        hits[name]++;
+      else
+        hits[name] = 1;
+    endfunction
+
+    function int count(string name);
+      return hits.exists(name) ? hits[name] : 0;
+    endfunction
+
+    function logic [31:0] unread();
+      return unread_bytes(write_offset, read_offset, size);
+    endfunction
+
+    function bit settled();
+      return advance_edge.size() == 0;
+    endfunction
+
+    // edge e ends cycle e-1, which may hold the data phase of a top register write and a write
+    // response to the burst whose awvalid rose at edge rise. others gives IRQ_STATUS bits 2:0 of
+    // cycle e-1 as 0, 1 or 2 for unknown. returns irq of cycle e the same way.
+    function int step(int e, bit write, logic [15:0] address, logic [31:0] data, bit response, int bytes, int rise,
+                      int others [3]);
+      logic [31:0] unread_now = unread();
+      bit read_write = write && address == REG_RD_PTR;
+      bit size_write = write && address == REG_BUF_SIZE;
+      bit clear = write && address == REG_IRQ_STATUS && data[IRQ_FILL];
+      logic [31:0] level_now = level;
+      logic [31:0] write_before_edge = write_offset;
+      logic [31:0] read_before_edge = read_offset;
+      bit was_fill = fill;
+      bit any_set = 1'b0;
+      bit any_unknown = 1'b0;
+      bit pointer_written = read_write_before[0] || read_write_before[1] || size_write_before[0] ||
+                            size_write_before[1];
+      bit set;
+      bit advanced = 1'b0;
+      bit dropped = 1'b0;
+      string cause = "";
+
+      // irq of cycle e from IRQ_STATUS and IRQ_ENABLE of cycle e-1
+      if (fill && enable[IRQ_FILL])
+        any_set = 1'b1;
+      for (int b = 0; b < 3; b++)
+        if (enable[b] && others[b] == 1)
+          any_set = 1'b1;
+        else if (enable[b] && others[b] != 0)
+          any_unknown = 1'b1;
+
+      // U(e-3) against L(e-1), skipping the two comparisons with an old RD_PTR or BUF_SIZE
+      set = level != 0 && size != 0 && unread_before[1] >= level && !pointer_written;
+      if (set && !(level_before != 0 && unread_before[2] >= level_before)) begin
+        if (level != level_before)
+          cause = "FILL_LEVEL";
+        else if (write_moved[2] && !read_moved[2])
+          cause = "WR_PTR";
+        else if (read_moved[2])
+          cause = "RD_PTR";
+        else
+          cause = "other";
+        hit({"reached by ", cause});
+      end
+      fill = set || (fill && !clear);
+
+      // cases where requests meet, and the level's special values
+      if (clear && set && !was_fill && cause != "")
+        hit({"clear meets a rise by ", cause});
+      if (clear && set && was_fill)
+        hit("clear at or above the level");
+      if (clear && read_write_before[0])
+        read_clear_edge = e;
+      if (e == read_clear_edge + 2)
+        hit(fill ? "clear after an RD_PTR write, set again" : "clear after an RD_PTR write");
+      if (level == 0 && unread_before[1] != 0 && size != 0)
+        hit("level 0 with unread records");
+      if (size != 0 && level > size - 32 && unread_before[1] == size - 32)
+        hit("level above BUF_SIZE - 32 with a full buffer");
+      if (size == 0 && level != 0 && unread_before[1] >= level && !pointer_written)
+        hit("BUF_SIZE 0 with U at or above the level");
+      if (was_fill && !clear && level == 0)
+        hit("FILL kept at level 0");
+      if (was_fill && !clear && size == 0)
+        hit("FILL kept at BUF_SIZE 0");
+
+      // writes take effect at the edge that ends their data phase
+      if (write)
+        case (address)
+          REG_FILL_LEVEL: level = data & ~32'h1F;
+          REG_IRQ_ENABLE: enable = data[3:0];
+          REG_RD_PTR: read_offset = data & ~32'h1F;
+          REG_BUF_SIZE: begin
+            size = data & ~32'h1FF;
+            write_offset = '0;
+            read_offset = '0;
+            size_write_cycle = e - 1;
+          end
+          default: ;
+        endcase
+
+      // a response reaches WR_PTR unless a BUF_SIZE write came after its burst's awvalid rose
+      while (advance_edge.size() != 0 && advance_edge[0] <= e) begin
+        if (size_write_cycle >= advance_rise[0] - 1) begin
+          dropped = 1'b1;
+        end else begin
+          advanced = 1'b1;
+          write_offset += 32'(advance_bytes[0]);
+          if (size != 0)
+            write_offset %= size;
+        end
+        void'(advance_edge.pop_front());
+        void'(advance_bytes.pop_front());
+        void'(advance_rise.pop_front());
+      end
+      if (response) begin
+        advance_edge.push_back(e - 1 + RESPONSE_TO_WR_PTR);
+        advance_bytes.push_back(bytes);
+        advance_rise.push_back(rise);
+      end
+      if (advanced && read_write)
+        hit("RD_PTR write meets WR_PTR");
+      if (advanced && write && address == REG_FILL_LEVEL)
+        hit("FILL_LEVEL write meets WR_PTR");
+      if (dropped && size_write)
+        hit("BUF_SIZE write meets WR_PTR");
+
+      // shifted one element at a time, because Verilator fills a pattern that reads its own target in place
+      for (int i = 2; i > 0; i--) begin
+        unread_before[i] = unread_before[i - 1];
+        write_moved[i] = write_moved[i - 1];
+        read_moved[i] = read_moved[i - 1];
+      end
+      unread_before[0] = unread_now;
+      write_moved[0] = write_offset != write_before_edge;
+      read_moved[0] = read_offset != read_before_edge;
+      read_write_before[1] = read_write_before[0];
+      read_write_before[0] = read_write;
+      size_write_before[1] = size_write_before[0];
+      size_write_before[0] = size_write;
+      level_before = level_now;
+      return any_set ? 1 : (any_unknown ? 2 : 0);
     endfunction
   endclass
 
