@@ -66,6 +66,14 @@ if {$kept ne "none"} {
     set_keep_hierarchy {*}$kept
 }
 
+# The revision's tie cells and their nets stay, unused ones too, so that
+# metal alone can change the revision.
+foreach pattern [setting SYNTH_DONT_TOUCH none] {
+    if {$pattern ne "none"} {
+        set_dont_touch $pattern
+    }
+}
+
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 synthesize
 

@@ -83,9 +83,10 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan.sum,$(TILE_FLOW)/floorplan.
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_STAMPS)/floorplan.sum
 	$(TILE_ORFS) do-floorplan
 
-# placement, with the scan chains stitched after global placement
-$(eval $(call content_stamp,$(TILE_STAMPS)/place.sum,$(TILE_FLOW)/place.mk $(COMMON)/scan_stitch.tcl \
-	$(COMMON)/scan_chains.tcl,))
+# placement, with the scan chains stitched and the spare cells placed after
+# global placement
+$(eval $(call content_stamp,$(TILE_STAMPS)/place.sum,$(TILE_FLOW)/place.mk $(TILE_FLOW)/after_global_place.tcl \
+	$(COMMON)/scan_stitch.tcl $(COMMON)/scan_chains.tcl $(COMMON)/spares.tcl,))
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_STAMPS)/place.sum
 	$(TILE_ORFS) do-place

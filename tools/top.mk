@@ -14,7 +14,7 @@ TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/pmu_top/eco
 TOP_ECO_LOGS := $(TOP_LOGS)/eco
 TOP_SIGNOFF := build/signoff/pmu_top
 
-TOP_RTL := $(addprefix rtl/,pmu_pkg.sv pmu_sync.sv pmu_ahb_slave.sv pmu_cfg_stage.sv pmu_trigger.sv \
+TOP_RTL := $(addprefix rtl/,pmu_pkg.sv pmu_sync.sv pmu_revision.sv pmu_ahb_slave.sv pmu_cfg_stage.sv pmu_trigger.sv \
 	pmu_timebase.sv pmu_ring_rx.sv pmu_packer.sv pmu_record_ram.sv pmu_record_fifo.sv pmu_axi_writer.sv pmu_top.sv)
 
 # the tile's abstract, its timing view for each corner, its layout and its
@@ -35,6 +35,11 @@ TOP_RAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 TOP_VT := $(TILE_VT)
 TOP_SYNTH_DONT_USE := $(TILE_SYNTH_DONT_USE)
 TOP_DONT_USE := $(TILE_DONT_USE) BUF*_ASAP7_75t_SL
+
+# the revision's tie cells and the nets of its bits, which a metal change
+# moves from one tie cell to the other
+TOP_SYNTH_DONT_TOUCH := u_ahb_slave.u_revision.g_bit*.u_high u_ahb_slave.u_revision.g_bit*.u_low \
+	u_ahb_slave.revision*
 
 # the router's own settings for placement come in a hook of their own
 TOP_ORFS = $(call orfs,$(TOP_FLOW)/config.mk,$(TOP_BUILD)) \
@@ -63,7 +68,7 @@ top-sources: $(TOP_BUILD)/sources.done
 # synthesis, with the tiles and srams as cells of their views
 $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sum,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl \
 	$(TOP_TILE_SLOW_LIB) $(TOP_TILE_LEF),\
-	$(TILE_SLVT_MAX) $(TOP_VT) $(TOP_SYNTH_DONT_USE) $(SYNTHESIS_VERSION)))
+	$(TILE_SLVT_MAX) $(TOP_VT) $(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_DONT_TOUCH) $(SYNTHESIS_VERSION)))
 
 $(TOP_SYNTH)/done: $(TOP_STAMPS)/synth.sum | $(TOP_TILE_SLOW_LIB) $(TOP_TILE_LEF)
 	@mkdir -p $(TOP_SYNTH)/run $(TOP_FIGURES)
@@ -72,6 +77,7 @@ $(TOP_SYNTH)/done: $(TOP_STAMPS)/synth.sum | $(TOP_TILE_SLOW_LIB) $(TOP_TILE_LEF
 	SYNTH_THREADS=$(THREADS) SYNTH_VT='$(TOP_VT)' SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' \
 	SYNTH_MACRO_LIBS='$(TOP_TILE_SLOW_LIB) $(TOP_RAM_LIB)' SYNTH_MACRO_LEFS='$(TOP_TILE_LEF) $(TOP_RAM_LEF)' \
 	SYNTH_SLVT_MAX=$(TILE_SLVT_MAX) SYNTH_SDC=$(TOP_SDC) SYNTH_RTL='$(TOP_RTL)' SDC_MODE=flow \
+	SYNTH_DONT_TOUCH='$(TOP_SYNTH_DONT_TOUCH)' \
 	$(SYNTHESIS) tools/synth.tcl > $(TOP_SYNTH)/run/synth.log 2>&1 \
 	|| { tail -20 $(TOP_SYNTH)/run/synth.log; exit 1; }; \
 	$(call seconds,$$start,$(TOP_SYNTH)/run/seconds)
@@ -99,10 +105,12 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sum,$(addprefix $(TOP_FLOW)/
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sum
 	$(TOP_ORFS) do-floorplan
 
-# placement, with the scan chains stitched after global placement; the
-# chains' table counts the tile's chains, so it is read by content too
+# placement, with the scan chains stitched and the revision's tie cells and
+# the spare cells placed after global placement; the chains' table counts
+# the tile's chains, so it is read by content too
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sum,tools/top_place.tcl $(addprefix $(TOP_FLOW)/,\
-	place.mk port_ties.tcl resize.tcl scan_stitch.tcl scan_trace.tcl) $(COMMON)/scan_chains.tcl $(TOP_TILE_CHAINS),))
+	place.mk port_ties.tcl resize.tcl after_global_place.tcl scan_stitch.tcl scan_trace.tcl revision.tcl) \
+	$(COMMON)/scan_chains.tcl $(COMMON)/spares.tcl $(TOP_TILE_CHAINS),))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) do-place
