@@ -19,6 +19,7 @@
     "rtl/pmu_packer.sv",
     "rtl/pmu_axi_writer.sv",
     "rtl/pmu_cfg_stage.sv",
+    "rtl/pmu_revision.sv",
     "rtl/pmu_ahb_slave.sv",
     "rtl/pmu_top.sv"
   ],

@@ -322,10 +322,11 @@ Fill level
 
 IRQ_STATUS.FILL tells software that the memory buffer holds at least
 FILL_LEVEL bytes of unread records, so that it does not need to poll
-WR_PTR. FILL_LEVEL and the FILL bit exist from release 1.1 on, and release
+WR_PTR. FILL_LEVEL and the FILL bit exist from release 1.1 on. Release
 1.0.1 reads 0 at offset 0x048 and has no bit 3 in IRQ_STATUS or IRQ_ENABLE.
-ID is the same in both, so software tells release 1.1 by writing a level
-other than 0 to FILL_LEVEL and reading it back.
+Both read revision 0x01 in ID, so software tells release 1.1 by writing a
+level other than 0 to FILL_LEVEL and reading it back. From revision 0x02
+on, the revision tells.
 
 FILL_LEVEL is a byte count, like the pointers. Bits 31:5 are written and
 bits 4:0 read 0, so the level is a whole number of 32-byte records. A level
@@ -485,8 +486,9 @@ changes the buffer.
    * - 0x000
      - ID
      - RO
-     - 0x504D5501
-     - block identifier
+     - 0x504D5502
+     - bits 31:8 block identifier 0x504D55, bits 7:0 revision (0x02 in
+       release 1.2)
    * - 0x004
      - CTRL
      - RW

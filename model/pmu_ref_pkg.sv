@@ -45,7 +45,10 @@ package pmu_ref_pkg;
   localparam logic [15:0] REG_FILL_LEVEL = 16'h048;
   localparam logic [15:0] TILE_WINDOW = 16'h1000;
 
-  localparam logic [31:0] ID_VALUE = 32'h504D5501;
+  // block identifier and revision
+  localparam logic [23:0] ID_BLOCK = 24'h504D55;
+  localparam logic [7:0] ID_REVISION = 8'h02;
+  localparam logic [31:0] ID_VALUE = {ID_BLOCK, ID_REVISION};
 
   localparam int CTRL_TRIG_EN = 0;
   localparam int CTRL_TIMER_EN = 1;

@@ -63,7 +63,17 @@ module pmu_ahb_slave (
   localparam logic [4:0] REG_TIME_HI = 5'h10;
   localparam logic [4:0] REG_AXI_ERR_COUNT = 5'h11;
   localparam logic [4:0] REG_FILL_LEVEL = 5'h12;
-  localparam logic [31:0] BLOCK_ID = 32'h504d5501;
+  localparam logic [23:0] BLOCK_ID = 24'h504d55;
+  localparam logic [7:0] REVISION = 8'h02;
+
+  // revision field of ID, on tie cells
+  logic [7:0] revision;
+
+  pmu_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
 
   // mirror of the reset stage inside each tile
   logic tiles_ready_q;
@@ -294,7 +304,7 @@ module pmu_ahb_slave (
     read_data = 32'd0;
     if (is_top) begin
       case (word)
-        REG_ID: read_data = BLOCK_ID;
+        REG_ID: read_data = {BLOCK_ID, revision};
         REG_CTRL: read_data = {29'd0, ctrl_q};
         REG_INTERVAL: read_data = interval_q;
         REG_STATUS: read_data = {26'd0, tiles_ready_q, buf_full, fifo_full, fifo_empty, time_valid, in_flight};
