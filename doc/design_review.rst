@@ -8,7 +8,10 @@ specification carries its fix. Rows R11 to R16 are later cases, found
 while the blocks were closed, which the specification now covers as well.
 Rows R17 to R21 come from the review of the fill-level interrupt of release
 1.1, whose specification, the section Fill level of the interface manual,
-and RTL patch were worked through before its layout change. A bench run is written as
+and RTL patch were worked through before its layout change. Rows R22 to
+R29 come from the review of the spare cells and the revision field of
+release 1.2 (Specification, Spare cells and Revision field), worked through
+before their layout with the layouts of release 1.0.1. A bench run is written as
 ``LEVEL:TEST``, the run of the tile's or the top's testbench with
 ``+test=TEST``.
 
@@ -230,8 +233,93 @@ and RTL patch were worked through before its layout change. A bench run is writt
      - ``top:registers`` (bits 31:4 written and read back as 0)
      - bench
 
+   * - R22
+     - 22 full spare clusters in the tile (1% of its cells) add 35.9 um2
+       to the 5,003.6 um2 of release 1.0.1 and put the tile at 68.10% of
+       its core. Counting them in the outline adds two rows, a tile of
+       10,445.9 um2 against the limit of 10,400 and a top of about
+       108,575 um2 against 108,100.
+     - high
+     - The tile takes 14 full clusters (22.7 um2), within the 28 um2 left
+       below 68%, and the plan says why its share is 0.64%.
+     - tile floorplan check (utilization and ``spare_count`` on the final
+       layout)
+     - floorplan check
+   * - R23
+     - A spare AOI21x1 25 um away costs about 95 ps at SS. In the tile
+       21% of the data pins and 363 of the 444 registers outside the
+       slices have less than 100 ps, among them ``trig_skip_q`` at
+       +17.9 ps with its nearest cluster 11 um away.
+     - high
+     - The plan states the cost and that a spare serves paths with about
+       100 ps of slack. Changes on tighter paths need an all-layer
+       release.
+     - none; a limit of use, worked by hand
+     - not checked
+   * - R24
+     - A fix to a counter or slice repeats in 96 instances per tile, and
+       the tile has 14 to 28 spares of each kind.
+     - medium
+     - The plan limits tile spares to logic that exists once or a few
+       times.
+     - none; a limit of use
+     - not checked
+   * - R25
+     - Farthest-first extra clusters for the AHB slave land in the south
+       lane strip, and only 3 spare flip-flops lie within 25 um of the read
+       data register, where a 32-bit read stage needs 32.
+     - medium
+     - The extra clusters are chosen among the slave's and the writer's
+       registers within reach of their mean position. The plan states that
+       a change can add only the few registers that spare flip-flops within
+       reach allow.
+     - run ``place-1.2`` (placement log, cluster points)
+     - not checked
+   * - R26
+     - A spare flip-flop that a change uses is an unscanned register, and
+       the chain checks, which start from ``scan_in``, never see it.
+     - medium
+     - The spares stay off the chains, so that no chain changes in metal,
+       and a change's record lists the spare flip-flops that it uses as
+       unscanned.
+     - tile and top floorplan checks (``spare_scan``)
+     - floorplan check
+   * - R27
+     - The revision's tie cells were protected only in synthesis. The
+       layout's tie repair replaced each used tie cell by new cells named
+       after its loads and deleted the originals and their nets. The plan
+       gave no distance for "beside".
+     - medium
+     - The top's floorplan marks the 16 cells and 8 nets ``dont_touch``
+       ahead of the dead-logic sweep and the tie repair, and fails unless it
+       finds all 16. Each pair is placed beside its one reading gate and
+       checked within 10 um.
+     - top floorplan check (``revision_ties``, ``revision_value``,
+       ``revision_placement``)
+     - floorplan check
+   * - R28
+     - 594 registers of the top lie outside the west column, the
+       configuration stages spread over up to 270 um of strip. Covering them
+       takes about 48 clusters, 2.8% of the top's cells with full clusters.
+     - low
+     - Points with fewer than 48 registers within reach get reach clusters
+       of 6 cells, and the plan gives the top's count from coverage.
+     - top floorplan check (``spare_count``, ``spare_reach``)
+     - floorplan check
+   * - R29
+     - The reach was stated without a metric, and no check measured the
+       distance from a register to a spare once legalized.
+     - low
+     - The reach is centre to centre. The floorplan checks fail on a
+       register more than 25 um from a spare as placed.
+     - tile and top floorplan checks (``spare_reach``)
+     - floorplan check
+
 No fault was found in the drain of 392 beats at N = 96, the 104 records
 of a snapshot in the 128-record FIFO, the AXI writer's load of about a
 fifth, the pin counts against the tile and top edges, the counter loop,
 the trigger hop to the farthest tile, the IR split and the skew budget,
-whose estimate of 100 to 115 ps leaves little margin.
+whose estimate of 100 to 115 ps leaves little margin. In the review of
+release 1.2 no fault was found in the coverage of the tile's registers, the
+LVT gates and BUFx4 repeaters, the spare flip-flop's clock cost, the tie
+constants in the timing setup and the revision's range of 0x00 to 0xFF.

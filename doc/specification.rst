@@ -401,6 +401,141 @@ registers. A tile clocked 50 ps later, as in run ``top-final``, needs hold
 buffers on every lane at the top, and these cost the lane that much setup
 in flat timing.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a later change can be made in metal
+alone. They stand in clusters. A full cluster holds the cells below, and a
+reach cluster, for registers that stand apart from the rest, holds one
+NAND2, NOR2, inverter, buffer and AOI21 with its tie cell.
+
+.. list-table:: Full spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function, with the inverters
+   * - ``INVx2``
+     - 2
+     - inversion, polarity fixes
+   * - ``BUFx4``
+     - 2
+     - repair of a longer or heavier net
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - multiplexers, enables and clears in one stage
+   * - ``XOR2x2``
+     - 1
+     - compares and counter bits
+   * - ``SDFHx1``
+     - 1
+     - a new register or pipeline stage
+   * - ``TIELOx1``
+     - 1
+     - holds every spare input at 0
+
+The mix follows the cells that the fill-level change of release 1.1 used
+when it was made as an ECO. Of its 1,077 gates and flip-flops, buffers took
+29% (half of them repairs), complex AND-OR gates 28%, inverters 17%, plain
+AND and OR gates 12%, XOR, XNOR and full adders 6% and flip-flops 8%. A
+cluster carries NAND and NOR gates in place of the AND and OR gates, since
+with an inverter they make any two-input gate, and AOI and OAI gates in
+place of the larger AND-OR gates, which a change builds from two of them.
+The gates are LVT, since a spare lies further from its loads than a placed
+cell and must still close at 1.5 GHz. The flip-flop is the design's own
+register cell. A full cluster has 13 spares and its tie cell, 14 cells of
+1.618 um2 in all, and a reach cluster 6 cells of 0.496 um2.
+
+A register must lie within about 25 um of a cluster, so that a change
+reaches a spare with a short wire. Clusters are therefore placed at most
+22 um from every register, which leaves 3 um for the moves of
+legalization. The plan aims at about 1% of a level's placed cells.
+
+In the tile the registers fill the L-shaped core, three quadrants of about
+57 x 43.5 um, and twelve clusters, four to a quadrant, would leave no
+register more than 18 um from one. A share of 1% would be 22 full clusters
+(308 cells, 35.6 um2). The tile's cells filled 67.6% of the core in
+release 1.1, and the outline is at its limit of 10,400 um2, since two more
+rows would make it 10,446 um2, so the spares must fit in the 28 um2 left
+below 68%. The tile therefore takes 14 full clusters (196 cells, 0.64% of
+its cells, 22.7 um2), which leaves about 6 um2 for the variation of the
+tree and hold buffers between layouts. The notch has no registers and gets
+no cluster. A cluster in a group's column joins that group's fence.
+
+At the top about 3,000 of the 3,600 registers stand in the west column.
+The rest, mostly the configuration stages, lie in the lane strips and
+channels beside the tiles, spread along about 1 mm. Covering them takes
+about 45 clusters at 22 um. A cluster point with at least 48 registers
+within reach gets a full cluster, and the others, in the strips, get reach
+clusters. The AHB slave and the AXI writer, which the changes that software
+asks for reach first, get two more full clusters each, at the middle of
+their registers. The top takes at least 18 clusters, 1% of its own cells,
+and in practice as many as coverage needs, about 1.9% of its cells.
+
+The clusters are placed by ``flow/common/spares.tcl`` after global
+placement and scan stitching, before the placement's repair and
+legalization. It reads the placed registers of the level, chooses cluster
+points among them, farthest first, until every register lies within 22 um
+of a point and the level has its count, and puts each cluster's cells at
+its point for the legalizer. Every input of a spare is tied to the
+cluster's ``TIELOx1`` and every output is left open. The gates, the tie
+cell and its net are ``dont_touch``, so that no repair resizes, moves to
+another net or removes them.
+
+The spare flip-flop's clock pin is on the level's ungated ``clk`` tree,
+which the tree builder balances with the other registers. A change that
+uses the flop therefore needs no new clock wire and moves no clock skew.
+The clock costs a few microwatts per flop, and its data input stays at 0.
+The flip-flop is not ``dont_touch``, since the tree builder cannot connect
+a ``dont_touch`` cell. Its scan input and enable are tied to 0, so it is on
+no scan chain, and it drives nothing, so no repair step sizes it.
+
+A metal change through spares has limits, which decide when a change
+needs an all-layer release instead:
+
+* Delay. At SS a spare gate 25 um from its loads costs about 95 ps with its
+  x1 drive, and about 50 ps behind a strong driver, including the detour of
+  the net that feeds it. A spare therefore serves paths that keep about
+  100 ps of slack. In release 1.0.1, about a fifth of the tile's data pins
+  and most registers outside the slices had less, as had about 180 of the
+  AHB slave's 293 registers at the top.
+* Copies. A change to a counter or slice repeats in 96 instances of each
+  tile, far beyond its spares. Tile spares serve the logic that exists
+  once or a few times (ring node, trigger, configuration registers).
+* Registers. A change can add only as many registers as spare flip-flops
+  lie within reach, a few at any point. A new 32-bit stage in the AHB
+  slave needs an all-layer release.
+* Scan. A spare flip-flop is on no chain, and stays off it when a change
+  uses it, so that no chain's length or order changes in metal. The
+  change's record lists each spare flip-flop that it uses as unscanned.
+* Masks. A change that keeps M5 and above must route its new wires on M1
+  to M4. About a quarter of the short nets of release 1.0.1 used M5 to M7,
+  so a change far from its spares can need the upper layers.
+
+Spares are named ``spare_C_KIND_I`` (cluster C, kind and index), with
+the tie cell ``spare_C_tie`` and its net ``spare_C_low``. The floorplan
+checks of both levels count them by kind, and fail on an incomplete
+cluster, on a register more than 25 um from a spare as placed, on a spare
+whose output drives a net, or whose inputs are not on its cluster's tie
+cell, the flop's clock pin aside, which must be on ``clk``'s ungated tree.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID bits 7:0 hold the revision (Interface, Top registers). Each bit has its
+own ``TIEHIx1`` and ``TIELOx1`` in ``pmu_revision``, and the bit's net is
+on one of them. Synthesis keeps both cells and the net as written. The
+layout marks the 16 cells and 8 nets ``dont_touch`` before its dead-logic
+sweep and tie repair, which would otherwise remove the unused cell and
+replace the used one. After global placement each pair is set beside the
+gate of the AHB slave's read multiplexer that reads the bit, each bit
+having one such gate, and the floorplan check holds both cells within
+10 um of it. A change of metal alone can then move any bit's net to its
+other tie cell and give any revision from 0x00 to 0xFF.
+
 Metal and power
 ~~~~~~~~~~~~~~~
 
