@@ -1,17 +1,24 @@
+import math
 import os
+import re
 import subprocess
 import sys
 import tomllib
+from collections import defaultdict
 from pathlib import Path
 
 import odb
 
 SETTINGS = Path(__file__).with_name("check_targets.toml")
+REGISTER = re.compile(r"(SDF|DFF|DLL)")
 CELL_LEFS = [
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
+# physical-only cells, left out of the cell counts
+PHYSICAL = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
+            "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
 
 
 def targets(section):
@@ -209,3 +216,203 @@ def check_layers(report, block, limit_name, flow_config):
         report.figure("router_top_layer", setting)
         if layer is None or level(layer) > top:
             report.miss("layers", f"the flow routes up to {setting}, above {limit_name}")
+
+
+def midpoint(inst):
+    shape = box(inst.getBBox())
+    return (shape[0] + shape[2]) / 2, (shape[1] + shape[3]) / 2
+
+
+def output_term(inst):
+    return next((term for term in inst.getITerms() if term.isOutputSignal()), None)
+
+
+# every other pin on the net of a pin, with the ports
+def other_pins(term):
+    net = term.getNet()
+    if net is None:
+        return []
+    pins = [f"{plain(other.getInst().getName())}/{other.getMTerm().getName()}" for other in net.getITerms()
+            if other.getId() != term.getId()]
+    return pins + [f"port {plain(port.getName())}" for port in net.getBTerms()]
+
+
+def is_repeater(master):
+    pins = [term.getIoType() for term in master.getMTerms() if term.getSigType() not in ("POWER", "GROUND")]
+    return sorted(pins) == ["INPUT", "OUTPUT"]
+
+
+# why a clock pin is not on the port's tree of buffers and inverters, or None
+def clock_fault(term, port):
+    net = term.getNet()
+    if net is None:
+        return "is open"
+    for _ in range(64):
+        ports = [plain(bterm.getName()) for bterm in net.getBTerms()]
+        if port in ports:
+            return None
+        if ports:
+            return f"reaches port {ports[0]}, not {port}"
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if len(drivers) != 1:
+            return f"reaches {plain(net.getName())}, which has {len(drivers)} drivers"
+        inst = drivers[0].getInst()
+        if not is_repeater(inst.getMaster()):
+            return (f"reaches {plain(net.getName())}, driven by {inst.getMaster().getName()} "
+                    f"{plain(inst.getName())}, not a buffer or inverter")
+        net = next(other for other in inst.getITerms() if other.isInputSignal()).getNet()
+        if net is None:
+            return f"reaches {plain(inst.getName())}, whose input is open"
+    return f"does not reach {port} within 64 stages"
+
+
+SPARE_NAME = re.compile(r"spare_(\d{2,})_(tie|([a-z0-9]+)_\d+)")
+SCAN_PINS = ("SI", "SE")
+SPARE_FAULTS = {
+    "spare_ties": "faults on the spares' tie nets",
+    "spare_inputs": "spare inputs off their cluster's tie net",
+    "spare_outputs": "spare outputs drive a net",
+    "spare_scan": "pins put a spare flop on a scan path",
+    "spare_clock": "spare clock pins off the ungated clock tree",
+}
+
+
+# spare counts, clusters and pin rules
+def check_spares(report, block, minimum):
+    plan = targets("spares")
+    port = plan["clock_port"]
+    dbu_per_um = float(block.getDbUnitsPerMicron())
+
+    clusters = defaultdict(dict)
+    misnamed = []
+    spares = set()
+    by_kind = defaultdict(int)
+    by_master = defaultdict(int)
+    area = 0
+    level_cells = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isCore() and master.getType() not in PHYSICAL:
+            level_cells += 1
+        name = plain(inst.getName())
+        if not name.startswith("spare_"):
+            continue
+        spares.add(name)
+        by_master[master.getName()] += 1
+        area += master.getWidth() * master.getHeight()
+        found = SPARE_NAME.fullmatch(name)
+        if not found or found.group(1) != f"{int(found.group(1)):02d}":
+            misnamed.append(name)
+            continue
+        by_kind[found.group(3) or "tie"] += 1
+        clusters[found.group(1)][found.group(2)] = inst
+
+    report.figure("spare_clusters", len(clusters))
+    report.figure("spare_cells", len(spares))
+    for kind in list(plan["kinds"]) + ["tie"]:
+        report.figure(f"spare_{kind}", by_kind[kind])
+    for master in sorted(by_master):
+        report.figure(f"spare_master_{master}", by_master[master])
+    report.figure("spare_area_um2", area / dbu_per_um**2)
+    report.figure("spare_share_pct", 100.0 * len(spares) / level_cells if level_cells else 0.0)
+    if not spares:
+        report.miss("spare_count", f"no spare cells, since no instance is named spare_*, "
+                    f"but the plan asks for at least {minimum} clusters")
+        return spares
+    if len(clusters) < minimum:
+        report.miss("spare_count", f"{len(clusters)} spare clusters, at least {minimum} planned")
+
+    # every cluster complete, full or reach, numbered from 00
+    full_mix = {f"{kind}_{index}": entry["master"] for kind, entry in plan["kinds"].items()
+                for index in range(entry["count"])}
+    full_mix["tie"] = plan["tie"]
+    reach_mix = {f"{kind}_0": plan["kinds"][kind]["master"] for kind in plan["reach_kinds"]}
+    reach_mix["tie"] = plan["tie"]
+    broken = [f"{name} is not named spare_C_KIND_I or spare_C_tie" for name in misnamed]
+    numbers = sorted(int(cluster) for cluster in clusters)
+    if numbers:
+        broken += [f"cluster {gap:02d} is missing" for gap in sorted(set(range(numbers[-1] + 1)) - set(numbers))]
+    reach_clusters = 0
+    for cluster, cells in sorted(clusters.items()):
+        mix = full_mix
+        if set(cells) <= set(reach_mix):
+            mix = reach_mix
+            reach_clusters += 1
+        for label, master in mix.items():
+            inst = cells.get(label)
+            if inst is None:
+                broken.append(f"cluster {cluster} has no spare_{cluster}_{label}")
+            elif inst.getMaster().getName() != master:
+                broken.append(f"spare_{cluster}_{label} is {inst.getMaster().getName()}, not {master}")
+        broken += [f"spare_{cluster}_{label} is not in the mix" for label in sorted(set(cells) - set(mix))]
+    report.figure("spare_reach_clusters", reach_clusters)
+    report.figure("spare_cluster_faults", len(broken))
+    if broken:
+        report.miss("spare_clusters", f"{len(broken)} faults in the spare clusters, first {broken[0]}")
+
+    # every register of the level within reach of a spare, as placed
+    reach = plan["reach_um"] * dbu_per_um
+    placed = [midpoint(inst) for cells in clusters.values() for inst in cells.values() if inst.isPlaced()]
+    farthest, farthest_name = 0.0, None
+    for inst in block.getInsts():
+        name = plain(inst.getName())
+        if name in spares or not REGISTER.match(inst.getMaster().getName()) or not inst.isPlaced():
+            continue
+        x, y = midpoint(inst)
+        nearest = min((math.hypot(x - sx, y - sy) for sx, sy in placed), default=math.inf)
+        if nearest > farthest:
+            farthest, farthest_name = nearest, name
+    report.figure("spare_reach_max_um", farthest / dbu_per_um)
+    if farthest > reach:
+        report.miss("spare_reach", f"{farthest_name} is {farthest / dbu_per_um:.1f} um from the nearest spare, "
+                    f"limit {plan['reach_um']} um")
+
+    # ties, inputs, outputs and clocks
+    faults = defaultdict(list)
+    for cluster, cells in sorted(clusters.items()):
+        tie = cells.get("tie")
+        tie_output = output_term(tie) if tie else None
+        low = tie_output.getNet() if tie_output else None
+        if tie is not None and low is None:
+            faults["spare_ties"].append(f"spare_{cluster}_tie drives no net")
+        if low is not None:
+            low_name = plain(low.getName())
+            for term in low.getITerms():
+                owner = f"{plain(term.getInst().getName())}/{term.getMTerm().getName()}"
+                if term.getId() == tie_output.getId():
+                    continue
+                if term.isOutputSignal():
+                    faults["spare_ties"].append(f"{low_name} is also driven by {owner}")
+                elif not owner.startswith(f"spare_{cluster}_"):
+                    faults["spare_ties"].append(f"{low_name} also loads {owner}, outside cluster {cluster}")
+            faults["spare_ties"] += [f"{low_name} reaches port {plain(port_term.getName())}"
+                                     for port_term in low.getBTerms()]
+        wanted = plain(low.getName()) if low is not None else f"a tie net of spare_{cluster}_tie"
+
+        for label, inst in sorted(cells.items()):
+            if label == "tie":
+                continue
+            name = f"spare_{cluster}_{label}"
+            flop = any(term.getSigType() == "CLOCK" for term in inst.getMaster().getMTerms())
+            for term in inst.getITerms():
+                pin = term.getMTerm().getName()
+                net = term.getNet()
+                if term.isInputSignal() and term.getMTerm().getSigType() == "CLOCK":
+                    fault = clock_fault(term, port)
+                    if fault:
+                        faults["spare_clock"].append(f"{name}/{pin} {fault}")
+                elif term.isInputSignal():
+                    if net is None or low is None or net.getId() != low.getId():
+                        where = "is open" if net is None else f"is on {plain(net.getName())}"
+                        item = "spare_scan" if flop and pin in SCAN_PINS else "spare_inputs"
+                        faults[item].append(f"{name}/{pin} {where}, not {wanted}")
+                elif term.isOutputSignal():
+                    others = other_pins(term)
+                    if others:
+                        item = "spare_scan" if flop else "spare_outputs"
+                        faults[item].append(f"{name}/{pin} drives {plain(net.getName())}, "
+                                            f"which reaches {len(others)} pins, first {others[0]}")
+    for item, label in SPARE_FAULTS.items():
+        if faults[item]:
+            report.miss(item, f"{len(faults[item])} {label}, first {faults[item][0]}")
+    return spares

@@ -69,9 +69,28 @@ expect check_tile_floorplan "$cases/tile_good.def" layers --flow-config "$root/t
 for fault in chain_broken chain_crossed not_stitched; do
     expect check_tile_floorplan "$cases/tile_$fault.def" chains
 done
+expect check_tile_floorplan "$cases/tile_chain_end.def" chain_ends
 expect check_tile_floorplan "$cases/tile_truncated.def" read
 expect check_tile_floorplan "$cases/tile_absent.def" read
 mentions check_tile_floorplan "$cases/tile_not_stitched.def" "not stitched"
+
+# tile spares
+for fault in spare_none spare_few; do
+    expect check_tile_floorplan "$cases/tile_$fault.def" spare_count
+done
+for fault in spare_incomplete spare_master; do
+    expect check_tile_floorplan "$cases/tile_$fault.def" spare_clusters
+done
+expect check_tile_floorplan "$cases/tile_spare_output.def" spare_outputs
+expect check_tile_floorplan "$cases/tile_spare_input.def" spare_inputs
+expect check_tile_floorplan "$cases/tile_spare_tie_load.def" spare_ties
+expect check_tile_floorplan "$cases/tile_spare_clock.def" spare_clock
+for fault in spare_flop_si spare_flop_se spare_flop_chain; do
+    expect check_tile_floorplan "$cases/tile_$fault.def" spare_scan
+done
+expect check_tile_floorplan "$cases/tile_spare_far.def" spare_reach
+mentions check_tile_floorplan "$cases/tile_good.def" "FIGURE spare_clusters 14"
+mentions check_tile_floorplan "$cases/tile_good.def" "FIGURE scan_flops 24"
 FLOW_HOME= expect check_tile_floorplan "$cases/tile_good.def" read
 
 # the optional argument is a real placed tile, whose damaged copies must fail too
@@ -101,7 +120,19 @@ for fault in pin_side lane_side; do
     expect check_top_floorplan "$cases/top_$fault.def" pins --lef "$tile_lef"
 done
 expect check_top_floorplan "$cases/top_layer_wire.def" layers --lef "$tile_lef"
+expect check_top_floorplan "$cases/top_chain_end.def" chain_ends --lef "$tile_lef"
 expect check_top_floorplan "$cases/top_good.def" read
+
+# top spares and revision field
+expect check_top_floorplan "$cases/top_spare_few.def" spare_count --lef "$tile_lef"
+expect check_top_floorplan "$cases/top_spare_clock.def" spare_clock --lef "$tile_lef"
+expect check_top_floorplan "$cases/top_spare_reach_incomplete.def" spare_clusters --lef "$tile_lef"
+mentions check_top_floorplan "$cases/top_good.def" "FIGURE spare_reach_clusters 1" --lef "$tile_lef"
+expect check_top_floorplan "$cases/top_revision_both.def" revision_ties --lef "$tile_lef"
+expect check_top_floorplan "$cases/top_revision_outside.def" revision_loads --lef "$tile_lef"
+expect check_top_floorplan "$cases/top_revision_value.def" revision_value --lef "$tile_lef"
+expect check_top_floorplan "$cases/top_revision_far.def" revision_placement --lef "$tile_lef"
+mentions check_top_floorplan "$cases/top_good.def" "FIGURE revision 0x02" --lef "$tile_lef"
 
 # slvt share
 expect check_slvt "$root/tests/cases/checks/slvt_good.v" pass

@@ -3,12 +3,9 @@ import fnmatch
 import re
 from collections import defaultdict
 
-from layout_common import (Report, box, check_layers, covered, inside, is_supply, level, load, overlap,
-                           pin_side, plain, special_shapes, targets, wire_shapes)
+from layout_common import (PHYSICAL, Report, box, check_layers, check_spares, covered, inside, is_supply, level,
+                           load, overlap, pin_side, plain, special_shapes, targets, wire_shapes)
 
-# physical-only cells, left out of the utilization
-PHYSICAL = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
-            "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
 FLOPS = ("DFF*", "SDF*", "ASYNC_DFF*")
 
 parser = argparse.ArgumentParser()
@@ -191,6 +188,9 @@ if wrong_side:
 # routing layers
 check_layers(report, block, target["top_signal_layer"], args.flow_config)
 
+# spare clusters, which count in the utilization above
+spares = check_spares(report, block, target["spare_clusters_min"])
+
 
 # scan chains
 def pins_of(master, direction):
@@ -225,6 +225,8 @@ def source(iterm):
         if ports:
             return "port", plain(ports[0].getName())
         inst = drivers[0].getInst()
+        if plain(inst.getName()) in spares:
+            return "spare", plain(inst.getName())
         kind = kind_of(inst.getMaster())
         if kind != "buffer":
             return kind, plain(inst.getName())
@@ -253,6 +255,8 @@ scan_cells = {}
 plain_flops = []
 gates = []
 for inst in block.getInsts():
+    if plain(inst.getName()) in spares:
+        continue
     kind = kind_of(inst.getMaster())
     if kind == "scan":
         scan_cells[plain(inst.getName())] = inst

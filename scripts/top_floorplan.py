@@ -1,8 +1,10 @@
 import argparse
+import math
 import re
 
 import odb
-from layout_common import Report, box, check_layers, load, pin_side, plain, targets
+from layout_common import (Report, box, check_layers, check_spares, load, midpoint, other_pins, output_term,
+                           pin_side, plain, targets)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_path")
@@ -170,5 +172,76 @@ for chain, (in_tile, source) in sorted(ends.items()):
 
 # routing layers
 check_layers(report, block, target["top_signal_layer"], args.flow_config)
+
+# spare clusters
+check_spares(report, block, target["spare_clusters_min"])
+
+# revision field, one pair of tie cells a bit
+field = target["revision_ties"]
+readers = field["readers"]
+cells = {plain(inst.getName()): inst for inst in block.getInsts() if plain(inst.getName()).startswith(readers)}
+missing = []
+unread = []
+value = 0
+farthest = None
+for bit in range(field["bits"]):
+    pair = {}
+    for side in ("high", "low"):
+        name = field[side].format(bit=bit)
+        inst = cells.get(name)
+        if inst is None:
+            missing.append(name)
+        elif inst.getMaster().getName() != field[f"{side}_master"]:
+            report.miss("revision_ties", f"{name} is {inst.getMaster().getName()}, not {field[f'{side}_master']}")
+        elif not inst.isPlaced():
+            report.miss("revision_placement", f"{name} is not placed")
+        else:
+            pair[side] = inst
+    if len(pair) != 2:
+        unread.append(bit)
+        continue
+
+    # the bit's net is the one of the pair with loads
+    driven = {}
+    for side, inst in pair.items():
+        term = output_term(inst)
+        if term is not None and other_pins(term):
+            driven[side] = term
+    if len(driven) != 1:
+        report.miss("revision_ties", f"bit {bit} is on {'both' if driven else 'neither'} of its tie cells")
+        unread.append(bit)
+        continue
+    side, term = next(iter(driven.items()))
+    net = term.getNet()
+    if side == "high":
+        value |= 1 << bit
+
+    outside = [pin for pin in other_pins(term) if not pin.startswith(readers)]
+    if outside:
+        report.miss("revision_loads", f"bit {bit} on {plain(net.getName())} reaches {outside[0]}, "
+                    f"outside {readers.rstrip('.')}")
+    gates = [midpoint(other.getInst()) for other in net.getITerms() if other.getId() != term.getId()]
+    if not gates:
+        continue
+    for inst in pair.values():
+        x, y = midpoint(inst)
+        distance = min(math.hypot(x - gate_x, y - gate_y) for gate_x, gate_y in gates) / dbu_per_um
+        farthest = distance if farthest is None else max(farthest, distance)
+        if distance > field["distance_um"]:
+            report.miss("revision_placement", f"{plain(inst.getName())} is {distance:.1f} um from the nearest "
+                        f"load of {plain(net.getName())}, limit {field['distance_um']} um")
+
+if farthest is not None:
+    report.figure("revision_tie_distance_max_um", farthest)
+if missing:
+    report.miss("revision_ties", f"{len(missing)} of {2 * field['bits']} revision tie cells are missing, "
+                f"first {missing[0]}")
+if unread:
+    report.miss("revision_value", f"the revision cannot be read, since {len(unread)} of its {field['bits']} bits "
+                f"have no single tie cell on a loaded net, first bit {unread[0]}")
+else:
+    report.figure("revision", f"0x{value:02X}")
+    if value != target["revision"]:
+        report.miss("revision_value", f"the revision reads 0x{value:02X}, not 0x{target['revision']:02X}")
 
 report.finish()

@@ -5,10 +5,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # the fences run at 70 to 73% and the channels below that
 export PLACE_DENSITY = 0.74
 
-# scan chains, stitched by location once the flops have their places
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+# scan chains, stitched by location once the flops have their places, then
+# the spare cells
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/after_global_place.tcl
 export SCAN_CHAINS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
 # scan_out shows the last flop of its chain in functional mode, so each chain
 # ends on a counter flop, which the group's reset stage clears
 export SCAN_END_FLOPS = *.u_counter.count*
+
+# spare cells: 14 full clusters of 14 cells, every register within 22 um of
+# one; the 68% utilization under the outline's limit leaves room for no more
+export SPARE_SHARE = 0
+export SPARE_CLUSTERS_MIN = 14
+export SPARE_REACH = 22
+export SPARE_FULL_REGISTERS = 48
+export SPARE_CLOCK = clk

@@ -1,5 +1,25 @@
 set block [ord::get_db_block]
 
+# The revision's tie cells and bit nets are kept as synthesized, the unused
+# cell of each pair too, so that metal alone can change the revision. The
+# dead-logic sweep and the tie repair below would else remove or replace them.
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {![string match u_ahb_slave.u_revision.* [$inst getName]]} {
+        continue
+    }
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+    incr revision_cells
+}
+if {$revision_cells != 16} {
+    utl::error FLW 902 "floorplan.tcl: found $revision_cells revision tie cells, not 16"
+}
+
 # tile outline
 set tile [$block findInst u_tile0]
 if {$tile == "NULL"} {

@@ -3,6 +3,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 SITE = 54
@@ -12,20 +13,39 @@ ROW_MASTERS = [
 ]
 
 
-def read_sizes(lef_dir):
-    sizes = {}
-    for path in Path(lef_dir).glob("asap7sc7p5t_28_*_1x_220121a.lef"):
-        name = None
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                name = words[1]
-            elif words[:1] == ["SIZE"] and name:
-                sizes[name] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
-                name = None
-    if not sizes:
-        sys.exit(f"no cell sizes found under {lef_dir}")
-    return sizes
+class Library:
+    def __init__(self, lef_dir):
+        self.sizes = {}
+        self.pins = {}
+        for path in Path(lef_dir).glob("asap7sc7p5t_28_*_1x_220121a.lef"):
+            macro = pin = None
+            for line in path.read_text().splitlines():
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro, pin = words[1], None
+                    self.pins[macro] = {}
+                elif macro is None:
+                    continue
+                elif words[:1] == ["SIZE"]:
+                    self.sizes[macro] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+                elif words[:1] == ["PIN"]:
+                    pin = words[1]
+                    self.pins[macro][pin] = {}
+                elif pin and words[:1] in (["DIRECTION"], ["USE"]):
+                    self.pins[macro][pin][words[0]] = words[1]
+                elif words[:2] == ["END", pin]:
+                    pin = None
+                elif words[:2] == ["END", macro]:
+                    macro = None
+        if not self.sizes:
+            sys.exit(f"no cell sizes found under {lef_dir}")
+
+    def width(self, master):
+        return self.sizes[master][0]
+
+    def pins_of(self, master, direction):
+        return [(pin, entry.get("USE")) for pin, entry in self.pins[master].items()
+                if entry.get("DIRECTION") == direction and entry.get("USE") not in ("POWER", "GROUND")]
 
 
 def escape(name):
@@ -50,6 +70,19 @@ class Design:
 
     def connect(self, net, *terms):
         self.nets.setdefault(net, []).extend(terms)
+
+    def move(self, term, net):
+        for terms in self.nets.values():
+            if term in terms:
+                terms.remove(term)
+        self.connect(net, term)
+
+    def drop(self, name):
+        self.components = [entry for entry in self.components if entry[0] != name]
+        for net, terms in list(self.nets.items()):
+            terms[:] = [term for term in terms if term[0] != name]
+            if not terms:
+                del self.nets[net]
 
     def pin(self, name, direction, side, offset, layer):
         half, depth = 12, 144
@@ -134,12 +167,33 @@ def group_cell(group, label):
     return GROUP_NAMES[group].format(label)
 
 
-def tile(sizes, fault=None):
+def spare_cells(plan, cluster, reach=False):
+    tag = f"spare_{cluster:02d}"
+    cells = [(f"{tag}_tie", plan["spares"]["tie"])]
+    for kind, entry in plan["spares"]["kinds"].items():
+        if reach and kind not in plan["spares"]["reach_kinds"]:
+            continue
+        count = 1 if reach else entry["count"]
+        cells += [(f"{tag}_{kind}_{index}", entry["master"]) for index in range(count)]
+    return cells
+
+
+# as the placement ties a cluster: inputs on its tie net, the clock pin on the clock, outputs open
+def tie_spares(design, library, cells, clock):
+    tie, master = cells[0]
+    low = tie.removesuffix("tie") + "low"
+    design.connect(low, (tie, library.pins_of(master, "OUTPUT")[0][0]))
+    for name, master in cells[1:]:
+        for pin, use in library.pins_of(master, "INPUT"):
+            design.connect(clock if use == "CLOCK" else low, (name, pin))
+
+
+def tile(library, plan, fault=None):
     margin = 2 * ROW
     rows = 57
     sites = 377
     core_width, core_height = sites * SITE, rows * ROW
-    east_margin = margin + (3000 if fault == "outline" else 0)
+    east_margin = margin + (3000 if fault == "outline" else 0) + (40000 if fault == "spare_far" else 0)
     die = (0, 0, margin + core_width + east_margin, 2 * margin + core_height)
     design = Design("pmu_tile", die)
     core_x0, core_y0 = margin, margin
@@ -173,7 +227,8 @@ def tile(sizes, fault=None):
     chains = []
     for group in range(8):
         side = "W" if group < 5 else "E"
-        flops = [group_cell(group, f"acc_reg_{index}") for index in range(3)]
+        last = "acc_reg_2" if (fault == "chain_end" and group == 4) else "u_counter.count_reg_2"
+        flops = [group_cell(group, label) for label in ("acc_reg_0", "acc_reg_1", last)]
         chains.append(flops)
         special[side] += [(name, "SDFHx1_ASAP7_75t_R") for name in flops]
         special[side] += [(group_cell(group, f"load_inv_{index}"), "INVx1_ASAP7_75t_R") for index in range(3)]
@@ -184,14 +239,31 @@ def tile(sizes, fault=None):
     special["W"].append(("u_ring/in_buf", "BUFx2_ASAP7_75t_R"))
     special["E"].append(("u_ring/out_buf", "BUFx2_ASAP7_75t_R"))
     special["W"].append(("u_scan/tie_low", "TIELOx1_ASAP7_75t_R"))
+    special["W"] += [("clkbuf_0_clk", "BUFx2_ASAP7_75t_R"), ("clkbuf_1_0_clk", "BUFx2_ASAP7_75t_R")]
+    if fault == "spare_clock":
+        special["W"].append(("u_clk/gate_buf", "BUFx2_ASAP7_75t_R"))
+
+    # a register beyond every spare's reach
+    if fault == "spare_far":
+        design.add("u_far/flop_reg", "SDFHx1_ASAP7_75t_R", die[2] - 3000, margin, "N")
+
+    # spare clusters, one at every third row segment
+    clusters = plan["tile"]["spare_clusters_min"]
+    if fault == "spare_few":
+        clusters -= 1
+    if fault == "spare_none":
+        clusters = 0
+    waiting = [spare_cells(plan, cluster) for cluster in range(clusters)]
 
     # fill each segment to its density, taps first, named cells ahead of plain logic
     count = {"W": 0, "E": 0}
     sl_period = 2 if fault == "slvt" else 8
-    for region, row, y, orient, x0, x1 in segments:
+    for index, (region, row, y, orient, x0, x1) in enumerate(segments):
         side = "E" if region == "SE" else "W"
+        if index % 3 == 1 and waiting:
+            special[side][0:0] = waiting.pop(0)
         design.add(f"TAP_{region}_{row}", "TAPCELL_ASAP7_75t_R", x0, y, orient)
-        start = x0 + sizes["TAPCELL_ASAP7_75t_R"][0]
+        start = x0 + library.width("TAPCELL_ASAP7_75t_R")
         x, placed = start, 0
         while True:
             if special[side]:
@@ -207,7 +279,7 @@ def tile(sizes, fault=None):
                 group = groups[index % len(groups)]
                 label = f"logic_{side.lower()}{index}"
                 name = f"u_ring/{label}" if group is None else group_cell(group, label)
-            width = sizes[master][0]
+            width = library.width(master)
             if x + width > x1:
                 break
             if special[side]:
@@ -219,10 +291,10 @@ def tile(sizes, fault=None):
             x += width
             # gap to hold the density; a decap fills some gaps and must not count
             target = start + -int(-placed / density[region] // SITE) * SITE
-            if target - x >= sizes["DECAPx2_ASAP7_75t_R"][0] and count[side] % 5 == 0:
+            if target - x >= library.width("DECAPx2_ASAP7_75t_R") and count[side] % 5 == 0:
                 design.add(f"DECAP_{region}_{row}_{x}", "DECAPx2_ASAP7_75t_R", x, y, orient)
             x = max(x, target)
-    if special["W"] or special["E"]:
+    if special["W"] or special["E"] or waiting:
         sys.exit("tile case: named cells did not fit")
 
     if fault == "notch_cell":
@@ -286,6 +358,36 @@ def tile(sizes, fault=None):
     if not stitched:
         design.connect("scan_tie", ("u_scan/tie_low", "L"))
 
+    # spares: odd clusters clocked behind two tree buffers
+    design.connect("clk", ("clkbuf_0_clk", "A"))
+    design.connect("clknet_0_clk", ("clkbuf_0_clk", "Y"), ("clkbuf_1_0_clk", "A"))
+    design.connect("clknet_1_0_clk", ("clkbuf_1_0_clk", "Y"))
+    for cluster in range(clusters):
+        tie_spares(design, library, spare_cells(plan, cluster), "clknet_1_0_clk" if cluster % 2 else "clk")
+    logic = [entry[0] for entry in design.components if entry[0].startswith("u_ring/logic")]
+    if fault == "spare_incomplete":
+        design.drop("spare_07_xor2_0")
+    if fault == "spare_master":
+        next(entry for entry in design.components if entry[0] == "spare_08_inv_0")[1] = "INVx1_ASAP7_75t_R"
+    if fault == "spare_output":
+        design.connect("spare_out", ("spare_03_nand2_0", "Y"), (logic[0], "A"))
+    if fault == "spare_input":
+        design.move(("spare_04_nor2_1", "B"), "ring_hop")
+    if fault == "spare_tie_load":
+        design.connect("spare_02_low", (logic[1], "A"))
+    if fault == "spare_clock":
+        design.connect("gclk_2", (group_cell(2, "clock_gate"), "GCLK"), ("u_clk/gate_buf", "A"))
+        design.connect("gclk_2_buf", ("u_clk/gate_buf", "Y"))
+        design.move(("spare_01_dff_0", "CLK"), "gclk_2_buf")
+    if fault == "spare_flop_si":
+        design.move(("spare_05_dff_0", "SI"), "scan_2_1")
+    if fault == "spare_flop_se":
+        design.move(("spare_05_dff_0", "SE"), "scan_en")
+    if fault == "spare_flop_chain":
+        design.move(("spare_05_dff_0", "SI"), "scan_2_1")
+        design.move((chains[2][1], "SI"), "spare_chain")
+        design.connect("spare_chain", ("spare_05_dff_0", "QN"))
+
     # ring along the south half
     design.connect("ring_in_valid", ("u_ring/in_buf", "A"))
     design.connect("ring_hop", ("u_ring/in_buf", "Y"), ("u_ring/out_buf", "A"))
@@ -327,6 +429,22 @@ TILE_W, TILE_H = 116640, 89640
 SRAM_W, SRAM_H = 8360, 33600
 
 
+def scan_out_pins(width):
+    text = ""
+    for k in range(8):
+        y = 2 + k * 0.54
+        text += f"""  PIN scan_out[{k}]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT {width - 0.144:.3f} {y:.3f} {width:.3f} {y + 0.024:.3f} ;
+    END
+  END scan_out[{k}]
+"""
+    return text
+
+
 def tile_lef(path):
     w, h = TILE_W / 1000, TILE_H / 1000
     Path(path).write_text(f"""VERSION 5.8 ;
@@ -346,7 +464,7 @@ MACRO pmu_tile
         RECT 0 40.000 0.144 40.024 ;
     END
   END clk
-  OBS
+{scan_out_pins(w)}  OBS
     LAYER M1 ;
       RECT 0 0 {w:.3f} {h / 2:.3f} ;
       RECT 0 {h / 2:.3f} {w / 2:.3f} {h:.3f} ;
@@ -356,7 +474,7 @@ END LIBRARY
 """)
 
 
-def top(fault=None):
+def top(library, plan, fault=None):
     gap = 10000
     column = 50000
     die_w = column + 4 * TILE_W + 3 * gap + 30000
@@ -389,9 +507,51 @@ def top(fault=None):
     design.add("u_ahb/hready_reg", "DFFHQNx1_ASAP7_75t_R", 30000, 20000, "N")
     design.add("u_ahb/hready_buf", "BUFx2_ASAP7_75t_R", 32000, 20000, "N")
 
+    # spare clusters in the west column, a row each, the last a reach cluster
+    clusters = plan["top"]["spare_clusters_min"] - (1 if fault == "spare_few" else 0)
+
+    def top_spares(cluster):
+        cells = spare_cells(plan, cluster, reach=cluster == clusters - 1)
+        if fault == "spare_reach_incomplete" and cluster == clusters - 1:
+            cells = [cell for cell in cells if not cell[0].endswith("_aoi21_0")]
+        return cells
+
+    for cluster in range(clusters):
+        x, y = 20000 + (cluster % 2) * 14000, 30000 + (cluster // 2) * 5400
+        for name, master in top_spares(cluster):
+            design.add(name, master, x, y, "N")
+            x += library.width(master)
+    design.add("clkbuf_0_clk", "BUFx2_ASAP7_75t_R", 20000, 27000, "N")
+
+    # revision ties beside the read multiplexer gates
+    field = plan["top"]["revision_ties"]
+    revision = plan["top"]["revision"] ^ (1 if fault == "revision_value" else 0)
+    for bit in range(field["bits"]):
+        gate = f"u_ahb_slave.read_mux_{bit}"
+        x, y = 20000 + bit * 2000, 180000
+        design.add(gate, "AO22x1_ASAP7_75t_R", x, y, "N")
+        x += library.width("AO22x1_ASAP7_75t_R")
+        ties = {}
+        for side in ("high", "low"):
+            ties[side] = field[side].format(bit=bit)
+            if fault == "revision_far" and bit == 5 and side == "low":
+                y += 30000
+            design.add(ties[side], field[f"{side}_master"], x, y, "N")
+            x += library.width(field[f"{side}_master"])
+        used = "high" if revision >> bit & 1 else "low"
+        unused = "low" if used == "high" else "high"
+        design.connect(f"u_ahb_slave.revision[{bit}]", (ties[used], used[0].upper()), (gate, "A1"))
+        if bit % 2 == 0:
+            design.connect(f"u_ahb_slave.revision_{unused}_{bit}", (ties[unused], unused[0].upper()))
+        if fault == "revision_both" and bit == 3:
+            design.connect(f"u_ahb_slave.revision_{unused}_{bit}", (ties[unused], unused[0].upper()), (gate, "B1"))
+        if fault == "revision_outside" and bit == 6:
+            design.add("u_axi_writer.len_gate", "NAND2xp5_ASAP7_75t_R", x, y + 270, "N")
+            design.connect(f"u_ahb_slave.revision[{bit}]", ("u_axi_writer.len_gate", "A"))
+
     west_pins = ["clk", "rst_n", "tref_clk", "tref_rst_n", "trig_in", "ahb_hsel", "ahb_haddr[0]",
                  "axi_awready", "axi_bvalid", "scan_en", "scan_in[0]"]
-    west_out = ["ahb_hreadyout", "axi_awvalid", "irq", "scan_out[0]"]
+    west_out = ["ahb_hreadyout", "axi_awvalid", "irq"] + [f"scan_out[{chain}]" for chain in range(16)]
     for index, name in enumerate(west_pins + west_out):
         side = "north" if (fault == "pin_side" and name == "ahb_hsel") else "west"
         direction = "OUTPUT" if name in west_out else "INPUT"
@@ -404,6 +564,20 @@ def top(fault=None):
         if fault == "lane_side" and bit == 1024:
             side = "south"
         design.pin(f"ev_inc[{bit}]", "INPUT", side, column + 5000 + index * 60000, "M5")
+
+    # chains end in the tiles at either end of the ring
+    for chain in range(16):
+        end = ("u_ahb/hready_reg", "QN") if (fault == "chain_end" and chain == 5) else \
+            (f"u_tile{7 if chain < 8 else 0}", f"scan_out[{chain % 8}]")
+        design.connect(f"scan_out[{chain}]", end)
+
+    # spares: odd clusters behind a tree buffer
+    design.connect("clk", ("clkbuf_0_clk", "A"))
+    design.connect("clknet_0_clk", ("clkbuf_0_clk", "Y"))
+    for cluster in range(clusters):
+        tie_spares(design, library, top_spares(cluster), "clknet_0_clk" if cluster % 2 else "clk")
+    if fault == "spare_clock":
+        design.move(("spare_00_dff_0", "CLK"), "tref_clk")
 
     design.connect("ahb_hsel", ("u_ahb/hready_buf", "A"))
     design.connect("hready_d", ("u_ahb/hready_buf", "Y"), ("u_ahb/hready_reg", "D"))
@@ -418,11 +592,14 @@ def top(fault=None):
 TILE_FAULTS = [
     "outline", "utilization", "quadrants", "notch_cell", "notch_wire", "notch_strap",
     "keepout", "group_south_east", "group_west", "group_missing", "pin_side", "pin_unknown", "layer_pin",
-    "layer_wire", "chain_broken", "chain_crossed", "not_stitched", "slvt",
+    "layer_wire", "chain_broken", "chain_crossed", "not_stitched", "chain_end", "slvt",
+    "spare_none", "spare_few", "spare_incomplete", "spare_master", "spare_output", "spare_input",
+    "spare_tie_load", "spare_clock", "spare_flop_si", "spare_flop_se", "spare_flop_chain", "spare_far",
 ]
 TOP_FAULTS = [
     "channel_tiles", "channel_rows", "orientation", "rows_swapped", "missing_tile", "sram_east",
-    "pin_side", "lane_side", "layer_wire",
+    "pin_side", "lane_side", "layer_wire", "chain_end", "spare_few", "spare_clock", "spare_reach_incomplete",
+    "revision_both", "revision_value", "revision_far", "revision_outside",
 ]
 
 
@@ -433,19 +610,21 @@ def main():
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    sizes = read_sizes(args.lef_dir)
+    library = Library(args.lef_dir)
+    with open(Path(__file__).resolve().parents[3] / "scripts/check_targets.toml", "rb") as handle:
+        plan = tomllib.load(handle)
 
-    good = tile(sizes)
+    good = tile(library, plan)
     good.write(out / "tile_good.def")
     for fault in TILE_FAULTS:
-        tile(sizes, fault).write(out / f"tile_{fault}.def")
+        tile(library, plan, fault).write(out / f"tile_{fault}.def")
     text = (out / "tile_good.def").read_text()
     (out / "tile_truncated.def").write_text(text[: len(text) // 2])
 
     tile_lef(out / "pmu_tile.lef")
-    top().write(out / "top_good.def")
+    top(library, plan).write(out / "top_good.def")
     for fault in TOP_FAULTS:
-        top(fault).write(out / f"top_{fault}.def")
+        top(library, plan, fault).write(out / f"top_{fault}.def")
 
 
 if __name__ == "__main__":
