@@ -45,7 +45,7 @@ case $stage in
         ;;
     final)
         # the ECO routes only where it repaired something
-        violations=$(grep -hE 'Number of violations = [0-9]+' "$logs/eco/eco.log" | tail -1 | sed -E 's/.* = ([0-9]+).*/\1/')
+        violations=$({ grep -hE 'Number of violations = [0-9]+' "$logs/eco/eco.log" || true; } | tail -1 | sed -E 's/.* = ([0-9]+).*/\1/')
         echo "drc_violations ${violations:--}"
         ;;
 esac
