@@ -3,7 +3,7 @@ import math
 import re
 
 import odb
-from layout_common import (Report, box, check_layers, check_spares, load, midpoint, other_pins, output_term,
+from layout_common import (REGISTER, Report, box, check_layers, check_spares, load, midpoint, other_pins, output_term,
                            pin_side, plain, targets)
 
 parser = argparse.ArgumentParser()
@@ -216,10 +216,30 @@ for bit in range(field["bits"]):
     if side == "high":
         value |= 1 << bit
 
-    outside = [pin for pin in other_pins(term) if not pin.startswith(readers)]
-    if outside:
-        report.miss("revision_loads", f"bit {bit} on {plain(net.getName())} reaches {outside[0]}, "
-                    f"outside {readers.rstrip('.')}")
+    # Gate names of a flat netlist are not hierarchical, so each load must
+    # lead, through logic alone, to a register of the reading module.
+    for load in (other for other in net.getITerms() if other.getId() != term.getId()):
+        reached, frontier, seen = set(), [load.getInst()], set()
+        for _ in range(field["depth"]):
+            ahead = []
+            for inst in frontier:
+                for out in (pin for pin in inst.getITerms() if pin.isOutputSignal() and pin.getNet()):
+                    if out.getNet().getBTerms():
+                        reached.add("port")
+                    for sink in out.getNet().getITerms():
+                        cell = sink.getInst()
+                        if sink.getId() == out.getId() or cell.getId() in seen:
+                            continue
+                        seen.add(cell.getId())
+                        if REGISTER.match(cell.getMaster().getName()):
+                            reached.add(plain(cell.getName()))
+                        else:
+                            ahead.append(cell)
+            frontier = ahead
+        if not any(name.startswith(readers) for name in reached):
+            report.miss("revision_loads", f"bit {bit} on {plain(net.getName())} reaches "
+                        f"{plain(load.getInst().getName())}, which leads to no register of "
+                        f"{readers.rstrip('.')} within {field['depth']} gates")
     gates = [midpoint(other.getInst()) for other in net.getITerms() if other.getId() != term.getId()]
     if not gates:
         continue

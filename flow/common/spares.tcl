@@ -90,12 +90,76 @@ proc spare_update {registers distances point} {
     return $updated
 }
 
+# The points are then spread more evenly: each moves to the register
+# nearest the middle of the registers nearest to it, eight times over.
+proc spare_spread {registers points} {
+    for {set round 0} {$round < 8} {incr round} {
+        set sums [lrepeat [llength $points] {0.0 0.0 0}]
+        foreach register $registers {
+            lassign [lrange $register 1 2] x y
+            set best 0
+            set best_distance 1e18
+            set k 0
+            foreach point $points {
+                set distance [expr {($x - [lindex $point 1]) ** 2 + ($y - [lindex $point 2]) ** 2}]
+                if {$distance < $best_distance} {
+                    set best $k
+                    set best_distance $distance
+                }
+                incr k
+            }
+            lassign [lindex $sums $best] sum_x sum_y members
+            lset sums $best [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr members]]
+        }
+        set moved {}
+        foreach point $points sum $sums {
+            lassign $sum sum_x sum_y members
+            if {$members == 0} {
+                lappend moved $point
+                continue
+            }
+            set middle_x [expr {$sum_x / $members}]
+            set middle_y [expr {$sum_y / $members}]
+            set best $point
+            set best_distance 1e18
+            foreach register $registers {
+                set distance [expr {([lindex $register 1] - $middle_x) ** 2 + ([lindex $register 2] - $middle_y) ** 2}]
+                if {$distance < $best_distance} {
+                    set best $register
+                    set best_distance $distance
+                }
+            }
+            lappend moved $best
+        }
+        set points $moved
+    }
+    return $points
+}
+
+# Farthest first up to the level's count, spread, and then farthest first
+# again until every register is within reach. The first point is the
+# register nearest the middle. Where spreading leaves a register farther
+# than the points as first chosen did, they stay as chosen.
 set first [lindex [spare_next $registers [lmap distance $nearest { expr {-$distance} }]] 0]
 set points [list [lindex $registers $first]]
 set distances [spare_update $registers [lrepeat $register_count 1e9] [lindex $points 0]]
+while {[llength $points] < $wanted} {
+    set point [lindex $registers [lindex [spare_next $registers $distances] 0]]
+    lappend points $point
+    set distances [spare_update $registers $distances $point]
+}
+set spread [spare_spread $registers $points]
+set spread_distances [lrepeat $register_count 1e9]
+foreach point $spread {
+    set spread_distances [spare_update $registers $spread_distances $point]
+}
+if {[lindex [spare_next $registers $spread_distances] 1] <= [lindex [spare_next $registers $distances] 1]} {
+    set points $spread
+    set distances $spread_distances
+}
 while {1} {
     lassign [spare_next $registers $distances] index far
-    if {$far <= $reach && [llength $points] >= $wanted} {
+    if {$far <= $reach} {
         break
     }
     set point [lindex $registers $index]

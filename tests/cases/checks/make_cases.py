@@ -527,9 +527,11 @@ def top(library, plan, fault=None):
     field = plan["top"]["revision_ties"]
     revision = plan["top"]["revision"] ^ (1 if fault == "revision_value" else 0)
     for bit in range(field["bits"]):
-        gate = f"u_ahb_slave.read_mux_{bit}"
-        x, y = 20000 + bit * 2000, 180000
+        gate = f"_read_mux_{bit}_"
+        x, y = 20000 + bit * 2000, 80000
         design.add(gate, "AO22x1_ASAP7_75t_R", x, y, "N")
+        design.add(f"u_ahb_slave.hrdata_q_reg_{bit}", "DFFHQNx1_ASAP7_75t_R", x, y + 1080, "N")
+        design.connect(f"read_data_{bit}", (gate, "Y"), (f"u_ahb_slave.hrdata_q_reg_{bit}", "D"))
         x += library.width("AO22x1_ASAP7_75t_R")
         ties = {}
         for side in ("high", "low"):
@@ -546,8 +548,10 @@ def top(library, plan, fault=None):
         if fault == "revision_both" and bit == 3:
             design.connect(f"u_ahb_slave.revision_{unused}_{bit}", (ties[unused], unused[0].upper()), (gate, "B1"))
         if fault == "revision_outside" and bit == 6:
-            design.add("u_axi_writer.len_gate", "NAND2xp5_ASAP7_75t_R", x, y + 270, "N")
-            design.connect(f"u_ahb_slave.revision[{bit}]", ("u_axi_writer.len_gate", "A"))
+            design.add("_len_gate_", "NAND2xp5_ASAP7_75t_R", x, y + 270, "N")
+            design.add("u_axi_writer.len_q_reg", "DFFHQNx1_ASAP7_75t_R", x, y + 1350, "N")
+            design.connect(f"u_ahb_slave.revision[{bit}]", ("_len_gate_", "A"))
+            design.connect("writer_length", ("_len_gate_", "Y"), ("u_axi_writer.len_q_reg", "D"))
 
     west_pins = ["clk", "rst_n", "tref_clk", "tref_rst_n", "trig_in", "ahb_hsel", "ahb_haddr[0]",
                  "axi_awready", "axi_bvalid", "scan_en", "scan_in[0]"]
