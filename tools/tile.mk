@@ -24,7 +24,13 @@ TILE_SLVT_MAX := 25
 # or the scan flops, which replace the plain ones after the floorplan. The
 # layout steps may size the scan flops but not the clock gates.
 TILE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+BARRED_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# The tile's layout may also take the platform's delay cells (HB*xp67) for
+# hold, which give more delay than a BUFx2 in less area. The tile's hold
+# buffers otherwise take the room below its 68% that its spare cells need.
+TILE_DONT_USE := *x1p*_ASAP7* *xp2*_ASAP7* *xp33*_ASAP7* *xp5*_ASAP7* *xp75*_ASAP7* \
+	AOI31xp67* OAI31xp67* INVxp67* NAND2xp67* NOR2xp67* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # The tree builder trades skew for slack unless bounded. The bound leaves the
 # top most of the specification's 120 ps over the eight tiles.

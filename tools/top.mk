@@ -29,12 +29,13 @@ TOP_TILE_CHAINS := $(TILE_FINAL)/scan_chains.tsv
 TOP_RAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 TOP_RAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# The tile's cell choices hold at the top too. The layout steps take no SLVT
-# buffers either: the repairs would else spend them on the thousands of nets
-# into the tiles, past the specification's cap of a quarter of the cells.
+# The tile's synthesis choices hold at the top too. The top's layout steps
+# keep the platform's barred cells, the delay cells among them, and take no
+# SLVT buffers either: the repairs would else spend them on the thousands of
+# nets into the tiles, past the specification's cap of a quarter of the cells.
 TOP_VT := $(TILE_VT)
 TOP_SYNTH_DONT_USE := $(TILE_SYNTH_DONT_USE)
-TOP_DONT_USE := $(TILE_DONT_USE) BUF*_ASAP7_75t_SL
+TOP_DONT_USE := $(BARRED_CELLS) BUF*_ASAP7_75t_SL
 
 # the revision's tie cells and the nets of its bits, which a metal change
 # moves from one tie cell to the other
