@@ -66,7 +66,7 @@ $(TILE_SYNTH)/done: $(TILE_STAMPS)/synth.sum
 	$(SYNTHESIS) tools/synth.tcl > $(TILE_SYNTH)/run/synth.log 2>&1 \
 	|| { tail -20 $(TILE_SYNTH)/run/synth.log; exit 1; }; \
 	$(call seconds,$$start,$(TILE_SYNTH)/run/seconds)
-	if cmp -s $(TILE_SYNTH)/run/pmu_tile.v $(TILE_NETLIST); then touch $@; \
+	if cmp -s $(TILE_SYNTH)/run/pmu_tile.v $(TILE_NETLIST); then touch -r $(TILE_NETLIST) $< $@; \
 	else cp $(TILE_SYNTH)/run/pmu_tile.v $(TILE_NETLIST) && touch -r $(TILE_NETLIST) $@; fi
 
 $(TILE_NETLIST): $(TILE_SYNTH)/done ;

@@ -82,7 +82,7 @@ $(TOP_SYNTH)/done: $(TOP_STAMPS)/synth.sum | $(TOP_TILE_SLOW_LIB) $(TOP_TILE_LEF
 	$(SYNTHESIS) tools/synth.tcl > $(TOP_SYNTH)/run/synth.log 2>&1 \
 	|| { tail -20 $(TOP_SYNTH)/run/synth.log; exit 1; }; \
 	$(call seconds,$$start,$(TOP_SYNTH)/run/seconds)
-	if cmp -s $(TOP_SYNTH)/run/pmu_top.v $(TOP_NETLIST); then touch $@; \
+	if cmp -s $(TOP_SYNTH)/run/pmu_top.v $(TOP_NETLIST); then touch -r $(TOP_NETLIST) $< $@; \
 	else cp $(TOP_SYNTH)/run/pmu_top.v $(TOP_NETLIST) && touch -r $(TOP_NETLIST) $@; fi
 
 $(TOP_NETLIST): $(TOP_SYNTH)/done ;
