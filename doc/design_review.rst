@@ -240,8 +240,10 @@ before their layout with the layouts of release 1.0.1. A bench run is written as
        10,445.9 um2 against the limit of 10,400 and a top of about
        108,575 um2 against 108,100.
      - high
-     - The tile takes 14 full clusters (22.7 um2), within the 28 um2 left
-       below 68%, and the plan says why its share is 0.64%.
+     - The tile's hold repair may use the platform's delay cells, which
+       give more delay than a buffer in less area, and the utilization is
+       measured with the spares placed. With buffers alone the routed tile
+       filled 68.3% with 12 clusters.
      - tile floorplan check (utilization and ``spare_count`` on the final
        layout)
      - floorplan check

@@ -455,15 +455,15 @@ reaches a spare with a short wire. Clusters are therefore placed at most
 legalization. The plan aims at about 1% of a level's placed cells.
 
 In the tile the registers fill the L-shaped core, three quadrants of about
-57 x 43.5 um, and twelve clusters, four to a quadrant, would leave no
-register more than 18 um from one. A share of 1% would be 22 full clusters
-(308 cells, 35.6 um2). The tile's cells filled 67.6% of the core in
-release 1.1, and the outline is at its limit of 10,400 um2, since two more
-rows would make it 10,446 um2, so the spares must fit in the 28 um2 left
-below 68%. The tile therefore takes 14 full clusters (196 cells, 0.64% of
-its cells, 22.7 um2), which leaves about 6 um2 for the variation of the
-tree and hold buffers between layouts. The notch has no registers and gets
-no cluster. A cluster in a group's column joins that group's fence.
+57 x 43.5 um, and twelve clusters spread over it would leave no register
+more than 20 um from one. A share of 1% is 22 full clusters (308 cells,
+35.6 um2), about 0.5% of the core. The outline is at its limit of
+10,400 um2, since two more rows would make it 10,446 um2, so the spares
+must fit below the 68% utilization with the tile's other cells. The tile's
+hold repair may therefore use the platform's delay cells, which give more
+delay than a buffer in less area. Without them the routed tile filled
+68.3% of its core with only 12 clusters. The notch has no registers and
+gets no cluster. A cluster in a group's column joins that group's fence.
 
 At the top about 3,000 of the 3,600 registers stand in the west column.
 The rest, mostly the configuration stages, lie in the lane strips and
@@ -478,9 +478,12 @@ and in practice as many as coverage needs, about 1.9% of its cells.
 The clusters are placed by ``flow/common/spares.tcl`` after global
 placement and scan stitching, before the placement's repair and
 legalization. It reads the placed registers of the level, chooses cluster
-points among them, farthest first, until every register lies within 22 um
-of a point and the level has its count, and puts each cluster's cells at
-its point for the legalizer. Every input of a spare is tied to the
+points among them, farthest first, up to the level's count and then until
+every register lies within 22 um of a point, and puts each cluster's cells
+at its point for the legalizer. The points are spread before the reach is
+tested: each moves to the register nearest the middle of the registers
+nearest to it, eight times over, and is kept so where no register ends
+farther from a point. Every input of a spare is tied to the
 cluster's ``TIELOx1`` and every output is left open. The gates, the tie
 cell and its net are ``dont_touch``, so that no repair resizes, moves to
 another net or removes them.

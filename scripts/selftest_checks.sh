@@ -89,7 +89,7 @@ for fault in spare_flop_si spare_flop_se spare_flop_chain; do
     expect check_tile_floorplan "$cases/tile_$fault.def" spare_scan
 done
 expect check_tile_floorplan "$cases/tile_spare_far.def" spare_reach
-mentions check_tile_floorplan "$cases/tile_good.def" "FIGURE spare_clusters 12"
+mentions check_tile_floorplan "$cases/tile_good.def" "FIGURE spare_clusters 22"
 mentions check_tile_floorplan "$cases/tile_good.def" "FIGURE scan_flops 24"
 FLOW_HOME= expect check_tile_floorplan "$cases/tile_good.def" read
 

@@ -14,10 +14,10 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
 # ends on a counter flop, which the group's reset stage clears
 export SCAN_END_FLOPS = *.u_counter.count*
 
-# spare cells: 12 full clusters of 14 cells, every register within 22 um of
-# one; the 68% utilization under the outline's limit leaves room for no more
-export SPARE_SHARE = 0
-export SPARE_CLUSTERS_MIN = 12
+# spare cells: full clusters of 14 cells, 1% of the placed cells, every
+# register within 22 um of one
+export SPARE_SHARE = 0.01
+export SPARE_CLUSTERS_MIN = 22
 export SPARE_REACH = 22
 export SPARE_FULL_REGISTERS = 48
 export SPARE_CLOCK = clk
