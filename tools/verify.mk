@@ -83,7 +83,7 @@ fourstate-top-rtl:
 	$(call verify_need,TILE_RTL)
 	$(call verify_need,TOP_RTL)
 	$(call fourstate,$@,$(call verify_rtl,$(TOP_RTL) $(filter-out $(TOP_RTL),$(TILE_RTL))) $(FOURSTATE_SRAM) \
-		-v $(wildcard $(VERIFY_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v),pmu_top_reset_x_tb)
+		$(addprefix -v ,$(wildcard $(addprefix $(VERIFY_CELL_MODELS)/asap7sc7p5t_,SEQ_RVT_*.v SIMPLE_RVT_*.v))),pmu_top_reset_x_tb)
 
 fourstate-tile-netlist: $(FOURSTATE_CELLS)
 	@echo "$@: $(strip $(FOURSTATE_TILE_NETLIST))"
