@@ -123,7 +123,8 @@ TILE_EXTRACT = $(TILE_ORFS) run RUN_SCRIPT=$(abspath $(COMMON)/extract.tcl) EXTR
 # the variant finishes again from its repaired database and is extracted
 # again. The final folder then holds the chosen variant's files, and names it
 # in final/variant for the GDS stage.
-$(eval $(call content_stamp,$(TILE_STAMPS)/eco.sum,$(TILE_FLOW)/eco.tcl $(COMMON)/extract.tcl $(COMMON)/extract_rc.tcl,))
+$(eval $(call content_stamp,$(TILE_STAMPS)/eco.sum,$(TILE_FLOW)/eco.tcl $(TILE_FLOW)/geometry.tcl $(COMMON)/extract.tcl \
+	$(COMMON)/extract_rc.tcl,))
 
 $(TILE_FINAL)/pmu_tile.odb: $(TILE_RESULTS)/6_final.odb $(TILE_STAMPS)/eco.sum
 	@mkdir -p $(TILE_FINAL) $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS)
