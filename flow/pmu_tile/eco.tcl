@@ -14,21 +14,71 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(TILE_ECO_SPEF)
 }
 
+# Groups 0 to 4 stand in the west half and groups 5 to 7 in the south-east
+# quadrant. The repairs after the fences are gone can move a member across
+# the line, towards its loads in another group. Such a member is a stray,
+# and is set back 2 um inside its region for the legalizer.
+source [file join [file dirname [info script]] geometry.tcl]
+
+proc eco_region {group} {
+    lassign [tile_core] x0 y0 x1 y1
+    lassign [tile_notch] middle_x middle_y
+    if {$group < 5} {
+        return [list $x0 $y0 $middle_x $y1]
+    }
+    return [list $middle_x $y0 $x1 $middle_y]
+}
+
+proc eco_strays {} {
+    set strays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^u_group(\d)[./_\[]} [$inst getName] -> group]} {
+            continue
+        }
+        lassign [eco_region $group] x0 y0 x1 y1
+        set box [$inst getBBox]
+        if {[tile_microns [$box xMin]] < $x0 - 1e-6 || [tile_microns [$box xMax]] > $x1 + 1e-6
+                || [tile_microns [$box yMin]] < $y0 - 1e-6 || [tile_microns [$box yMax]] > $y1 + 1e-6} {
+            lappend strays [list $inst $group]
+        }
+    }
+    return $strays
+}
+
+proc eco_return {strays} {
+    set row 0.27
+    foreach stray $strays {
+        lassign $stray inst group
+        lassign [eco_region $group] x0 y0 x1 y1
+        set box [$inst getBBox]
+        set width [tile_microns [expr {[$box xMax] - [$box xMin]}]]
+        set x [expr {min(max([tile_microns [$box xMin]], $x0 + 2.0), $x1 - 2.0 - $width)}]
+        set y [expr {min(max([tile_microns [$box yMin]], $y0 + 2.0), $y1 - 2.0 - $row)}]
+        set y [expr {$y0 + $row * round(($y - $y0) / $row)}]
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        $inst setLocation [expr {round([tile_snap $x] * $units)}] [expr {round($y * $units)}]
+        $inst setPlacementStatus PLACED
+        puts "eco: [$inst getName] set back into the region of group $group"
+    }
+}
+
 # A miss is a slack below the margin that the flow's repairs keep, since the
-# sign-off timing of one corner a session reads a few ps apart from this one.
+# sign-off timing of one corner a session reads a few ps apart from this one,
+# or a stray.
 proc eco_misses {} {
     dict create \
         setup [expr {[worst_slack -max] < $::env(SETUP_SLACK_MARGIN)}] \
         hold [expr {[worst_slack -min] < $::env(HOLD_SLACK_MARGIN)}] \
         slew [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count] \
-        fanout [sta::max_fanout_violation_count]
+        fanout [sta::max_fanout_violation_count] \
+        strays [llength [eco_strays]]
 }
 
 proc eco_report {label} {
-    puts [format "eco %s: setup %.1f ps (%.1f total), hold %.1f ps, slew %d, capacitance %d, fanout %d" $label \
-        [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    puts [format "eco %s: setup %.1f ps (%.1f total), hold %.1f ps, slew %d, capacitance %d, fanout %d, strays %d" \
+        $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] [llength [eco_strays]]]
     foreach corner $::env(CORNERS) {
         puts [format "eco %s at %s: setup %.1f ps, hold %.1f ps" $label $corner \
             [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
@@ -83,6 +133,7 @@ proc eco_repair {misses} {
     if {[worst_slack -max] < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
     }
+    eco_return [eco_strays]
 
     # only new and resized cells move in legalizing
     set changed {}
