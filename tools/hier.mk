@@ -171,12 +171,16 @@ $(SCAN)/pmu_top/stitched.v: $(SCAN)/pmu_top/database.sum
 	$(call scan_write,$(SCAN_TOP_DATABASE),$@)
 
 # Every scan flop of the netlists must be in a chain, so the chains' lengths
-# add up to the count of scan flops: $(call scan_count,CHAINS,NETLIST,COPIES)
+# add up to the count of scan flops; the spare flops stand off the chains by
+# plan and are counted apart: $(call scan_count,CHAINS,NETLIST,COPIES)
+scan_flops = $$(grep -E '^\s*SDFH\w+_ASAP7_75t_\w+\s' $(1) | grep -cvE '^\s*\S+\s+\\?spare_')
+spare_flops = $$(grep -E '^\s*SDFH\w+_ASAP7_75t_\w+\s' $(1) | grep -cE '^\s*\S+\s+\\?spare_')
 define scan_count
 	@test -f $(1) || { echo "scan shift: no chain description $(1)"; exit 1; }
 	@described=$$(awk 'NR > 1 && NF { total += $$2 } END { print total + 0 }' $(1)); \
-	flops=$$(( $$(grep -cE '^\s*SDFH\w+_ASAP7_75t_\w+\s' $(2)) * $(3) + $(if $(4),$$(grep -cE '^\s*SDFH\w+_ASAP7_75t_\w+\s' $(4)),0) )); \
-	echo "scan shift: $$flops scan flops, $$described in the chains of $(1)"; \
+	flops=$$(( $(call scan_flops,$(2)) * $(3) + $(if $(4),$(call scan_flops,$(4)),0) )); \
+	spares=$$(( $(call spare_flops,$(2)) * $(3) + $(if $(4),$(call spare_flops,$(4)),0) )); \
+	echo "scan shift: $$flops scan flops, $$described in the chains of $(1), and $$spares spare flops off them"; \
 	[ "$$flops" -eq "$$described" ] || { echo "scan shift: FAIL, $$(( flops - described )) scan flops outside the chains"; exit 1; }
 endef
 
