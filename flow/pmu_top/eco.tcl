@@ -66,11 +66,81 @@ proc eco_extract {round} {
     }
 }
 
+# A register whose setup miss lies on its input, while its output keeps
+# 100 ps or more, was placed towards its loads and far from its inputs, where
+# no sizing or buffering closes the input. The buffers that serve its input
+# alone go, it moves beside the cell that drove them, and the repairs below,
+# on wires estimated anew, buffer the longer output wire.
+proc eco_relocate {} {
+    set block [ord::get_db_block]
+    set moved {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0] {
+        set register [get_cells -of_objects [get_property $path_end endpoint]]
+        set name [get_full_name $register]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] || [string match spare_* $name]
+                || $name in $moved} {
+            continue
+        }
+        if {[get_property [get_pins -of_objects $register -filter "direction == output"] slack_max] < 100} {
+            continue
+        }
+
+        # back along the input from the register, over buffers that drive
+        # nothing else
+        set buffers {}
+        set driver NULL
+        set load $inst
+        while {1} {
+            set net NULL
+            foreach iterm [$load getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                        && [[$iterm getMTerm] getName] in {D A}} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net eq "NULL"} {
+                break
+            }
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            if {$driver eq "NULL" || $loads != 1 || ![string match BUF* [[$driver getMaster] getName]]
+                    || ![regexp {^[A-Za-z0-9_]+$} [$driver getName]]} {
+                break
+            }
+            lappend buffers [$driver getName]
+            set load $driver
+        }
+        if {$driver eq "NULL" || [llength $buffers] == 0} {
+            continue
+        }
+
+        remove_buffers {*}$buffers
+        lassign [$driver getLocation] x y
+        $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+        $inst setPlacementStatus PLACED
+        lappend moved $name
+        puts "eco: $name moved beside [$driver getName], [llength $buffers] buffers removed"
+    }
+    if {[llength $moved] > 0} {
+        estimate_parasitics -placement
+    }
+    return [llength $moved]
+}
+
 proc eco_repair {misses} {
     remove_fillers
     global_route -start_incremental
     set cells_before [eco_cells]
     set pins_before [eco_pins]
+    if {[dict get $misses setup] && [eco_relocate]} {
+        dict set misses slew 1
+    }
     if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
         repair_design
     }
