@@ -28,6 +28,9 @@ export TOP_M7_OFFSET = 1.2
 export TOP_M7_WIDTH = 0.544
 export TOP_M7_SPACING = 0.806
 export TOP_M7_PITCH = 2.7
+# west edge of the tile array against the M7 straps, past the core's edge
+# and the straps' offset, modulo their pitch (um), as in release 1.0
+export TOP_TILE_STRAP_PHASE = 0.204
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

@@ -61,6 +61,21 @@ set column_width [expr {$column_area / $die_height}]
 set die_width [expr {$column_width + 4 * $tile_width + 4 * $channel}]
 set die_width [expr {0.54 * ceil($die_width / 0.54 - 1e-6)}]
 
+# The tile array stands flush with the east edge, so the die's width sets
+# where the tiles meet the top's M5 and M7 straps, whose pitch is 2.7 um.
+# With the array 1.08 um further east than in release 1.0, the straps' ends
+# at tile 2's west edge left 16 M6 spacing faults that the router could not
+# clear. The width is therefore rounded down until the array's west edge
+# lies at the strap phase of release 1.0, whose tiles routed clean.
+set core_margin 0.54
+set nm {{value} {expr {round($value * 1000)}}}
+set array_x [expr {$die_width - 4 * $tile_width - 4 * $channel}]
+set phase [expr {([apply $nm $array_x] - [apply $nm $core_margin] - [apply $nm $::env(TOP_M7_OFFSET)]) \
+    % [apply $nm $::env(TOP_M7_PITCH)]}]
+set shift [expr {($phase - [apply $nm $::env(TOP_TILE_STRAP_PHASE)]) % [apply $nm $::env(TOP_M7_PITCH)]}]
+set die_width [expr {0.54 * round(($die_width - $shift / 1000.0) / 0.54)}]
+set column_width [expr {$die_width - 4 * $tile_width - 4 * $channel}]
+
 # The core keeps two rows inside the die, so that the ends of the grid's
 # straps and their vias stay inside it too.
 set margin 0.54
