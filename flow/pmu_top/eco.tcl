@@ -14,13 +14,14 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(TOP_ECO_SPEF)
 }
 
-# A miss is a slack below the margin that the flow's repairs keep, since the
-# sign-off timing of one corner a session reads a few ps apart from this one.
+# A miss is a slack or a slew within the margin that the flow's repairs keep,
+# since the sign-off timing of one corner a session reads a few ps apart
+# from this one.
 proc eco_misses {} {
     dict create \
         setup [expr {[worst_slack -max] < $::env(SETUP_SLACK_MARGIN)}] \
         hold [expr {[worst_slack -min] < $::env(HOLD_SLACK_MARGIN)}] \
-        slew [sta::max_slew_violation_count] \
+        slew [expr {[sta::max_slew_check_slack_limit] < $::env(SLEW_MARGIN) / 100.0}] \
         capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count]
 }
@@ -142,7 +143,7 @@ proc eco_repair {misses} {
         dict set misses slew 1
     }
     if {[dict get $misses slew] || [dict get $misses capacitance] || [dict get $misses fanout]} {
-        repair_design
+        repair_design -slew_margin $::env(SLEW_MARGIN)
     }
     if {[dict get $misses setup]} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

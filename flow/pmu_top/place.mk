@@ -3,6 +3,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/port_ties.tcl
+# Every repair of slew aims 10% below the 250 ps limit. Sign-off read
+# 258.5 ps on a net that the flow's own timing held at the limit.
+export SLEW_MARGIN = 10
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 
 # scan chains, stitched by location once the flops have their places, then
