@@ -386,9 +386,12 @@ channel between the rows and a lane strip of 4.32 um at each die edge for
 the lane port buffers. The column is sized for the top's own cells after
 scan, repair and hold buffering at about half of its rows, and the four
 SRAMs stand in one stack at its east side, centred on the die height,
-because a stack at the north corner gave the worst IR drop. In run
-``top-final`` the die is 543.24 x 197.64 um, the column 36.5 um wide and
-49.9% full, and every channel 10.8 um wide.
+because a stack at the north corner gave the worst IR drop. The die's
+width is then rounded down until the tile array's west edge meets the M5
+and M7 straps at the phase of release 1.0, since another phase left
+spacing faults where the straps end at a tile's edge. In run
+``release-12`` the die is 543.78 x 197.64 um, the column 37.04 um wide and
+50.9% full, and every channel 10.8 um wide.
 
 Each channel, between tiles and between a row and its die edge, is at
 most 12 um wide. The channels carry the ring hops, the trigger and
