@@ -43,14 +43,13 @@ model:
 	$(MAKE) -C model
 
 # what every landing runs: the benches with their mutants, the flow of both
-# levels through detailed routing and the ECO, the fill-level ECO on the
-# routed top, the layout's own checks, the constraints on the placed
-# layouts, the layout checks that the pending list may excuse, and the
-# equivalence of the last netlists. The function checks of both levels and
-# of the ECO'd top, and the layout chain, run side by side, each at a fixed
-# thread count: three for each function run and six for the layout chain.
+# levels through detailed routing and the ECO, the layout's own checks, the
+# constraints on the placed layouts, the layout checks that the pending list
+# may excuse, and the equivalence of the last netlists. The function checks
+# of both levels and the layout chain run side by side, each at a fixed
+# thread count: four for each function run and six for the layout chain.
 CI := build/ci
-CI_THREADS := 3
+CI_THREADS := 4
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
