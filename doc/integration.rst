@@ -11,21 +11,17 @@ registers and their behaviour are defined in the interface manual
 (Specification). Timing figures of the last runs are collected in the
 timing report (Timing report).
 
-Release 1.1 is the top of release 1.0.1 with the fill-level interrupt
-(Interface, Fill level), made as a functional ECO on its routed database.
-The die, the pins, the bumps, the tiles, the SRAMs, the clock tree and every
-cell that the change does not touch are those of release 1.0.1, and the
-tile is the same block with the same views. What an integrator sees change
-is the register FILL_LEVEL, bit 3 of IRQ_STATUS and IRQ_ENABLE, the timing
-of ``irq`` when FILL is enabled, and scan chain 2, which holds 86 more
-flip-flops (Scan). The figures of this document are those of release
-1.0.1 where the ECO left them alone, and the ECO's own runs are described
-in its run record (Runs, Fill-level ECO).
+Release 1.2 carries the fill-level interrupt of release 1.1 (Interface,
+Fill level) in its RTL, a revision field in ID that reads 0x02, and spare
+cells at both levels, so that a later change can be made in metal alone
+(Spare cells below). Both levels were laid out again. The die, the pins,
+the bumps and the tile's outline and pins are those of release 1.1, and
+the tile's views carry the same arcs and budgets.
 
 Positions are in um from the lower left corner of the level's outline.
-Figures of the layouts are from run ``release-build``, ``make signoff``
-from a clean checkout of commit ac23462, and clock figures from the
-sign-off timing of those layouts in run ``release``.
+Figures of the layouts and of their timing are from run ``release-12``,
+``make signoff`` from a clean checkout of commit a12db8a and ``signoff run
+--release`` of both levels.
 
 Hand-off views
 --------------
@@ -44,17 +40,10 @@ changes nothing. Each folder holds a ``MANIFEST`` that gives for every
 file its contents, source and SHA-256, with the run name, the commit and
 the verdict of the sign-off run that judged the layout.
 
-The top that is handed off by default is that of release 1.1, the
-fill-level ECO on the routed top of release 1.0.1. Its GDS, DEF and
-netlist come from ``build/pmu_top_eco/final`` and are checked against the
-ECO's sign-off run (``signoff/pmu_top_eco.toml``). Its Liberty, LEF, SPEF
-and constraints are written from the ECO's final database into
-``build/pmu_top_eco/abstract``. The ECO was laid out on the tile views in
-``build/pmu_tile/abstract``, and its stamps must list the same tile views
-and GDS that are handed off. ``make handoff RUN=NAME TOP_RELEASE=1.0.1``
-hands off the top of release 1.0.1 from ``build/pmu_top/final`` instead,
-checked against the sign-off run of ``signoff/pmu_top.toml``. The tile is
-the same in both cases, and each ``MANIFEST`` names the release of the top.
+The top is checked against the sign-off run of ``signoff/pmu_top.toml``
+and the tile against that of ``signoff/pmu_tile.toml``. The top was laid
+out on the tile views in ``build/pmu_tile/abstract``, and its stamps must
+list the same tile views and GDS that are handed off.
 
 The GDS is streamed once for each database, with the dates of the library
 and its structures set to zero, so that the same database always gives the
@@ -113,10 +102,51 @@ top-crossings``, run ``release-101``). So no arc of the top's Liberty
 views and no pin of its LEF is affected, and an integrator who uses the
 models needs no constraint in their place. ``tref_rst_n`` appears with a
 setup arc against ``tref_clk`` and no hold arc. The models' minimum
-period of ``tref_clk`` (2,884 ps at SS) comes from the time counter's
-carry chain within ``tref_clk``. Flat timing of the chip with the netlist
+period of ``tref_clk`` (3,156 ps at SS in run ``release-12``) comes from
+the time counter's carry chain within ``tref_clk``. Flat timing of the chip with the netlist
 and SPEF reads the handed-off constraints, which carry all four
 exceptions.
+
+Spare cells and revision
+------------------------
+
+Both levels carry spare cells for changes made in metal alone
+(Specification, Spare cells). They appear in the GDS, the DEF and the
+netlists of both levels as cells whose outputs are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Full clusters
+     - Reach clusters
+     - Spare cells
+     - Share of the level's cells
+   * - ``pmu_tile``
+     - 22
+     - 0
+     - 308
+     - 1.0%
+   * - ``pmu_top``
+     - 20
+     - 34
+     - 484
+     - 1.8%
+
+A cluster ``C`` holds ``spare_C_KIND_I`` cells, where ``KIND`` is
+``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi21``, ``oai21``, ``aoi22``,
+``xor2`` or ``dff``, and the tie cell ``spare_C_tie`` on net
+``spare_C_low``. Every spare input is on that net, and every output is
+open. The spare flip-flops' clock pins are on the ungated ``clk`` tree of
+their level, so the flops are clocked but hold 0, and they are on no scan
+chain. A chip-level equivalence or scan tool sees them as registers without
+fanout. The DEF gives each spare's place.
+
+ID bits 7:0 come from the tie cells
+``u_ahb_slave.u_revision.g_bit[i].u_high`` and ``u_low``, one pair for each
+bit, placed beside the gate that reads the bit. The bit's net is on the
+pair's ``TIEHIx1`` for a 1 and on its ``TIELOx1`` for a 0. Release 1.2
+reads 0x02.
 
 Top
 ---
@@ -237,7 +267,7 @@ synchronous to ``clk``. The block has no clock output and no generated
 clock. Both clocks are timed with 20 ps of setup and 8 ps of hold
 uncertainty.
 
-.. list-table:: Mean clock arrival from the clock port, run release
+.. list-table:: Mean clock arrival from the clock port, run release-12
    :header-rows: 1
 
    * - Registers
@@ -245,16 +275,16 @@ uncertainty.
      - TT
      - FF
    * - top's own ``clk`` registers
-     - 439.1 ps
-     - 335.1 ps
-     - 275.7 ps
+     - 422.0 ps
+     - 320.3 ps
+     - 263.6 ps
    * - ``tref_clk`` registers
-     - 97.4 ps
-     - 70.9 ps
-     - 56.9 ps
+     - 113.3 ps
+     - 82.0 ps
+     - 64.8 ps
 
-The counter flip-flops of the eight tiles are clocked 431 to 462 ps after
-the ``clk`` port at SS, 31.6 ps apart at most (run ``release-build``).
+The counter flip-flops of the eight tiles are clocked 426 to 455 ps after
+the ``clk`` port at SS, 28.5 ps apart at most (run ``release-12``).
 
 Resets
 ~~~~~~
@@ -307,36 +337,34 @@ change and ``scan_out`` is sampled on the falling edge. Every flip-flop
 is an SDFHx*_ASAP7 whose QN output feeds the chain, so some chains invert
 their data (Output below).
 
-.. list-table:: Chains of run release-build, and of release 1.1
+.. list-table:: Chains of run release-12
    :header-rows: 1
 
    * - Chains
      - Flip-flops
      - Tile chains in each
      - Output
-   * - 0, 1, 3
-     - 4,045
+   * - 0 to 3, 8, 9
+     - 4,050
      - 4 of 955
-     - inverted
-   * - 2
-     - 4,045, and 4,131 in release 1.1
-     - 4 of 955
-     - inverted
-   * - 4 to 7, 12 to 15
-     - 4,040
+     - not inverted
+   * - 4 to 7
+     - 4,046
      - 4 of 954
      - not inverted
-   * - 8 to 11
-     - 4,044
+   * - 10, 11
+     - 4,049
      - 4 of 955
-     - not inverted
+     - inverted
+   * - 12 to 15
+     - 4,045
+     - 4 of 954
+     - inverted
 
-Each chain strings four tile chains and about 225 of the top's own
-flip-flops, 64,676 in all, so a full load takes 4,045 shift cycles
-(40.45 us). In release 1.1 the 86 flip-flops of the fill-level ECO join
-chain 2 between ``u_ahb_slave.base_lo_q[30]`` and
-``u_ahb_slave.size_q[10]``, which gives 64,762 flip-flops and 4,131 shift
-cycles (41.31 us) for a full load. Chain 0 holds the 133 ``tref_clk`` flip-flops together,
+Each chain strings four tile chains and about 230 of the top's own
+flip-flops, 64,762 in all, so a full load takes 4,050 shift cycles
+(40.50 us). The spare flip-flops of both levels (22 in each tile and 20 at
+the top) are on no chain. Chain 0 holds the 133 ``tref_clk`` flip-flops together,
 between two lockup latches (DLLx1_ASAP7), ``scan_lockup_clk`` ahead of
 them and ``scan_lockup_tref`` behind them. Each latch opens on the
 falling edge of the clock of the flip-flop ahead of it. No chain ends on
@@ -526,10 +554,10 @@ Clock
 ~~~~~
 
 The tile has one clock pin, ``clk``, whose tree reaches 7,636
-flip-flops, most of them behind the 16 group clock gates. The mean clock arrival at its
-registers, driven by a BUFx4_ASAP7_75t_R at the pin, is 178.2 ps at SS,
-129.2 ps at TT and 102.9 ps at FF, with 8.8 ps of skew (run
-``release``). The Liberty views carry the insertion delay as minimum
+flip-flops, most of them behind the 16 group clock gates, and the 22 spare
+flip-flops on its ungated part. The mean clock arrival at its registers,
+driven by a BUFx4_ASAP7_75t_R at the pin, is 175.9 ps at SS, 127.9 ps at
+TT and 102.4 ps at FF, with 9.0 ps of skew (run ``release-12``). The Liberty views carry the insertion delay as minimum
 and maximum clock tree paths. The top clocks each tile pin at the mean
 arrival at its own registers less that delay, so that both levels' port
 budgets count from the same time, and a cluster must do the same. The

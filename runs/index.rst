@@ -191,6 +191,67 @@ core. A record of each run that decided something follows the table.
      - 5,004, 3,445 and 3,528
      - 30,745, 25,163 and 25,819 logic
      - 67.6% (tile)
+   * - tile-12
+     - c528211
+     - pmu_tile
+     - ECO on the routed tile, 12 spare clusters
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - 5,054
+     - not read
+     - 68.3%
+   * - tile-22
+     - 139598a
+     - pmu_tile
+     - ECO on the routed tile, 22 spare clusters, delay cells for hold,
+       whole sign-off
+     - +25.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 5,014
+     - 30,859 (308 spares)
+     - 67.8%
+   * - top-skip
+     - 139598a, ECO of 63e48ce
+     - pmu_top
+     - ECO on the routed top
+     - +11.2 (ECO's extraction; -19.3 before)
+     - 0
+     - +7.8
+     - 0
+     - 16
+     - not read
+     - not read
+     - not read
+   * - top-slew
+     - 94135f0
+     - pmu_top
+     - whole sign-off
+     - +16.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 3,648
+     - not read
+     - not read
+   * - release-12
+     - a12db8a (804dd48 during the top's sign-off)
+     - both
+     - ``make signoff`` from a clean checkout, ``signoff run --release``
+     - tile +25.2, top +11.2
+     - 0
+     - tile +4.9, top +8.4
+     - 0
+     - 0
+     - 5,014 and 3,430
+     - 30,859 and 24,985 (308 and 484 spares)
+     - 67.8% (tile)
 
 Records
 -------
@@ -209,3 +270,4 @@ Records
    release
    release_101
    eco_fill
+   release_12
