@@ -465,18 +465,22 @@ more than 20 um from one. A share of 1% is 22 full clusters (308 cells,
 must fit below the 68% utilization with the tile's other cells. The tile's
 hold repair may therefore use the platform's delay cells, which give more
 delay than a buffer in less area. Without them the routed tile filled
-68.3% of its core with only 12 clusters. The notch has no registers and
-gets no cluster. A cluster in a group's column joins that group's fence.
+68.3% of its core with only 12 clusters. In run ``release-12`` the tile
+fills 67.8% with its 22 clusters, and no register is more than 13.5 um
+from a spare. The notch has no registers and gets no cluster. A cluster in
+a group's column joins that group's fence.
 
 At the top about 3,000 of the 3,600 registers stand in the west column.
 The rest, mostly the configuration stages, lie in the lane strips and
-channels beside the tiles, spread along about 1 mm. Covering them takes
-about 45 clusters at 22 um. A cluster point with at least 48 registers
-within reach gets a full cluster, and the others, in the strips, get reach
-clusters. The AHB slave and the AXI writer, which the changes that software
-asks for reach first, get two more full clusters each, at the middle of
-their registers. The top takes at least 18 clusters, 1% of its own cells,
-and in practice as many as coverage needs, about 1.9% of its cells.
+channels beside the tiles, spread along about 1 mm. A cluster point with
+at least 48 registers within reach gets a full cluster, and the others, in
+the strips, get reach clusters. The AHB slave and the AXI writer, which
+the changes that software asks for reach first, get two more full
+clusters each, at the middle of their registers. The top takes at least
+18 clusters, 1% of its own cells, and in practice as many as coverage
+needs. In run ``release-12`` these are 20 full and 34 reach clusters (484
+cells, 1.9% of the top's placed cells), and no register is more than
+20.8 um from a spare.
 
 The clusters are placed by ``flow/common/spares.tcl`` after global
 placement and scan stitching, before the placement's repair and
