@@ -94,12 +94,12 @@ false paths beside them. Every path that they cover lies inside the top:
 from the time counter's Gray register into its two-flop synchronizers and
 from the lockup latch ``scan_lockup_tref`` into tile 0's scan input
 (``tref_clk`` to ``clk``), and the scan chain's step into
-``u_timebase.gray_q[16]`` (``clk`` to ``tref_clk``). On the final layout
+``u_timebase.gray_q[29]`` (``clk`` to ``tref_clk``). On the final layout
 no path from an input pin or to an output pin reaches or leaves a
 ``tref_clk`` register except ``tref_rst_n`` into its synchronizer, whose
 exceptions name only ``-from`` and stay in the model (``make
-top-crossings``, run ``release-101``). So no arc of the top's Liberty
-views and no pin of its LEF is affected, and an integrator who uses the
+top-crossings`` on the layout of run ``release-12``). So no arc of the
+top's Liberty views and no pin of its LEF is affected, and an integrator who uses the
 models needs no constraint in their place. ``tref_rst_n`` appears with a
 setup arc against ``tref_clk`` and no hold arc. The models' minimum
 period of ``tref_clk`` (3,156 ps at SS in run ``release-12``) comes from
