@@ -252,6 +252,19 @@ core. A record of each run that decided something follows the table.
      - 5,014 and 3,430
      - 30,859 and 24,985 (308 and 484 spares)
      - 67.8% (tile)
+   * - ci-12
+     - 5f71048
+     - both
+     - ``bash .ci/run`` on a clean checkout, nothing else running: passed
+       in 1,704 s
+     - tile +25.2, top +11.2
+     - 0
+     - tile +4.9, top +8.4
+     - 0
+     - 0
+     - 5,014 and 3,430
+     - 30,859 and 24,985
+     - 67.8% (tile)
 
 Records
 -------

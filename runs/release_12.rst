@@ -285,3 +285,13 @@ Not checked
 The four surviving mutants of the top are those of release 1.1. The
 spares were placed and checked, but no change has yet been made through
 them, so their use rests on the review's estimates (rows R23 to R26).
+
+CI
+--
+
+Run ``ci-12`` is ``bash .ci/run`` on a clean checkout of 5f71048 with an
+empty ``build/`` and an empty ``HOME``, with nothing else running on the
+machine. It passed in 1,704 s (28.4 min), the layout chain at 6 threads
+beside the function checks of both levels at 4 threads each. Release 1.1's
+CI took 1,881 s with the ECO's function run among its parts (run
+``ci-eco``).
