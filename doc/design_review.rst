@@ -275,7 +275,7 @@ before their layout with the layouts of release 1.0.1. A bench run is written as
        registers within reach of their mean position. The plan states that
        a change can add only the few registers that spare flip-flops within
        reach allow.
-     - run ``place-1.2`` (placement log, cluster points)
+     - run ``release-12`` (the placement log's cluster points)
      - not checked
    * - R26
      - A spare flip-flop that a change uses is an unscanned register, and
