@@ -275,7 +275,9 @@ before their layout with the layouts of release 1.0.1. A bench run is written as
        registers within reach of their mean position. The plan states that
        a change can add only the few registers that spare flip-flops within
        reach allow.
-     - run ``release-12`` (the placement log's cluster points)
+     - DEF of run ``release-12``: clusters 50 and 51 lie 21.3 and 7.5 um
+       from the middle of the slave's registers, 52 and 53 3.2 and 11.9 um
+       from the writer's
      - not checked
    * - R26
      - A spare flip-flop that a change uses is an unscanned register, and
