@@ -415,8 +415,8 @@ The tile's bounding box is 115.884 x 89.1 um. Its north-east quarter
 (x 57.942 to 115.884, y 44.55 to 89.1) is the notch, which holds no cell
 of the tile, no tile wire and no tile supply strap on M1 to M6. It is kept
 for the cluster's thermal sensor, which may use the device layers and M1
-to M6 there. The top's grid on M7 to M9 crosses every notch, and a few of
-the top's M7 signal wires cross three of them. Both abstracts block their
+to M6 there. The top's grid on M7 to M9 crosses every notch, and the
+top's M7 signal wires may cross them. Both abstracts block their
 whole outline, so the notch does not show in them. A sensor is placed by
 merging its layout into the top's within the notch.
 
