@@ -557,8 +557,9 @@ The tile has one clock pin, ``clk``, whose tree reaches 7,636
 flip-flops, most of them behind the 16 group clock gates, and the 22 spare
 flip-flops on its ungated part. The mean clock arrival at its registers,
 driven by a BUFx4_ASAP7_75t_R at the pin, is 175.9 ps at SS, 127.9 ps at
-TT and 102.4 ps at FF, with 9.0 ps of skew (run ``release-12``). The Liberty views carry the insertion delay as minimum
-and maximum clock tree paths. The top clocks each tile pin at the mean
+TT and 102.4 ps at FF, with 9.0 ps of skew (run ``release-12``). The
+Liberty views carry the insertion delay as minimum and maximum clock tree
+paths. The top clocks each tile pin at the mean
 arrival at its own registers less that delay, so that both levels' port
 budgets count from the same time, and a cluster must do the same. The
 tile's tree is built with a skew bound of 30 ps, which leaves the top most
@@ -585,7 +586,8 @@ Scan
 
 The tile has 8 chains from ``scan_in`` on the west edge to ``scan_out``
 on the east edge. Chains 0 to 3 hold 955 flip-flops and chains 4 to 7
-hold 954. Every clock gate's test enable is on ``scan_en``.
+hold 954. Every clock gate's test enable is on ``scan_en``. The 22 spare
+flip-flops are on no chain.
 
 Estimates
 ---------
