@@ -61,6 +61,10 @@ clean checkout.
      - the top with slew repairs 10% below the limit, ``signoff run
        --record``
      - SIGNOFF PASS (29 checks), figures recorded in ``runs/signoff.csv``
+   * - tile-record-12
+     - 9a25bf2, the tile's DEF of run release-12 (f7ee8f68)
+     - ``signoff run --record`` of the tile, after the release run
+     - SIGNOFF PASS (27 checks), figures recorded in ``runs/signoff.csv``
    * - release-12
      - a12db8a, and 804dd48 during the top's sign-off
      - ``make signoff`` from a clean checkout, then ``signoff run
