@@ -62,7 +62,7 @@ clean checkout.
        --record``
      - SIGNOFF PASS (29 checks), figures recorded in ``runs/signoff.csv``
    * - tile-record-12
-     - 9a25bf2, the tile's DEF of run release-12 (f7ee8f68)
+     - 45f15f7, the tile's DEF of run release-12 (f7ee8f68)
      - ``signoff run --record`` of the tile, after the release run
      - SIGNOFF PASS (27 checks), figures recorded in ``runs/signoff.csv``
    * - release-12
