@@ -282,8 +282,10 @@ follows the order of the addresses, and a burst's data may start before
 its address is accepted.
 WR_PTR advances by the burst's size at edge b+3 for a write response in
 cycle b (``bvalid`` 1 in that cycle). A response other than OKAY sets
-IRQ_STATUS.AXI_ERR and counts in AXI_ERR_COUNT, and the writer goes on.
-The data of that burst are counted as written.
+IRQ_STATUS.AXI_ERR and counts in AXI_ERR_COUNT. In release 1.2 the writer
+goes on; from release 1.2.1 on it also stops the writer (Write errors).
+The data of that burst are counted as written, and no burst is written
+again.
 
 The writer decides one burst at a time. A burst at offset O holds L
 records, where L is the smallest of:
@@ -316,6 +318,71 @@ When the FIFO is full the receiver withholds credits, so the ring stops
 and the snapshot stays in flight. Later triggers are skipped and counted.
 No record is dropped. A take while the FIFO is full, with no snapshot in
 flight, loads the shadows as usual, and its packets wait in the tiles.
+
+Write errors
+------------
+
+From release 1.2.1 (revision 0x03) on, a write response other than OKAY
+stops the writer, so that records stop going to a memory whose write path
+has failed. Release 1.2 (revision 0x02) sets AXI_ERR and goes on.
+
+For a response other than OKAY in cycle b (``bvalid`` 1 and ``bresp`` not
+0 in that cycle):
+
+* CTRL.WRITER_EN is 0 from edge b+3. The same edge sets IRQ_STATUS.AXI_ERR,
+  adds 1 to AXI_ERR_COUNT and advances WR_PTR past the burst.
+* A decision in cycle c needs WRITER_EN in cycle c-1. The writer can
+  therefore still decide a burst in cycles up to b+3, whose ``awvalid``
+  rises at edge b+4 at the latest. It decides no burst from cycle b+4 on
+  until software sets WRITER_EN again.
+* A burst that was decided before that goes on as if nothing had
+  happened. ``awvalid`` stays 1 until ``awready``, and every beat of the
+  burst is sent, also beats that went out before the address was accepted
+  and beats that follow the stop. Its response is taken like any other.
+  A response other than OKAY to it stops the writer again by the same
+  rule.
+* While the writer is stopped, WR_PTR advances only with the responses of
+  bursts decided before the stop, then holds. RD_PTR, BUF_SIZE and
+  FILL_LEVEL are written as usual, and IRQ_STATUS.FILL follows WR_PTR and
+  RD_PTR as usual. The FIFO keeps the records that no decided burst holds
+  and takes new ones from the packer. When it is full the receiver
+  withholds credits, as in Record FIFO and memory buffer: the ring stops,
+  the snapshot stays in flight and later triggers are skipped and counted.
+  No record is dropped.
+
+Software restarts the writer by writing CTRL with WRITER_EN 1, and
+clears AXI_ERR by writing 1 to it. The writer then goes on from the record
+after the last burst that it decided, in the FIFO's order. No burst is
+repeated: the records of a burst that received an error are counted in
+WR_PTR and are not written again.
+
+Where requests meet:
+
+* A write of CTRL whose data phase is in cycle b+2 ends at edge b+3 too.
+  WRITER_EN is 0 after that edge whatever the write held, and TRIG_EN and
+  TIMER_EN take the written values. A write with its data phase in cycle
+  b+3 or later sets WRITER_EN as written. A write with its data phase in
+  cycle b+1 or earlier is cleared at edge b+3.
+* Responses other than OKAY to several outstanding bursts, in cycles b1,
+  b2 and so on, each clear WRITER_EN at their own edge b+3, each count
+  in AXI_ERR_COUNT, and each advance WR_PTR. Software that sets WRITER_EN
+  between two of them is overruled by the later one. Up to 4 bursts can be
+  outstanding when the first error arrives, and the last decision can
+  follow it, so software that restarts the writer should first see WR_PTR
+  stop moving and AXI_ERR_COUNT stay still for as long as the memory takes
+  to answer.
+* A write of 1 to IRQ_STATUS.AXI_ERR whose data phase is in cycle b+2
+  leaves the bit set, as for every status bit.
+* An error during a snapshot's drain stops the writer as at any other
+  time. The drain goes on into the FIFO until it is full, and the snapshot
+  then waits in flight, with IN_FLIGHT 1, until software restarts the
+  writer and the FIFO has room again. The triggers in the meantime are
+  skipped and counted. LAST_DRAIN of that snapshot includes the wait.
+* ``rst_n`` clears CTRL as before, so WRITER_EN is 0 after reset, and it
+  clears the response stages, so an error taken before reset leaves no
+  trace after it. ``rst_n`` must not be asserted while bursts are
+  outstanding (Resets). ``tref_rst_n`` does not touch the writer: an error
+  stops it and software restarts it as without that reset.
 
 Fill level
 ----------
@@ -486,14 +553,16 @@ changes the buffer.
    * - 0x000
      - ID
      - RO
-     - 0x504D5502
-     - bits 31:8 block identifier 0x504D55, bits 7:0 revision (0x02 in
-       release 1.2)
+     - 0x504D5503
+     - bits 31:8 block identifier 0x504D55, bits 7:0 revision (0x03 in
+       release 1.2.1, 0x02 in release 1.2)
    * - 0x004
      - CTRL
      - RW
      - 0
-     - bit 0 TRIG_EN (accept triggers), bit 1 TIMER_EN, bit 2 WRITER_EN
+     - bit 0 TRIG_EN (accept triggers), bit 1 TIMER_EN, bit 2 WRITER_EN;
+       from release 1.2.1 on a write response other than OKAY clears
+       WRITER_EN (Write errors)
    * - 0x008
      - TRIGGER
      - WO
