@@ -14,6 +14,7 @@ include tools/tile.mk
 -include tools/top.mk
 -include tools/verify.mk
 -include tools/hier.mk
+-include tools/eco.mk
 
 .PHONY: help synth floorplan place figures model ci signoff handoff reports
 help:
