@@ -274,11 +274,62 @@ SPARE_FAULTS = {
     "spare_outputs": "spare outputs drive a net",
     "spare_scan": "pins put a spare flop on a scan path",
     "spare_clock": "spare clock pins off the ungated clock tree",
+    "used_idle": "spares listed as used are not in use",
 }
 
 
+# used spares, by name and line
+def read_used_spares(report, path):
+    try:
+        text = Path(path).read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        report.miss("used_list", f"the list of used spares cannot be read: {error}")
+        return {}
+    listed = {}
+    faults = []
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        name = plain(line.split("\t")[0])
+        if not re.fullmatch(r"[^\s#]+", name):
+            faults.append(f"line {number} holds no instance name in its first column: {line[:60]!r}")
+        elif name in listed:
+            faults.append(f"{name} is listed on lines {listed[name]} and {number}")
+        else:
+            listed[name] = number
+    if not listed and not faults:
+        faults.append(f"{path} lists no spare")
+    if faults:
+        report.miss("used_list", f"{len(faults)} faults in {path}, first {faults[0]}")
+    return listed
+
+
+# first scan pin or port behind an output, through buffers and inverters
+def scan_load(term):
+    nets, seen = [term.getNet()], set()
+    for _ in range(64):
+        following = []
+        for net in nets:
+            if net is None or net.getId() in seen:
+                continue
+            seen.add(net.getId())
+            for port in net.getBTerms():
+                if plain(port.getName()).startswith("scan_"):
+                    return f"port {plain(port.getName())}"
+            for load in net.getITerms():
+                if not load.isInputSignal():
+                    continue
+                pin = load.getMTerm().getName()
+                if pin in SCAN_PINS or pin.startswith("scan_"):
+                    return f"{plain(load.getInst().getName())}/{pin}"
+                if is_repeater(load.getInst().getMaster()):
+                    following += [out.getNet() for out in load.getInst().getITerms() if out.isOutputSignal()]
+        nets = following
+    return None
+
+
 # spare counts, clusters and pin rules
-def check_spares(report, block, minimum):
+def check_spares(report, block, minimum, listed=None):
     plan = targets("spares")
     port = plan["clock_port"]
     dbu_per_um = float(block.getDbUnitsPerMicron())
@@ -290,11 +341,14 @@ def check_spares(report, block, minimum):
     by_master = defaultdict(int)
     area = 0
     level_cells = 0
+    named = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isCore() and master.getType() not in PHYSICAL:
             level_cells += 1
         name = plain(inst.getName())
+        if listed and name in listed:
+            named[name] = inst
         if not name.startswith("spare_"):
             continue
         spares.add(name)
@@ -315,6 +369,23 @@ def check_spares(report, block, minimum):
         report.figure(f"spare_master_{master}", by_master[master])
     report.figure("spare_area_um2", area / dbu_per_um**2)
     report.figure("spare_share_pct", 100.0 * len(spares) / level_cells if level_cells else 0.0)
+
+    # spares listed as used
+    used = set()
+    if listed is not None:
+        wrong = []
+        for name in listed:
+            found = SPARE_NAME.fullmatch(name)
+            if name not in named:
+                wrong.append(f"{name} is not an instance")
+            elif name not in spares or name in misnamed or found.group(2) == "tie":
+                wrong.append(f"{name} is {named[name].getMaster().getName()}, not a spare named spare_C_KIND_I")
+            elif not named[name].isPlaced():
+                wrong.append(f"{name} is not placed")
+            else:
+                used.add(name)
+        if wrong:
+            report.miss("used_names", f"{len(wrong)} of {len(listed)} listed spares are wrong, first {wrong[0]}")
     if not spares:
         report.miss("spare_count", f"no spare cells, since no instance is named spare_*, "
                     f"but the plan asks for at least {minimum} clusters")
@@ -369,6 +440,7 @@ def check_spares(report, block, minimum):
 
     # ties, inputs, outputs and clocks
     faults = defaultdict(list)
+    used_kinds = defaultdict(int)
     for cluster, cells in sorted(clusters.items()):
         tie = cells.get("tie")
         tie_output = output_term(tie) if tie else None
@@ -394,6 +466,7 @@ def check_spares(report, block, minimum):
                 continue
             name = f"spare_{cluster}_{label}"
             flop = any(term.getSigType() == "CLOCK" for term in inst.getMaster().getMTerms())
+            active = False
             for term in inst.getITerms():
                 pin = term.getMTerm().getName()
                 net = term.getNet()
@@ -403,15 +476,31 @@ def check_spares(report, block, minimum):
                         faults["spare_clock"].append(f"{name}/{pin} {fault}")
                 elif term.isInputSignal():
                     if net is None or low is None or net.getId() != low.getId():
+                        active = True
                         where = "is open" if net is None else f"is on {plain(net.getName())}"
                         item = "spare_scan" if flop and pin in SCAN_PINS else "spare_inputs"
-                        faults[item].append(f"{name}/{pin} {where}, not {wanted}")
+                        if name not in used or item == "spare_scan":
+                            faults[item].append(f"{name}/{pin} {where}, not {wanted}")
                 elif term.isOutputSignal():
                     others = other_pins(term)
                     if others:
+                        active = True
                         item = "spare_scan" if flop else "spare_outputs"
-                        faults[item].append(f"{name}/{pin} drives {plain(net.getName())}, "
-                                            f"which reaches {len(others)} pins, first {others[0]}")
+                        reached = scan_load(term) if flop and name in used else None
+                        if name not in used:
+                            faults[item].append(f"{name}/{pin} drives {plain(net.getName())}, "
+                                                f"which reaches {len(others)} pins, first {others[0]}")
+                        elif reached:
+                            faults[item].append(f"{name}/{pin} drives {plain(net.getName())}, "
+                                                f"which reaches {reached}")
+            if name in used and active:
+                used_kinds[label.rsplit("_", 1)[0]] += 1
+            elif name in used:
+                faults["used_idle"].append(f"{name} has every input on {wanted} and drives no pin")
+    if listed is not None:
+        report.figure("spare_used", sum(used_kinds.values()))
+        for kind in plan["kinds"]:
+            report.figure(f"spare_used_{kind}", used_kinds[kind])
     for item, label in SPARE_FAULTS.items():
         if faults[item]:
             report.miss(item, f"{len(faults[item])} {label}, first {faults[item][0]}")

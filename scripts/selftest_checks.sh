@@ -2,7 +2,7 @@
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/build/checks/cases
 mkdir -p "$cases"
-if ! python3 "$root/tests/cases/checks/make_cases.py" "$cases"; then
+if ! python3 "$root/tests/cases/checks/make_cases.py" "$cases" ${2:+--top-def "$2"}; then
     echo "FAIL the cases could not be written"
     exit 1
 fi
@@ -93,7 +93,7 @@ mentions check_tile_floorplan "$cases/tile_good.def" "FIGURE spare_clusters 22"
 mentions check_tile_floorplan "$cases/tile_good.def" "FIGURE scan_flops 24"
 FLOW_HOME= expect check_tile_floorplan "$cases/tile_good.def" read
 
-# the optional argument is a real placed tile, whose damaged copies must fail too
+# the first optional argument is a real placed tile, whose damaged copies must fail too
 if [ -n "$1" ]; then
     damage=$root/tests/cases/checks/damage_def.py
     if python3 "$damage" "$1" "$cases/real_group.def" u_group6 0.1 0.25 \
@@ -133,6 +133,44 @@ expect check_top_floorplan "$cases/top_revision_outside.def" revision_loads --le
 expect check_top_floorplan "$cases/top_revision_value.def" revision_value --lef "$tile_lef"
 expect check_top_floorplan "$cases/top_revision_far.def" revision_placement --lef "$tile_lef"
 mentions check_top_floorplan "$cases/top_good.def" "FIGURE revision 0x02" --lef "$tile_lef"
+
+# used spares and a new revision
+eco=$cases/top_eco.def
+expect check_top_floorplan "$eco" pass --lef "$tile_lef" --used-spares "$cases/used_good.tsv" --revision 0x03
+mentions check_top_floorplan "$eco" "FIGURE spare_used 3" --lef "$tile_lef" --used-spares "$cases/used_good.tsv"
+mentions check_top_floorplan "$eco" "FIGURE spare_used_dff 1" --lef "$tile_lef" --used-spares "$cases/used_good.tsv"
+for fault in spare_inputs spare_outputs; do
+    expect check_top_floorplan "$eco" "$fault" --lef "$tile_lef" --revision 0x03
+done
+expect check_top_floorplan "$eco" revision_value --lef "$tile_lef" --used-spares "$cases/used_good.tsv"
+expect check_top_floorplan "$cases/top_good.def" revision_value --lef "$tile_lef" --revision 0x03
+expect check_top_floorplan "$cases/top_good.def" pass --lef "$tile_lef" --revision 0x02
+expect check_top_floorplan "$cases/top_good.def" revision_value --lef "$tile_lef" --revision 0x100
+expect check_top_floorplan "$cases/top_good.def" error --lef "$tile_lef" --revision 3
+for list in absent not_spare tie; do
+    expect check_top_floorplan "$eco" used_names --lef "$tile_lef" --used-spares "$cases/used_$list.tsv" --revision 0x03
+done
+expect check_top_floorplan "$cases/top_eco_unplaced.def" used_names --lef "$tile_lef" \
+    --used-spares "$cases/used_good.tsv" --revision 0x03
+expect check_top_floorplan "$eco" used_idle --lef "$tile_lef" --used-spares "$cases/used_idle.tsv" --revision 0x03
+for list in twice unparsed no_name empty missing; do
+    expect check_top_floorplan "$eco" used_list --lef "$tile_lef" --used-spares "$cases/used_$list.tsv" --revision 0x03
+done
+for fault in flop_scan flop_se; do
+    expect check_top_floorplan "$cases/top_eco_$fault.def" spare_scan --lef "$tile_lef" \
+        --used-spares "$cases/used_good.tsv" --revision 0x03
+done
+
+# the second and third are a real routed top and its tile's LEF, and the top's copy with used spares must
+# pass with its list
+if [ -n "$2" ]; then
+    expect check_top_floorplan "$2" pass --lef "$3"
+    real=$cases/real_top_eco.def
+    expect check_top_floorplan "$real" pass --lef "$3" --used-spares "$cases/real_used.tsv" --revision 0x03
+    expect check_top_floorplan "$real" spare_outputs --lef "$3" --revision 0x03
+    expect check_top_floorplan "$real" revision_value --lef "$3" --used-spares "$cases/real_used.tsv"
+    expect check_top_floorplan "$real" used_idle --lef "$3" --used-spares "$cases/real_used_idle.tsv" --revision 0x03
+fi
 
 # slvt share
 expect check_slvt "$root/tests/cases/checks/slvt_good.v" pass

@@ -4,12 +4,21 @@ import re
 
 import odb
 from layout_common import (REGISTER, Report, box, check_layers, check_spares, load, midpoint, other_pins, output_term,
-                           pin_side, plain, targets)
+                           pin_side, plain, read_used_spares, targets)
+
+
+def hex_value(text):
+    if not re.fullmatch(r"0[xX][0-9a-fA-F]+", text):
+        raise argparse.ArgumentTypeError(f"{text!r} is not a hex value such as 0x03")
+    return int(text, 16)
+
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_path")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--flow-config", help="the flow's config.mk, to hold its router to the layer limit")
+parser.add_argument("--used-spares", help="spares that a change of metal uses, one name a line in the first column")
+parser.add_argument("--revision", type=hex_value, help="the revision that the tie cells must give, such as 0x03")
 args = parser.parse_args()
 
 report = Report()
@@ -174,11 +183,15 @@ for chain, (in_tile, source) in sorted(ends.items()):
 check_layers(report, block, target["top_signal_layer"], args.flow_config)
 
 # spare clusters
-check_spares(report, block, target["spare_clusters_min"])
+listed = read_used_spares(report, args.used_spares) if args.used_spares is not None else None
+check_spares(report, block, target["spare_clusters_min"], listed)
 
 # revision field, one pair of tie cells a bit
 field = target["revision_ties"]
 readers = field["readers"]
+revision = target["revision"] if args.revision is None else args.revision
+if revision >> field["bits"]:
+    report.miss("revision_value", f"the revision 0x{revision:02X} does not fit in {field['bits']} bits")
 cells = {plain(inst.getName()): inst for inst in block.getInsts() if plain(inst.getName()).startswith(readers)}
 missing = []
 unread = []
@@ -261,7 +274,7 @@ if unread:
                 f"have no single tie cell on a loaded net, first bit {unread[0]}")
 else:
     report.figure("revision", f"0x{value:02X}")
-    if value != target["revision"]:
-        report.miss("revision_value", f"the revision reads 0x{value:02X}, not 0x{target['revision']:02X}")
+    if value != revision:
+        report.miss("revision_value", f"the revision reads 0x{value:02X}, not 0x{revision:02X}")
 
 report.finish()

@@ -112,7 +112,8 @@ class Design:
 
         lines.append(f"COMPONENTS {len(self.components)} ;")
         for name, master, x, y, orient in self.components:
-            lines.append(f"- {escape(self.rename(name))} {master} + PLACED ( {x} {y} ) {orient} ;")
+            place = "UNPLACED" if orient is None else f"PLACED ( {x} {y} ) {orient}"
+            lines.append(f"- {escape(self.rename(name))} {master} + {place} ;")
         lines.append("END COMPONENTS")
 
         lines.append(f"PINS {len(self.pins)} ;")
@@ -526,6 +527,8 @@ def top(library, plan, fault=None):
     # revision ties beside the read multiplexer gates
     field = plan["top"]["revision_ties"]
     revision = plan["top"]["revision"] ^ (1 if fault == "revision_value" else 0)
+    if fault in ECO_FAULTS:
+        revision = ECO_REVISION
     for bit in range(field["bits"]):
         gate = f"_read_mux_{bit}_"
         x, y = 20000 + bit * 2000, 80000
@@ -583,6 +586,29 @@ def top(library, plan, fault=None):
     if fault == "spare_clock":
         design.move(("spare_00_dff_0", "CLK"), "tref_clk")
 
+    # metal change with spares
+    if fault in ECO_FAULTS:
+        design.add("u_axi_writer.stop_q_reg", "DFFHQNx1_ASAP7_75t_R", 34000, 42000, "N")
+        design.add("u_axi_writer.stop_gate", "NAND2xp5_ASAP7_75t_R", 35000, 42000, "N")
+        design.add("hold10169", "BUFx2_ASAP7_75t_R", 36000, 42000, "N")
+        design.move(("spare_02_nand2_0", "B"), "ahb_hsel")
+        design.connect("writer_stop_n", ("spare_02_nand2_0", "Y"))
+        design.move(("spare_02_inv_0", "A"), "writer_stop_n")
+        design.connect("writer_stop", ("spare_02_inv_0", "Y"), ("u_axi_writer.stop_q_reg", "D"))
+        design.connect("clk", ("u_axi_writer.stop_q_reg", "CLK"))
+        design.move(("spare_05_dff_0", "D"), "writer_stop")
+        design.connect("writer_stop_q", ("spare_05_dff_0", "QN"), ("u_axi_writer.stop_gate", "A"))
+        design.connect("ahb_hsel", ("hold10169", "A"))
+    if fault == "eco_unplaced":
+        next(entry for entry in design.components if entry[0] == "spare_02_nand2_0")[4] = None
+    if fault == "eco_flop_scan":
+        design.add("u_ahb/scan_buf", "BUFx2_ASAP7_75t_R", 36000, 43080, "N")
+        design.add("u_ahb/scan_reg", "SDFHx1_ASAP7_75t_R", 37000, 43080, "N")
+        design.connect("writer_stop_q", ("u_ahb/scan_buf", "A"))
+        design.connect("scan_hop", ("u_ahb/scan_buf", "Y"), ("u_ahb/scan_reg", "SI"))
+    if fault == "eco_flop_se":
+        design.move(("spare_05_dff_0", "SE"), "scan_en")
+
     design.connect("ahb_hsel", ("u_ahb/hready_buf", "A"))
     design.connect("hready_d", ("u_ahb/hready_buf", "Y"), ("u_ahb/hready_reg", "D"))
     design.routes["hready_d"] = [("M2", (32000, 20135), (30500, 20135)), ("M7", (30500, 20135), (30500, 25000))]
@@ -600,17 +626,89 @@ TILE_FAULTS = [
     "spare_none", "spare_few", "spare_incomplete", "spare_master", "spare_output", "spare_input",
     "spare_tie_load", "spare_clock", "spare_flop_si", "spare_flop_se", "spare_flop_chain", "spare_far",
 ]
+ECO_FAULTS = ["eco", "eco_unplaced", "eco_flop_scan", "eco_flop_se"]
+ECO_REVISION = 0x03
 TOP_FAULTS = [
     "channel_tiles", "channel_rows", "orientation", "rows_swapped", "missing_tile", "sram_east",
     "pin_side", "lane_side", "layer_wire", "chain_end", "spare_few", "spare_clock", "spare_reach_incomplete",
     "revision_both", "revision_value", "revision_far", "revision_outside",
+] + ECO_FAULTS
+
+# used spare lists
+USED = [
+    "# instance\tmaster\trole",
+    "spare_02_nand2_0\tNAND2x1_ASAP7_75t_L\twriter stop, low active",
+    "spare_02_inv_0\tINVx2_ASAP7_75t_L\twriter stop",
+    "spare_05_dff_0\tSDFHx1_ASAP7_75t_R\twriter stop, registered",
 ]
+USED_LISTS = {
+    "good": USED,
+    "absent": USED + ["spare_02_nand2_7\tNAND2x1_ASAP7_75t_L"],
+    "not_spare": USED + ["u_ahb/hready_buf\tBUFx2_ASAP7_75t_R"],
+    "tie": USED + ["spare_02_tie\tTIELOx1_ASAP7_75t_R"],
+    "idle": USED + ["spare_06_nor2_0\tNOR2x1_ASAP7_75t_L"],
+    "twice": USED + ["spare_02_inv_0\tINVx2_ASAP7_75t_L\tlisted again"],
+    "unparsed": USED + ["spare_06_nor2_0 NOR2x1_ASAP7_75t_L"],
+    "no_name": USED + ["\tNOR2x1_ASAP7_75t_L"],
+    "empty": USED[:1],
+}
+
+
+# metal change on a routed top
+def real_eco(plan, source, out):
+    text = source.read_text()
+    start = text.find("\nNETS ")
+    if start < 0:
+        sys.exit(f"{source}: no NETS section")
+    components, nets = text[:start], text[start:]
+
+    def first(pattern):
+        found = re.search(pattern, components, re.M)
+        if not found:
+            sys.exit(f"{source}: no component matches {pattern}")
+        return found.group(1)
+
+    def term(name, pin):
+        return "( " + re.sub(r"([\[\]])", r"\\\1", name) + f" {pin} )"
+
+    def edit(old, new):
+        nonlocal nets
+        if nets.count(old) != 1:
+            sys.exit(f"{source}: {old} is on {nets.count(old)} nets, not one")
+        nets = nets.replace(old, new)
+
+    cluster = first(r"^\s*- spare_(\d+)_nand2_1 ")
+    hold = first(r"^\s*- (hold\d+) BUFx2_ASAP7_75t_R ")
+    nand, inverter = f"spare_{cluster}_nand2_0", f"spare_{cluster}_inv_0"
+    edit(" " + term(nand, "A"), "")
+    edit(" " + term(nand, "B"), "")
+    edit(" " + term(inverter, "A"), "")
+    edit(term(hold, "A"), f"{term(hold, 'A')} {term(nand, 'B')} {term(inverter, 'A')}")
+    edit(term(hold, "Y"), term(nand, "Y"))
+    count = re.match(r"\nNETS (\d+) ;\n", nets)
+    if not count:
+        sys.exit(f"{source}: no net count")
+    added = f"    - eco_stop_n {term(inverter, 'Y')} {term(nand, 'A')} + USE SIGNAL ;\n"
+    nets = f"\nNETS {int(count.group(1)) + 1} ;\n" + added + nets[count.end():]
+
+    # revision bit 0 moves to its tie-high cell
+    field = plan["top"]["revision_ties"]
+    high, low = field["high"].format(bit=0), field["low"].format(bit=0)
+    if term(high, "H") in nets:
+        edit(" " + term(high, "H"), "")
+    edit(term(low, "L"), term(high, "H"))
+
+    (out / "real_top_eco.def").write_text(components + nets)
+    used = [f"{nand}\tNAND2x1_ASAP7_75t_L\twriter stop", f"{inverter}\tINVx2_ASAP7_75t_L\twriter stop"]
+    (out / "real_used.tsv").write_text("\n".join(used) + "\n")
+    (out / "real_used_idle.tsv").write_text("\n".join(used + [f"spare_{cluster}_nor2_0"]) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    parser.add_argument("--top-def", type=Path, help="a routed top, to change as release 1.2.1 does")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -629,6 +727,10 @@ def main():
     top(library, plan).write(out / "top_good.def")
     for fault in TOP_FAULTS:
         top(library, plan, fault).write(out / f"top_{fault}.def")
+    for label, lines in USED_LISTS.items():
+        (out / f"used_{label}.tsv").write_text("\n".join(lines) + "\n")
+    if args.top_def:
+        real_eco(plan, args.top_def, out)
 
 
 if __name__ == "__main__":
