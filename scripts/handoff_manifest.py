@@ -11,8 +11,12 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
-RELEASE = "1.2"
-BUILD_INPUTS = ("rtl", "constraints", "flow", "tools", "scripts", "model")
+TOPS = {
+    "1.2.1": ("the release 1.2.1 top (metal-only ECO)",
+              "top of release 1.2.1, the routed top of release 1.2 with the writer stop made in metal"),
+    "1.2": ("the release 1.2 top", "top of release 1.2, without the writer stop"),
+}
+BUILD_INPUTS = ("rtl", "constraints", "flow", "tools", "scripts", "model", "eco")
 
 
 class HandoffError(Exception):
@@ -177,6 +181,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-release", required=True, choices=sorted(TOPS), help="release of the top handed off")
     parser.add_argument("--tile-files", nargs="+", required=True)
     parser.add_argument("--top-files", nargs="+", required=True)
     parser.add_argument("--tile-judged", nargs="+", required=True, help="the tile's DEF, GDS and synthesized netlist")
@@ -214,7 +219,7 @@ def main():
             return 1
 
         commit = commit_note()
-        top, release = f"the release {RELEASE} top", f"top of release {RELEASE}"
+        top, release = TOPS[options.top_release]
         used = ", ".join(os.path.basename(path) for path in options.tile_used)
         changed = write_level("pmu_tile", None, options.tile_files, os.path.join(options.out, "pmu_tile"),
                               options.run, commit,
