@@ -30,8 +30,8 @@ ECO_EXTRACT = $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(COMMON)/extract.tcl) EXTRAC
 eco-src: $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done
 eco-synth: $(ECO_NETLIST)
 eco-layout: $(addprefix $(ECO_FINAL)/,pmu_top.odb pmu_top.def pmu_top.v pmu_top.spef pmu_top.sdc pmu_top.gds \
-	scan_chains.tsv scan_segments.tsv layout.sha256 frozen.toml)
-eco-timing: $(foreach corner,slow fast,$(ECO_TIMING)/func_$(corner).figures)
+	scan_chains.tsv scan_segments.tsv layout.sha256 spares_used.tsv)
+eco-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_TIMING)/$(mode)_$(corner).figures))
 eco-check: $(ECO_CHECK)/eco.txt
 
 # Sources of the release with every patch applied, in two parts: the RTL,
@@ -80,8 +80,157 @@ $(ECO_SYNTH)/done: $(ECO_SRC)/rtl.done $(ECO_STAMPS)/synth.sum | $(TOP_TILE_SLOW
 	$(SYNTHESIS) tools/synth.tcl > $(ECO_SYNTH)/run/synth.log 2>&1 \
 	|| { tail -20 $(ECO_SYNTH)/run/synth.log; exit 1; }; \
 	$(call seconds,$$start,$(ECO_SYNTH)/run/seconds)
-	if cmp -s $(ECO_SYNTH)/run/pmu_top.v $(ECO_NETLIST); then touch -r $(ECO_NETLIST) $< $@; \
+	if cmp -s $(ECO_SYNTH)/run/pmu_top.v $(ECO_NETLIST); then touch $@; \
 	else cp $(ECO_SYNTH)/run/pmu_top.v $(ECO_NETLIST) && touch -r $(ECO_NETLIST) $@; fi
 
 $(ECO_NETLIST): $(ECO_SYNTH)/done ;
 
+
+# The metal change on the routed top of release 1.2, one step a session:
+# the edit of the database, the route of the changed nets in a scratch
+# session that holds every other wire, and the splice of those routes into
+# the edited layout.
+ECO_REVISION := 0x03
+ECO_ROUTE_LAYERS := ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M3 ECO_TAP_MARGIN=0.06
+
+$(eval $(call content_stamp,$(ECO_STAMPS)/edit.sum,$(ECO_FLOW)/eco_stop_edit.tcl,$(ECO_REVISION)))
+$(eval $(call content_stamp,$(ECO_STAMPS)/route.sum,$(ECO_FLOW)/eco_stop_route.tcl,$(ECO_ROUTE_LAYERS)))
+
+$(ECO_STEPS)/1_edit.odb: $(ECO_BASE) $(ECO_STAMPS)/edit.sum
+	@mkdir -p $(ECO_STEPS)
+	date +%s > $(ECO_STEPS)/start
+	$(call ECO_RUN,eco_stop_edit.tcl) ECO_BASE=$(abspath $(ECO_BASE)) ECO_REVISION=$(ECO_REVISION)
+
+$(ECO_STEPS)/1_edit.def $(ECO_STEPS)/changed_nets.tsv $(ECO_STEPS)/spares_used.tsv: $(ECO_STEPS)/1_edit.odb ;
+
+$(ECO_STEPS)/2_route.def: $(ECO_STEPS)/1_edit.def $(ECO_STEPS)/changed_nets.tsv $(ECO_STAMPS)/route.sum
+	$(call ECO_RUN,eco_stop_route.tcl) $(ECO_ROUTE_LAYERS)
+
+$(ECO_STEPS)/3_splice.def: $(ECO_STEPS)/2_route.def scripts/def_splice.py
+	cd $(ECO_STEPS) && python3 $(abspath scripts/def_splice.py) 1_edit.def 2_route.def changed_nets.tsv taps.tsv \
+		3_splice.def.new > splice.txt && mv 3_splice.def.new 3_splice.def
+	cat $(ECO_STEPS)/splice.txt
+
+# the final database, DEF and netlist from the spliced layout, then their
+# own extraction
+$(eval $(call content_stamp,$(ECO_STAMPS)/close.sum,$(ECO_FLOW)/eco_stop_close.tcl,))
+$(eval $(call content_stamp,$(ECO_STAMPS)/extract.sum,$(COMMON)/extract.tcl $(COMMON)/extract_rc.tcl,))
+
+$(ECO_FINAL)/pmu_top.odb: $(ECO_STEPS)/3_splice.def $(ECO_STAMPS)/close.sum
+	@mkdir -p $(ECO_FINAL)
+	$(call ECO_RUN,eco_stop_close.tcl) ECO_FINAL=$(abspath $(ECO_FINAL))
+	cp $(ECO_STEPS)/spares_used.tsv $(ECO_FINAL)/spares_used.tsv
+	$(call seconds,$$(cat $(ECO_STEPS)/start),$(ECO_STEPS)/seconds)
+
+$(ECO_FINAL)/pmu_top.def $(ECO_FINAL)/pmu_top.v $(ECO_FINAL)/spares_used.tsv: $(ECO_FINAL)/pmu_top.odb ;
+
+$(ECO_FINAL)/pmu_top.spef: $(ECO_FINAL)/pmu_top.odb $(ECO_STAMPS)/extract.sum
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=extract_final EXTRACT_ODB=$(abspath $<) EXTRACT_SPEF=$(abspath $@)
+
+# the constraints stay those of the release
+$(ECO_FINAL)/pmu_top.sdc: $(TOP_FINAL)/pmu_top.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FINAL)/layout.sha256: $(addprefix $(ECO_FINAL)/,pmu_top.odb pmu_top.def pmu_top.v pmu_top.spef)
+	cd $(ECO_FINAL) && sha256sum pmu_top.odb pmu_top.def pmu_top.v pmu_top.spef > layout.sha256
+
+# The GDS with the tile's layout merged in, streamed once for each database
+# and tile layout, with its dates set to zero.
+$(eval $(call content_stamp,$(ECO_STAMPS)/gds.sum,$(TOP_TILE_GDS) scripts/gds_dates.py,))
+
+$(ECO_FINAL)/pmu_top.gds: $(ECO_FINAL)/pmu_top.def $(ECO_STAMPS)/gds.sum
+	@mkdir -p $(ECO_RESULTS)
+	cp $< $(ECO_RESULTS)/6_final.def
+	$(ECO_ORFS) do-gds
+	python3 scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# the chains of the changed layout, for the scan shift simulation
+$(ECO_FINAL)/scan_chains.tsv: $(ECO_FINAL)/pmu_top.odb $(TOP_FLOW)/scan_describe.tcl $(TOP_FLOW)/scan_trace.tcl \
+		$(COMMON)/scan_chains.tcl $(TOP_TILE_CHAINS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/scan_describe.tcl) RUN_LOG_NAME_STEM=scan_chains \
+		SCAN_DATABASE=$(abspath $<) SCAN_TABLE=$(abspath $@) \
+		SCAN_SEGMENTS=$(abspath $(ECO_FINAL)/scan_segments.tsv)
+
+$(ECO_FINAL)/scan_segments.tsv: $(ECO_FINAL)/scan_chains.tsv ;
+
+# timing of the changed top, one mode and one corner a session, on its own
+# extraction
+$(ECO_TIMING)/%.figures: $(ECO_FINAL)/pmu_top.odb $(ECO_FINAL)/pmu_top.spef $(TOP_FLOW)/timing.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/timing.tcl) RUN_LOG_NAME_STEM=timing_$* CORNERS=$$corner \
+		TOP_DATABASE=$(abspath $<) TOP_MODE=$$mode TOP_REPORT=$(abspath $(@D))
+
+# Own checks of the change: the cells and wires that differ from release
+# 1.2 by layer, the floorplan check with the spares that the change uses and
+# the new revision, SLVT, and timing of both modes at SS and FF.
+$(ECO_CHECK)/eco.txt: $(ECO_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.def $(ECO_FINAL)/spares_used.tsv \
+		$(ECO_FINAL)/scan_chains.tsv $(TOP_FINAL)/scan_chains.tsv $(foreach mode,func shift,$(foreach corner,slow fast,\
+		$(ECO_TIMING)/$(mode)_$(corner).figures $(TOP_TIMING)/$(mode)_$(corner).figures)) \
+		scripts/def_layer_changes.py scripts/check_top_floorplan
+	@mkdir -p $(@D)
+	python3 scripts/def_layer_changes.py $(TOP_FINAL)/pmu_top.def $(ECO_FINAL)/pmu_top.def > $(@D)/layers.txt
+	scripts/check_top_floorplan $(ECO_FINAL)/pmu_top.def --lef $(TOP_TILE_LEF) --flow-config $(TOP_FLOW)/config.mk \
+		--used-spares $(ECO_FINAL)/spares_used.tsv --revision $(ECO_REVISION) > $(@D)/floorplan.txt
+	scripts/check_slvt $(ECO_FINAL)/pmu_top.def > $(@D)/slvt.txt
+	cmp -s $(TOP_FINAL)/scan_chains.tsv $(ECO_FINAL)/scan_chains.tsv \
+		|| { echo "eco-check: the scan chains differ from release 1.2's"; exit 1; }
+	{ cat $(ECO_STEPS)/splice.txt; cat $(@D)/layers.txt; \
+	echo "spares used"; grep -v '^#' $(ECO_FINAL)/spares_used.tsv; \
+	echo "floorplan $$(tail -1 $(@D)/floorplan.txt), SLVT $$(tail -1 $(@D)/slvt.txt), scan chains as in release 1.2"; \
+	for run in func_slow func_fast shift_slow shift_fast; do \
+		echo "$$run release 1.2: $$(head -4 $(TOP_TIMING)/$$run.figures | tr '\n' ' ')"; \
+		echo "$$run release 1.2.1: $$(head -4 $(ECO_TIMING)/$$run.figures | tr '\n' ' ')"; \
+	done; \
+	echo "seconds $$(cat $(ECO_STEPS)/seconds)"; } > $@
+	cat $@
+
+# equivalence of the changed layout's netlist with the patched RTL, as the
+# release's layout is proved
+ECO_EQCHECK_SYNTH_ENV = SYNTH_VT='$(TOP_VT)' SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' \
+	SYNTH_MACRO_LIBS='$(TOP_TILE_SLOW_LIB) $(TOP_RAM_LIB)' SYNTH_MACRO_LEFS='$(TOP_TILE_LEF) $(TOP_RAM_LEF)' \
+	SYNTH_SLVT_MAX=$(TILE_SLVT_MAX) SYNTH_SDC=$(TOP_SDC) SYNTH_RTL='$(ECO_RTL)' SYNTH_DONT_TOUCH='$(TOP_SYNTH_DONT_TOUCH)'
+
+eco-equiv: EQCHECK := $(ECO_BUILD)/eqcheck
+eco-equiv: $(ECO_FINAL)/pmu_top.odb $(ECO_SRC)/rtl.done
+	$(call eqcheck_synth,pmu_top,layout,$(ECO_EQCHECK_SYNTH_ENV))
+	$(call eqcheck_layout,pmu_top,,$(ECO_FINAL)/pmu_top.odb)
+	@tools/eqcheck/tie_box_pins.py pmu_tile scan_in 8 $(EQCHECK)/pmu_top_layout/in/netlist.v \
+		$(EQCHECK)/pmu_top_layout/in/netlist.v
+	$(call eqcheck_run,pmu_top,layout,$(ECO_RTL),--remove-port scan_out)
+
+# Views of the changed top for the chip, one corner a session, from its
+# final database and extraction.
+ECO_VIEWS := $(ECO_BUILD)/abstract
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/,pmu_top.lef pmu_top_slow.lib pmu_top_fast.lib pmu_top_typical.lib \
+	pmu_top_slow.spef pmu_top_fast.spef pmu_top_func.sdc pmu_top_shift.sdc)
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEW_FILES)
+
+$(eval $(call content_stamp,$(ECO_STAMPS)/abstract.sum,$(TOP_SDC) $(TOP_FLOW)/views.tcl,))
+
+$(ECO_VIEWS)/pmu_top_%.lib: $(ECO_FINAL)/pmu_top.odb $(ECO_FINAL)/pmu_top.spef $(ECO_STAMPS)/abstract.sum
+	@mkdir -p $(@D)
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
+		TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIB_FILES)' TOP_VIEWS_ODB=$(abspath $<) \
+		TOP_VIEWS_SPEF=$(abspath $(ECO_FINAL)/pmu_top.spef) TOP_VIEWS=$(abspath $(@D))
+	@test -s $@ || { echo "$@ was not written, see $(ECO_BUILD)/logs/asap7/pmu_top/base/views_$*.log"; exit 1; }
+
+$(ECO_VIEWS)/pmu_top.lef: $(ECO_VIEWS)/pmu_top_slow.lib
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(ECO_VIEWS)/pmu_top_slow.spef $(ECO_VIEWS)/pmu_top_fast.spef: $(ECO_FINAL)/pmu_top.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/pmu_top_%.sdc: $(ECO_FINAL)/pmu_top.odb $(ECO_FINAL)/pmu_top.spef $(TOP_SDC) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(ECO_ORFS) $(HANDOFF_SDC_RUN) RUN_LOG_NAME_STEM=handoff_sdc_$* HANDOFF_ODB=$(abspath $<) \
+		HANDOFF_SPEF=$(abspath $(ECO_FINAL)/pmu_top.spef) HANDOFF_CONSTRAINTS=$(abspath $(TOP_SDC)) \
+		HANDOFF_SDC=$(abspath $@)
+	@test -s $@ || { echo "$@ was not written, see $(ECO_BUILD)/logs/asap7/pmu_top/base/handoff_sdc_$*.log"; exit 1; }
