@@ -190,29 +190,191 @@ for {set bit 0} {$bit < 8} {incr bit} {
     lappend used [$high getName] [$low getName]
 }
 
-# A net that only gained pins keeps its wires and gets a branch. A net that
-# lost a pin is routed again in full, since its old wires reach that pin.
+# A net's wire as shapes: each a list of kind, layer boxes and what the
+# encoder needs to write it again
+odb::dbWireShapeItr shapes
+odb::dbShape shape
+proc wire_shapes {wire} {
+    set found {}
+    shapes begin $wire
+    while {[shapes next shape]} {
+        if {[shape isVia]} {
+            set via [shape getTechVia]
+            set x [expr {([shape xMin] + [shape xMax]) / 2}]
+            set y [expr {([shape yMin] + [shape yMax]) / 2}]
+            set boxes [lmap box [$via getBoxes] {
+                list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+            }]
+            lappend found [list via $boxes $via $x $y]
+        } else {
+            set layer [shape getTechLayer]
+            set box [list [$layer getName] [shape xMin] [shape yMin] [shape xMax] [shape yMax]]
+            lappend found [list [expr {[shapes isPatch] ? "rect" : "segment"}] [list $box] $layer]
+        }
+    }
+    return $found
+}
+
+proc touches {boxes others} {
+    foreach a $boxes {
+        lassign $a layer x1 y1 x2 y2
+        foreach b $others {
+            lassign $b other u1 v1 u2 v2
+            if {$layer eq $other && $x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc pin_boxes {iterm} {
+    lmap shape [$iterm getGeometries] {
+        lassign $shape layer box
+        list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+proc write_wire {net kept} {
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    odb::dbWireEncoder encoder
+    encoder begin $wire
+    foreach item $kept {
+        lassign $item kind boxes
+        if {$kind eq "via"} {
+            lassign $item - - via x y
+            encoder newPath [$via getBottomLayer] ROUTED
+            encoder addPoint $x $y
+            encoder addTechVia $via
+            continue
+        }
+        lassign [lindex $boxes 0] - x1 y1 x2 y2
+        set layer [lindex $item 2]
+        encoder newPath $layer ROUTED
+        if {$kind eq "rect"} {
+            set x [expr {($x1 + $x2) / 2}]
+            set y [expr {($y1 + $y2) / 2}]
+            encoder addPoint $x $y
+            encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+        } elseif {$x2 - $x1 >= $y2 - $y1} {
+            set half [expr {($y2 - $y1) / 2}]
+            encoder addPoint [expr {$x1 + $half}] [expr {$y1 + $half}]
+            encoder addPoint [expr {$x2 - $half}] [expr {$y1 + $half}]
+        } else {
+            set half [expr {($x2 - $x1) / 2}]
+            encoder addPoint [expr {$x1 + $half}] [expr {$y1 + $half}]
+            encoder addPoint [expr {$x1 + $half}] [expr {$y2 - $half}]
+        }
+    }
+    encoder end
+    rename encoder ""
+}
+
+# A net that only lost pins keeps the wires that still join the pins that it
+# keeps. The shapes on a pin that it lost go, and then every shape that ends
+# nowhere, until none is left. The rest is written again as the net's wire.
+proc prune {net lost} {
+    set items [wire_shapes [$net getWire]]
+    set kept_pins [lmap iterm [$net getITerms] { pin_boxes $iterm }]
+    set lost_pins [lmap name $lost { pin_boxes [[ord::get_db_block] findITerm $name] }]
+    set alive {}
+    foreach item $items {
+        set boxes [lindex $item 1]
+        set freed 0
+        foreach pin $lost_pins {
+            set freed [expr {$freed || [touches $boxes $pin]}]
+        }
+        lappend alive [expr {!$freed}]
+    }
+    set count [llength $items]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $alive $i]} {
+                continue
+            }
+            set boxes [lindex $items $i 1]
+            set on_pin 0
+            foreach pin $kept_pins {
+                set on_pin [expr {$on_pin || [touches $boxes $pin]}]
+            }
+            set neighbours 0
+            for {set j 0} {$j < $count} {incr j} {
+                if {$j != $i && [lindex $alive $j] && [touches $boxes [lindex $items $j 1]]} {
+                    incr neighbours
+                }
+            }
+            if {!$on_pin && $neighbours <= 1} {
+                lset alive $i 0
+                set changed 1
+            }
+        }
+    }
+    set kept {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {[lindex $alive $i]} {
+            lappend kept [lindex $items $i]
+        }
+    }
+    set groups {}
+    foreach item $kept {
+        lappend groups [lindex $item 1]
+    }
+    set joined [lindex $kept_pins 0]
+    set grown 1
+    set left $groups
+    while {$grown} {
+        set grown 0
+        set rest {}
+        foreach boxes $left {
+            if {[touches $boxes $joined]} {
+                lappend joined {*}$boxes
+                set grown 1
+            } else {
+                lappend rest $boxes
+            }
+        }
+        set left $rest
+    }
+    foreach pin $kept_pins {
+        if {![touches $pin $joined]} {
+            error "eco: the wires that [$net getName] keeps no longer join its pins"
+        }
+    }
+    write_wire $net $kept
+    expr {$count - [llength $kept]}
+}
+
+# A net that only gained pins keeps its wires and gets a branch, and one that
+# only lost pins keeps the wires that it still needs. Any other changed net
+# is routed again in full.
 set changed [lsort -unique $changed]
 set routes {}
 foreach name $changed {
     set net [$block findNet $name]
-    set lost 0
-    if {[dict exists $base_pins $name]} {
-        set now [pins $net]
-        foreach pin [dict get $base_pins $name] {
-            if {$pin ni $now} {
-                incr lost
-            }
+    set before [expr {[dict exists $base_pins $name] ? [dict get $base_pins $name] : {}}]
+    set now [pins $net]
+    set lost {}
+    foreach pin $before {
+        if {$pin ni $now} {
+            lappend lost $pin
         }
     }
-    if {$lost == 0 && [$net getWire] ne "NULL"} {
-        set added {}
-        foreach pin [pins $net] {
-            if {$pin ni [dict get $base_pins $name]} {
-                lappend added $pin
-            }
+    set added {}
+    foreach pin $now {
+        if {$pin ni $before} {
+            lappend added $pin
         }
+    }
+    if {[$net getWire] ne "NULL" && [llength $before] && ![llength $lost]} {
         lappend routes "$name\tbranch\t[join $added ,]"
+    } elseif {[$net getWire] ne "NULL" && [llength $before] && ![llength $added] && [llength $now] > 1} {
+        set removed [prune $net $lost]
+        puts "eco: $name keeps its wires but $removed shapes that reached [join $lost {, }]"
+        lappend routes "$name\tpruned"
     } else {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

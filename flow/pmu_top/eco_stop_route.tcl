@@ -102,6 +102,7 @@ proc tap {net added top} {
         set pin_box [list $x1 [expr {$y1 + $margin}] $x2 [expr {$y2 - $margin}]]
     }
     hold $net $best
+    dict set ::tapped [$net getName] [list [$layer getName] $x1 $y1 $x2 $y2]
     set branch [odb::dbNet_create $block eco_tap_[$net getName]]
     foreach pin $pins {
         $pin disconnect
@@ -118,6 +119,7 @@ proc tap {net added top} {
 
 set top_level [[[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
 set taps {}
+set tapped {}
 dict for {name entry} $routes {
     lassign $entry how added
     if {$how eq "branch"} {
@@ -133,13 +135,16 @@ set held 0
 set branches [dict values $taps]
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net isSpecial] || [dict exists $routes $name] || $name in $branches} {
+    if {[$net isSpecial] || $name in $branches} {
+        continue
+    }
+    if {[dict exists $routes $name] && [lindex [dict get $routes $name] 0] ne "pruned"} {
         continue
     }
     hold $net
     incr held
 }
-puts "eco: $held nets held, [dict size $routes] to route"
+puts "eco: $held nets held"
 
 # guides and wires on the change's layers
 set_global_routing_layer_adjustment $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER) 0.25
@@ -151,6 +156,6 @@ write_def $::env(ECO_STEPS)/2_route.def
 
 set out [open $::env(ECO_STEPS)/taps.tsv w]
 dict for {name branch} $taps {
-    puts $out "$name\t$branch"
+    puts $out [join [list $name $branch {*}[dict get $tapped $name]] \t]
 }
 close $out
