@@ -6,11 +6,12 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-VIA = re.compile(r"VIA(\d)(\d)$")
+VIA = re.compile(r"VIA(\d)(\d)")
+STATEMENT = re.compile(r"(M\d)( TAPER)? \( (-?\d+) (-?\d+) \) (VIA\d\d|\( (?:-?\d+|\*) (?:-?\d+|\*) \)"
+                       r"|RECT \( -?\d+ -?\d+ -?\d+ -?\d+ \))")
 
 
 def shapes(path):
-    """Every routed statement of the NETS section, keyed by net, as (layer, text)."""
     nets = defaultdict(set)
     name = None
     inside = False
@@ -28,14 +29,20 @@ def shapes(path):
             if text.startswith("- "):
                 name = text.split()[1]
             for statement in re.findall(r"(?:\+ ROUTED|NEW) (.+?)(?= NEW |;|$)", text):
-                words = statement.split()
-                layer = words[0]
-                via = VIA.match(words[-1]) if len(words) > 1 else None
+                words = " ".join(statement.split())
+                form = STATEMENT.fullmatch(words)
+                if not form:
+                    sys.exit(f"def_layer_changes: {path}: unread statement in net {name}: {statement!r}")
+                layer, taper, x, y, end = form.group(1, 2, 3, 4, 5)
+                via = VIA.fullmatch(end)
+                patch = re.fullmatch(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", end)
                 if via:
                     layer = f"V{via.group(1)}"
-                elif not re.match(r"M\d$", layer):
-                    sys.exit(f"def_layer_changes: {path}: unread statement in net {name}: {statement!r}")
-                nets[name].add((layer, " ".join(words)))
+                elif patch:
+                    # a patch counts by where it lies, not by the point that it hangs from
+                    x1, y1, x2, y2 = map(int, patch.groups())
+                    words = f"{layer}{taper or ''} RECT {int(x) + x1} {int(y) + y1} {int(x) + x2} {int(y) + y2}"
+                nets[name].add((layer, words))
             if text.endswith(";"):
                 name = None
     if not nets:

@@ -68,17 +68,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("edited")
     parser.add_argument("routed")
-    parser.add_argument("changed", help="changed nets, one a line: name, how, added pins")
+    parser.add_argument("changed", help="changed nets, one a line: name, how (full, branch or pruned), added pins")
     parser.add_argument("taps", help="tapped nets and their branch nets")
     parser.add_argument("out")
     args = parser.parse_args()
 
     lines, start, end, nets, order = read_nets(args.edited)
     _, _, _, routed, _ = read_nets(args.routed)
+    # a pruned net keeps the wires of the edited DEF
     with open(args.changed) as handle:
-        changed = [line.split("\t")[0] for line in handle.read().splitlines() if line.strip()]
+        rows = [line.split("\t") for line in handle.read().splitlines() if line.strip()]
+    changed = [row[0] for row in rows if len(row) < 2 or row[1] != "pruned"]
+    for row in rows:
+        if len(row) > 1 and row[1] == "pruned":
+            print(f"def_splice: {row[0]} keeps its pruned wires")
     with open(args.taps) as handle:
-        taps = dict(line.split("\t") for line in handle.read().splitlines() if line.strip())
+        taps = dict(line.split("\t")[:2] for line in handle.read().splitlines() if line.strip())
 
     for name in changed:
         if name not in nets:

@@ -1,0 +1,2 @@
+n1	branch	u5/B
+n3	full

@@ -1,0 +1,3 @@
+violation type: Min Area
+	srcs: net:n1 
+	bbox = (10.3270, 73.9260) to (10.3550, 73.9440) on Layer M2
