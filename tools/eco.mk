@@ -103,8 +103,11 @@ $(ECO_STEPS)/1_edit.odb: $(ECO_BASE) $(ECO_STAMPS)/edit.sum
 
 $(ECO_STEPS)/1_edit.def $(ECO_STEPS)/changed_nets.tsv $(ECO_STEPS)/spares_used.tsv: $(ECO_STEPS)/1_edit.odb ;
 
-$(ECO_STEPS)/2_route.def: $(ECO_STEPS)/1_edit.def $(ECO_STEPS)/changed_nets.tsv $(ECO_STAMPS)/route.sum
+$(ECO_STEPS)/2_route.def: $(ECO_STEPS)/1_edit.def $(ECO_STEPS)/changed_nets.tsv $(ECO_STAMPS)/route.sum \
+		scripts/route_markers.py
+	rm -f $@
 	$(call ECO_RUN,eco_stop_route.tcl) $(ECO_ROUTE_LAYERS)
+	python3 scripts/route_markers.py $(ECO_STEPS)/2_route_drc.rpt $(ECO_STEPS)/taps.tsv $@ || { rm -f $@; exit 1; }
 
 $(ECO_STEPS)/3_splice.def: $(ECO_STEPS)/2_route.def scripts/def_splice.py
 	cd $(ECO_STEPS) && python3 $(abspath scripts/def_splice.py) 1_edit.def 2_route.def changed_nets.tsv taps.tsv \
@@ -163,13 +166,27 @@ $(ECO_TIMING)/%.figures: $(ECO_FINAL)/pmu_top.odb $(ECO_FINAL)/pmu_top.spef $(TO
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/timing.tcl) RUN_LOG_NAME_STEM=timing_$* CORNERS=$$corner \
 		TOP_DATABASE=$(abspath $<) TOP_MODE=$$mode TOP_REPORT=$(abspath $(@D))
 
+# slack at the changed register and nets, before and after, at SS and FF
+ECO_PATHS_NETS := _06690_ net22851 net10025 net26341 eco_stop_nand eco_stop_data
+
+$(ECO_CHECK)/paths_%.txt: $(ECO_FINAL)/pmu_top.odb $(ECO_FINAL)/pmu_top.spef $(TOP_FINAL)/pmu_top.odb \
+		$(ECO_FLOW)/eco_stop_paths.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_stop_paths.tcl) RUN_LOG_NAME_STEM=paths_before_$* \
+		CORNERS=$* PATHS_DATABASE=$(abspath $(TOP_FINAL)/pmu_top.odb) PATHS_REPORT=$(abspath $(@D))/before_$*.txt \
+		PATHS_NETS='$(ECO_PATHS_NETS)'
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_stop_paths.tcl) RUN_LOG_NAME_STEM=paths_after_$* \
+		CORNERS=$* PATHS_DATABASE=$(abspath $(ECO_FINAL)/pmu_top.odb) PATHS_REPORT=$(abspath $(@D))/after_$*.txt \
+		PATHS_NETS='$(ECO_PATHS_NETS)'
+	{ sed 's/^/release 1.2: /' $(@D)/before_$*.txt; sed 's/^/release 1.2.1: /' $(@D)/after_$*.txt; } > $@
+
 # Own checks of the change: the cells and wires that differ from release
 # 1.2 by layer, the floorplan check with the spares that the change uses and
 # the new revision, SLVT, and timing of both modes at SS and FF.
 $(ECO_CHECK)/eco.txt: $(ECO_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.def $(ECO_FINAL)/spares_used.tsv \
 		$(ECO_FINAL)/scan_chains.tsv $(TOP_FINAL)/scan_chains.tsv $(foreach mode,func shift,$(foreach corner,slow fast,\
 		$(ECO_TIMING)/$(mode)_$(corner).figures $(TOP_TIMING)/$(mode)_$(corner).figures)) \
-		scripts/def_layer_changes.py scripts/check_top_floorplan
+		$(ECO_CHECK)/paths_slow.txt $(ECO_CHECK)/paths_fast.txt scripts/def_layer_changes.py scripts/check_top_floorplan
 	@mkdir -p $(@D)
 	python3 scripts/def_layer_changes.py $(TOP_FINAL)/pmu_top.def $(ECO_FINAL)/pmu_top.def > $(@D)/layers.txt
 	scripts/check_top_floorplan $(ECO_FINAL)/pmu_top.def --lef $(TOP_TILE_LEF) --flow-config $(TOP_FLOW)/config.mk \
@@ -184,6 +201,7 @@ $(ECO_CHECK)/eco.txt: $(ECO_FINAL)/pmu_top.def $(TOP_FINAL)/pmu_top.def $(ECO_FI
 		echo "$$run release 1.2: $$(head -4 $(TOP_TIMING)/$$run.figures | tr '\n' ' ')"; \
 		echo "$$run release 1.2.1: $$(head -4 $(ECO_TIMING)/$$run.figures | tr '\n' ' ')"; \
 	done; \
+	cat $(ECO_CHECK)/paths_slow.txt $(ECO_CHECK)/paths_fast.txt; \
 	echo "seconds $$(cat $(ECO_STEPS)/seconds)"; } > $@
 	cat $@
 
