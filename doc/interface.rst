@@ -330,7 +330,9 @@ For a response other than OKAY in cycle b (``bvalid`` 1 and ``bresp`` not
 0 in that cycle):
 
 * CTRL.WRITER_EN is 0 from edge b+3. The same edge sets IRQ_STATUS.AXI_ERR,
-  adds 1 to AXI_ERR_COUNT and advances WR_PTR past the burst.
+  adds 1 to AXI_ERR_COUNT and advances WR_PTR past the burst, unless a
+  BUF_SIZE write has cleared the pointers since the burst was decided
+  (Registers). Such a burst still stops the writer and counts.
 * A decision in cycle c needs WRITER_EN in cycle c-1. The writer can
   therefore still decide a burst in cycles up to b+3, whose ``awvalid``
   rises at edge b+4 at the latest. It decides no burst from cycle b+4 on
@@ -371,18 +373,29 @@ Where requests meet:
   follow it, so software that restarts the writer should first see WR_PTR
   stop moving and AXI_ERR_COUNT stay still for as long as the memory takes
   to answer.
+* CTRL holds TRIG_EN and TIMER_EN beside WRITER_EN. Software that changes
+  them by reading CTRL and writing it back can read WRITER_EN 1 before the
+  stop and write it after, which restarts the writer. While AXI_ERR is set,
+  such a write should therefore hold WRITER_EN at 0, or software should
+  read CTRL again after it.
 * A write of 1 to IRQ_STATUS.AXI_ERR whose data phase is in cycle b+2
   leaves the bit set, as for every status bit.
 * An error during a snapshot's drain stops the writer as at any other
-  time. The drain goes on into the FIFO until it is full, and the snapshot
-  then waits in flight, with IN_FLIGHT 1, until software restarts the
-  writer and the FIFO has room again. The triggers in the meantime are
-  skipped and counted. LAST_DRAIN of that snapshot includes the wait.
+  time, and the drain goes on into the FIFO. If the FIFO fills before the
+  snapshot's last record, the snapshot waits in flight, with IN_FLIGHT 1,
+  until software restarts the writer and the FIFO has room again. The
+  triggers in the meantime are skipped and counted, and LAST_DRAIN of that
+  snapshot includes the wait. This needs more than 128 records in the FIFO
+  that no decided burst holds, counting the snapshot's records still to
+  come, so with the FIFO empty at the take the snapshot completes as
+  usual.
 * ``rst_n`` clears CTRL as before, so WRITER_EN is 0 after reset, and it
   clears the response stages, so an error taken before reset leaves no
-  trace after it. ``rst_n`` must not be asserted while bursts are
-  outstanding (Resets). ``tref_rst_n`` does not touch the writer: an error
-  stops it and software restarts it as without that reset.
+  trace after it. The rule for bursts outstanding at ``rst_n`` is in
+  Resets. An error response to such a burst that arrives after the reset
+  would clear a WRITER_EN that software has just set. ``tref_rst_n`` does
+  not touch the writer: an error stops it and software restarts it as
+  without that reset.
 
 Fill level
 ----------
@@ -489,10 +502,9 @@ other enabled status bit is 1.
      - The writer is stopped and FILL is not set, whatever RD_PTR holds. A
        FILL that was set before stays set until it is cleared.
    * - ``rst_n`` while bursts are outstanding
-     - The writer forgets them, and a write response that arrives after
-       the reset moves WR_PTR as any other. ``rst_n`` must therefore be
-       asserted together with the reset of the AXI interconnect, or while
-       no burst is outstanding.
+     - Not allowed (Resets). The writer forgets the bursts, and a write
+       response that arrives after the reset would move WR_PTR as any
+       other.
 
 Registers
 ---------
@@ -720,7 +732,10 @@ and the slave accepts an address phase in the first cycle after
 ``rst_n`` is sampled high. The rest of the top leaves reset one edge later
 and the tiles two edges later, and the slave inserts wait states on the
 tile window until then. Events in the cycles before the tiles leave reset
-are not counted. The time counter runs on.
+are not counted. The time counter runs on. ``rst_n`` must be asserted
+together with the reset of the AXI interconnect, or while no burst is
+outstanding, because the writer forgets its bursts and a late response
+would be taken as one to a new burst.
 
 ``tref_rst_n`` is asynchronous. It must stay low for at least 4
 ``tref_clk`` cycles while ``tref_clk`` runs. It restarts the time counter
