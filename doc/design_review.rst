@@ -11,7 +11,10 @@ Rows R17 to R21 come from the review of the fill-level interrupt of release
 and RTL patch were worked through before its layout change. Rows R22 to
 R29 come from the review of the spare cells and the revision field of
 release 1.2 (Specification, Spare cells and Revision field), worked through
-before their layout with the layouts of release 1.0.1. A bench run is written as
+before their layout with the layouts of release 1.0.1. Rows R30 to R34 come
+from the review of the writer stop of release 1.2.1, whose specification, the
+section Write errors of the interface manual, and RTL patch were worked
+through before its metal change. A bench run is written as
 ``LEVEL:TEST``, the run of the tile's or the top's testbench with
 ``+test=TEST``.
 
@@ -319,6 +322,58 @@ before their layout with the layouts of release 1.0.1. A bench run is written as
      - tile and top floorplan checks (``spare_reach``)
      - floorplan check
 
+   * - R30
+     - An error on the first burst of a snapshot, with the FIFO empty at the
+       take, does not make the snapshot wait. At most 88 records are still
+       to come, fewer than the FIFO holds, so the ring keeps its credits,
+       the snapshot completes and the next trigger is a take. The manual
+       said that the snapshot waits in flight.
+     - medium
+     - The manual says that the snapshot waits only when the FIFO fills
+       before its last record, which needs more than 128 records that no
+       decided burst holds.
+     - ``top:writer``, drain case, with records held back before the take
+     - bench
+   * - R31
+     - A BUF_SIZE write marks the outstanding bursts stale. An error
+       response to one of them clears WRITER_EN and counts, but leaves
+       WR_PTR at 0, where the manual said that it advances past the burst.
+     - low
+     - The manual names the exception. The RTL stays as it is.
+     - not covered by a bench run
+     - not checked
+   * - R32
+     - The new rule pointed to Resets for the ban on ``rst_n`` with bursts
+       outstanding, which stood only in the fill-level table, and that table
+       also allowed ``rst_n`` together with the interconnect's reset. From
+       release 1.2.1 a late error response clears a WRITER_EN that software
+       has just set.
+     - low
+     - The rule stands once, in Resets, and the other two places refer to
+       it.
+     - ``top:writer``, reset case, with nothing outstanding; ``rst_n`` with
+       bursts outstanding is not driven (R20)
+     - bench
+   * - R33
+     - Software that reads CTRL in cycle b+1 or b+2 and writes it back in
+       b+3 or b+4 to change TIMER_EN sets WRITER_EN again, and the next
+       burst goes to the failed memory.
+     - low
+     - The manual tells software to hold WRITER_EN at 0 in such a write
+       while AXI_ERR is set, or to read CTRL again after it.
+     - ``top:writer``, meeting case, CTRL writes in b+1, b+2 and b+3
+     - bench
+   * - R34
+     - The patch held no testbench or model change. The model kept revision
+       0x02, and the bench tracked CTRL only as written, so every run that
+       reads ID or meets an error failed on the patched RTL.
+     - medium
+     - ``eco/writer_stop_tb.patch`` brings the model's revision and writer
+       stop, checks ``awvalid`` against the model in every cycle and adds
+       the writer run.
+     - every ``top`` run on the patched sources
+     - bench
+
 No fault was found in the drain of 392 beats at N = 96, the 104 records
 of a snapshot in the 128-record FIFO, the AXI writer's load of about a
 fifth, the pin counts against the tile and top edges, the counter loop,
@@ -326,4 +381,9 @@ the trigger hop to the farthest tile, the IR split and the skew budget,
 whose estimate of 100 to 115 ps leaves little margin. In the review of
 release 1.2 no fault was found in the coverage of the tile's registers, the
 LVT gates and BUFx4 repeaters, the spare flip-flop's clock cost, the tie
-constants in the timing setup and the revision's range of 0x00 to 0xFF.
+constants in the timing setup and the revision's range of 0x00 to 0xFF. In
+the review of release 1.2.1 the cycle numbers of the manual (edge b+3, the
+last decision in cycle b+3 and ``awvalid`` by edge b+4), a CTRL write in
+cycles b+1 to b+3, errors on up to four outstanding bursts, beats sent ahead
+of their address, WR_PTR while stopped, the restart, the hold-off after a
+CTRL write, each reset and the revision came out as the manual states.
