@@ -23,7 +23,11 @@ ECO_ORFS = $(call orfs,$(TOP_FLOW)/config.mk,$(ECO_BUILD)) \
 	TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
 	SCAN_TILE_TABLE=$(abspath $(TOP_TILE_CHAINS)) \
 	ECO_STEPS=$(abspath $(ECO_STEPS))
-ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/$(1)) RUN_LOG_NAME_STEM=$(basename $(1))
+# the change's own steps run at a fixed thread count, so that any build
+# gives the same routes
+ECO_THREADS := 4
+ECO_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FLOW)/$(1)) RUN_LOG_NAME_STEM=$(basename $(1)) \
+	NUM_CORES=$(ECO_THREADS)
 ECO_EXTRACT = $(ECO_ORFS) run RUN_SCRIPT=$(abspath $(COMMON)/extract.tcl) EXTRACT_RC=$(abspath $(COMMON)/extract_rc.tcl)
 
 .PHONY: eco-src eco-synth eco-layout eco-timing eco-check eco-equiv
