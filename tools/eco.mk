@@ -104,6 +104,7 @@ $(ECO_STEPS)/1_edit.odb: $(ECO_BASE) $(ECO_STAMPS)/edit.sum
 	@mkdir -p $(ECO_STEPS)
 	date +%s > $(ECO_STEPS)/start
 	$(call ECO_RUN,eco_stop_edit.tcl) ECO_BASE=$(abspath $(ECO_BASE)) ECO_REVISION=$(ECO_REVISION)
+	touch -r $@ $(ECO_STEPS)/changed_nets.tsv $(ECO_STEPS)/spares_used.tsv
 
 $(ECO_STEPS)/1_edit.def $(ECO_STEPS)/changed_nets.tsv $(ECO_STEPS)/spares_used.tsv: $(ECO_STEPS)/1_edit.odb ;
 
