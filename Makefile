@@ -119,13 +119,24 @@ eco-checks: eco-equiv eco-fourstate
 eco-fourstate: $(ECO_FINAL)/pmu_top.v
 	$(MAKE) --no-print-directory fourstate-top-layout FOURSTATE_TOP_LAYOUT=$(ECO_FINAL)/pmu_top.v VERIFY=$(ECO_BUILD)/verify
 
-eco-picture: $(ECO_FINAL)/pmu_top.png
+eco-picture: $(ECO_FINAL)/pmu_top.png $(ECO_FINAL)/eco_stop.png
 
 $(ECO_FINAL)/pmu_top.png: $(ECO_FINAL)/pmu_top.def $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(abspath $<) TOP_PICTURE=$(abspath $@) \
 		TOP_PICTURE_LEFS='$(abspath $(TOP_TILE_LEF)) $(TOP_RAM_LEF)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -gui -no_splash -exit $(TOP_FLOW)/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
 		|| { tail -5 $(ECO_BUILD)/picture.log; exit 1; }
+
+# the corner of the AHB slave where the change lies, its nets and cells
+# highlighted
+$(ECO_FINAL)/eco_stop.png: $(ECO_FINAL)/pmu_top.def $(TOP_FLOW)/eco_stop_picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(abspath $<) TOP_PICTURE=$(abspath $@) \
+		TOP_PICTURE_LEFS='$(abspath $(TOP_TILE_LEF)) $(TOP_RAM_LEF)' PLATFORM_DIR=$(PLATFORM_DIR) \
+		TOP_PICTURE_NETS='$(ECO_PATHS_NETS) u_ahb_slave.revision\[0\]' \
+		TOP_PICTURE_CELLS='$(shell grep -v "^\#" $(ECO_FINAL)/spares_used.tsv 2>/dev/null | cut -f1) u_ahb_slave.ctrl_q\[2\]$$_DFFE_PP_' \
+		TOP_PICTURE_AREA='6 66 23 80' \
+		openroad -gui -no_splash -exit $(TOP_FLOW)/eco_stop_picture.tcl > $(ECO_BUILD)/picture_change.log 2>&1 \
+		|| { tail -5 $(ECO_BUILD)/picture_change.log; exit 1; }
 
 # Hand-off of both levels: make handoff RUN=NAME. It builds none of the files
 # that sign-off judges. It stops unless the final layouts are up to date with
