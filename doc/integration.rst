@@ -18,6 +18,13 @@ cells at both levels, so that a later change can be made in metal alone
 the bumps and the tile's outline and pins are those of release 1.1, and
 the tile's views carry the same arcs and budgets.
 
+Release 1.2.1 stops the writer on a write error (Interface, Write errors)
+and reads revision 0x03. It is the top of release 1.2 changed in metal
+alone: no cell moved, and the masks of M4 and above, M1 and the base
+layers are those of release 1.2 (Specification, Writer stop in metal). The
+tile is the tile of release 1.2, byte for byte, and the top's outline,
+pins, clock tree and port budgets are unchanged.
+
 Positions are in um from the lower left corner of the level's outline.
 Figures of the layouts and of their timing are from run ``release-12``,
 ``make signoff`` from a clean checkout of commit a12db8a and ``signoff run
@@ -40,8 +47,11 @@ changes nothing. Each folder holds a ``MANIFEST`` that gives for every
 file its contents, source and SHA-256, with the run name, the commit and
 the verdict of the sign-off run that judged the layout.
 
-The top is checked against the sign-off run of ``signoff/pmu_top.toml``
-and the tile against that of ``signoff/pmu_tile.toml``. The top was laid
+The top handed off is that of release 1.2.1, checked against the sign-off
+run of ``signoff/pmu_top_eco.toml``. ``make handoff RUN=NAME
+TOP_RELEASE=1.2`` hands off the top of release 1.2 instead, checked
+against that of ``signoff/pmu_top.toml``. The tile is checked against the
+sign-off run of ``signoff/pmu_tile.toml`` either way. The top was laid
 out on the tile views in ``build/pmu_tile/abstract``, and its stamps must
 list the same tile views and GDS that are handed off.
 
@@ -146,7 +156,12 @@ ID bits 7:0 come from the tie cells
 ``u_ahb_slave.u_revision.g_bit[i].u_high`` and ``u_low``, one pair for each
 bit, placed beside the gate that reads the bit. The bit's net is on the
 pair's ``TIEHIx1`` for a 1 and on its ``TIELOx1`` for a 0. Release 1.2
-reads 0x02.
+reads 0x02 and release 1.2.1 0x03.
+
+Release 1.2.1 uses ``spare_44_nand2_1`` and ``spare_44_inv_1`` of the top,
+whose outputs now drive the WRITER_EN register's data input, and leaves the
+output of the hold buffer ``hold33703`` open in their place. Its spare
+flip-flops are all still unused, so no register is off the scan chains.
 
 Top
 ---
