@@ -58,11 +58,12 @@ CI_THREADS := 4
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
-.PHONY: ci-tile-function ci-top-function ci-eco-function ci-layout
+.PHONY: ci-tile-function ci-top-function ci-eco-function ci-layout ci-selftest
 ci: tools-present
 	@mkdir -p $(CI)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-tile-function ci-top-function ci-eco-function ci-layout; \
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-tile-function ci-top-function ci-eco-function ci-layout \
+		ci-selftest; \
 	status=$$?; echo "ci: $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-tile-function:
@@ -70,6 +71,11 @@ ci-tile-function:
 
 ci-top-function:
 	signoff run signoff/pmu_top.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
+
+# the own checks and the change's scripts on their good and bad cases
+ci-selftest:
+	scripts/selftest_eco.sh
+	scripts/selftest_checks.sh
 
 ci-eco-function:
 	$(MAKE) --no-print-directory eco-src
