@@ -265,6 +265,58 @@ core. A record of each run that decided something follows the table.
      - 5,014 and 3,430
      - 30,859 and 24,985
      - 67.8% (tile)
+   * - eco-stop-first
+     - 896cf50, change scripts not yet committed
+     - pmu_top_eco
+     - metal change with the data's hold buffer left open, own extraction
+     - -2.9 (WRITER_EN data)
+     - -2.9
+     - +8.0
+     - 0
+     - 0 (2 excused)
+     - 3,430
+     - 24,985 (2 spares used)
+     - not measured
+   * - eco-stop
+     - 45e7a21
+     - pmu_top_eco
+     - metal change, the repair buffer skipped, nets that lose pins pruned,
+       own extraction
+     - +23.8 (+25.0 at WRITER_EN)
+     - 0
+     - +8.0
+     - 0
+     - 0 (2 excused)
+     - 3,430
+     - 24,985 (2 spares used)
+     - not measured
+   * - eco-record
+     - 10763d3
+     - pmu_top_eco
+     - ``signoff run --record`` with the checks that give the recorded
+       figures
+     - +11.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,430
+     - 24,985
+     - not measured
+   * - release-121
+     - 1cfe4ef (58510af, 1c6c95d, db2fb4d and 10763d3 taken in during the
+       run)
+     - all three
+     - ``make signoff`` from a clean checkout, ``signoff run --release`` of
+       ``pmu_tile``, ``pmu_top`` and ``pmu_top_eco``
+     - tile +25.2, top +11.2
+     - 0
+     - tile +4.9, top +8.4
+     - 0
+     - 0
+     - 5,014 and 3,430
+     - 30,859 and 24,985
+     - 67.8% (tile)
 
 Records
 -------
@@ -284,3 +336,4 @@ Records
    release_101
    eco_fill
    release_12
+   eco_stop
