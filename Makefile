@@ -51,8 +51,8 @@ model:
 # on the placed layouts, the layout checks that the pending list may excuse,
 # and the equivalence of the last netlists. The function checks of both
 # levels and of the changed top and the layout chain run side by side, each
-# at a fixed thread count: four for each function run and six for the
-# layout chain.
+# at a fixed thread count: four for each function run and six for each
+# layout step.
 CI := build/ci
 CI_THREADS := 4
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
@@ -81,16 +81,29 @@ ci-eco-function:
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/pmu_top_eco.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/eco_function
 
+# Once the tile's views exist, its sign-off checks run beside the top's
+# flow, and once the top is routed, its checks run beside the change.
+.PHONY: ci-tile-layout ci-top-chain ci-top-layout ci-eco-layout
 ci-layout:
 	$(MAKE) -j1 unit fourstate-tile-rtl fourstate-top-rtl
 	$(MAKE) -j1 tile-eco tile-views tile-checks
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-tile-layout ci-top-chain
+
+ci-tile-layout:
 	signoff run signoff/pmu_tile.toml -j $(THREADS) --early $(TILE_DEFS)/3_place.def --out $(CI)/tile_early
 	signoff run signoff/pmu_tile.toml -j $(THREADS) --only $(SIGNOFF_LAYOUT) --out $(CI)/tile_layout
 	$(MAKE) -j1 equiv-tile-layout
+
+ci-top-chain:
 	$(MAKE) -j1 top-eco top-checks
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-top-layout ci-eco-layout
+
+ci-top-layout:
 	signoff run signoff/pmu_top.toml -j $(THREADS) --early $(TOP_BUILD)/pmu_top_placed.def --out $(CI)/top_early
 	signoff run signoff/pmu_top.toml -j $(THREADS) --only $(SIGNOFF_LAYOUT) --out $(CI)/top_layout
 	$(MAKE) -j1 equiv-top-layout fourstate-tile-layout fourstate-top-layout
+
+ci-eco-layout:
 	$(MAKE) -j1 eco-layout eco-check
 	signoff run signoff/pmu_top_eco.toml -j $(THREADS) --early $(ECO_FINAL)/pmu_top.def --out $(CI)/eco_early
 	signoff run signoff/pmu_top_eco.toml -j $(THREADS) --only $(SIGNOFF_LAYOUT),frozen --out $(CI)/eco_layout
