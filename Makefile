@@ -51,10 +51,10 @@ model:
 # on the placed layouts, the layout checks that the pending list may excuse,
 # and the equivalence of the last netlists. The function checks of both
 # levels and of the changed top and the layout chain run side by side, each
-# at a fixed thread count: four for each function run and six for each
+# at a fixed thread count: five for each function run and six for each
 # layout step.
 CI := build/ci
-CI_THREADS := 4
+CI_THREADS := 5
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
