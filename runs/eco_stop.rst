@@ -220,3 +220,12 @@ proof of ``make eco-equiv``, the four-state run, flat timing (func SS
 the top and the 8 of each tile (64,762 flip-flops), the floorplan check
 with ``--used-spares`` and ``--revision 0x03``, and SLVT (9.86%). The top
 of release 1.2 signs off in the same run with the same timing.
+
+The DRC deck ran on the default draw of the top's windows in the release
+run, and on two more draws (``signoff run signoff/pmu_top_eco.toml --only
+drc --seed 2`` and ``--seed 3``, each with its own ``--out``) on the same
+GDS (SHA-256 b554c0e2). Each draw read 220 windows, the three together 410
+of the 1,100, counted as distinct by the content of the clip with its dates
+zeroed, and no judged marker was found (557,744 to 562,308 markers of the
+rules that stock blocks break too). The run does not tell whether a window
+holds the change's corner.
