@@ -229,3 +229,12 @@ of the 1,100, counted as distinct by the content of the clip with its dates
 zeroed, and no judged marker was found (557,744 to 562,308 markers of the
 rules that stock blocks break too). The run does not tell whether a window
 holds the change's corner.
+
+CI builds the change and runs its function checks, its own checks, its
+early, layout and [frozen] sign-off checks, its equivalence and its
+four-state run beside those of both levels. Run ``ci-121``, ``bash
+.ci/run`` on a clean checkout with nothing else running, passed in 2,022 s,
+since the change's layout sign-off (613 s) followed the top's. With the
+tile's checks beside the top's flow and the top's beside the change (run
+``ci-121b``, 1,848 s) the function runs became the longest part, and with
+five threads each (run ``ci-121c``, commit 3b19549) CI passed in 1,425 s.

@@ -317,6 +317,46 @@ core. A record of each run that decided something follows the table.
      - 5,014 and 3,430
      - 30,859 and 24,985
      - 67.8% (tile)
+   * - ci-121
+     - a237d2b
+     - all three
+     - ``bash .ci/run`` on a clean checkout, nothing else running: passed
+       in 2,022 s, over the 30 minutes aimed at, the change's checks after
+       the top's
+     - tile +25.2, top +11.2
+     - 0
+     - tile +4.9, top +8.4
+     - 0
+     - 0
+     - 5,014 and 3,430
+     - 30,859 and 24,985
+     - 67.8% (tile)
+   * - ci-121b
+     - 59cae9e
+     - all three
+     - the same, with the tile's checks beside the top's flow and the top's
+       beside the change: passed in 1,848 s
+     - tile +25.2, top +11.2
+     - 0
+     - tile +4.9, top +8.4
+     - 0
+     - 0
+     - 5,014 and 3,430
+     - 30,859 and 24,985
+     - 67.8% (tile)
+   * - ci-121c
+     - 3b19549
+     - all three
+     - the same, with five threads for each function run: passed in
+       1,425 s
+     - tile +25.2, top +11.2
+     - 0
+     - tile +4.9, top +8.4
+     - 0
+     - 0
+     - 5,014 and 3,430
+     - 30,859 and 24,985
+     - 67.8% (tile)
 
 Records
 -------
