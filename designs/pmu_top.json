@@ -68,9 +68,9 @@
       "+test=full",
       "+test=config",
       "+test=registers",
-      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=fill",
-      "+test=fill_meet"
+      "+test=fill_meet",
+      "+test=writer +seed=3 +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,6 +22,7 @@ package pmu_ref_pkg;
   localparam int MAX_BURST_BEATS = 16;
   localparam int TILE_READ_WAITS = 6;
   localparam int RESPONSE_TO_WR_PTR = 3;
+  localparam int SETTINGS_HOLD = 4;
 
   // top registers
   localparam logic [15:0] REG_ID = 16'h000;
@@ -47,7 +48,7 @@ package pmu_ref_pkg;
 
   // block identifier and revision
   localparam logic [23:0] ID_BLOCK = 24'h504D55;
-  localparam logic [7:0] ID_REVISION = 8'h02;
+  localparam logic [7:0] ID_REVISION = 8'h04;
   localparam logic [31:0] ID_VALUE = {ID_BLOCK, ID_REVISION};
 
   localparam int CTRL_TRIG_EN = 0;
@@ -468,6 +469,134 @@ package pmu_ref_pkg;
       size_write_before[0] = size_write;
       level_before = level_now;
       return any_set ? 1 : (any_unknown ? 2 : 0);
+    endfunction
+  endclass
+
+  // CTRL, IRQ_STATUS.AXI_ERR, AXI_ERR_COUNT and the cycles in which the writer may decide a burst,
+  // stepped at every clk edge
+  class writer_model;
+    logic [2:0] ctrl;
+    bit axi_error;
+    logic [31:0] error_count;
+    int stop_edge [$];
+    int error_cycle [$];
+    int settings_cycle [$];
+    bit enable_held [8];
+    int restart_cycle;
+
+    int hits [string];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      ctrl = '0;
+      axi_error = 1'b0;
+      error_count = '0;
+      stop_edge.delete();
+      error_cycle.delete();
+      settings_cycle.delete();
+      enable_held = '{default: 1'b0};
+      restart_cycle = -1;
+    endfunction
+
+    function void hit(string name);
+      if (hits.exists(name))
+        hits[name]++;
+      else
+        hits[name] = 1;
+    endfunction
+
+    function int count(string name);
+      return hits.exists(name) ? hits[name] : 0;
+    endfunction
+
+    function bit stopping();
+      return stop_edge.size() != 0;
+    endfunction
+
+    // cycles from the latest error response to cycle c, or -1 beyond the window of interest
+    function int after_error(int c);
+      for (int i = error_cycle.size() - 1; i >= 0; i--)
+        if (c - error_cycle[i] >= 0 && c - error_cycle[i] <= 8)
+          return c - error_cycle[i];
+      return -1;
+    endfunction
+
+    // edge e ends cycle e-1, which may hold the data phase of a top register write and a write response
+    function void step(int e, bit write, logic [15:0] address, logic [31:0] data, bit response, logic [1:0] code);
+      bit stop = 1'b0;
+      bit clear = write && address == REG_IRQ_STATUS && data[IRQ_AXI_ERR];
+      int since = after_error(e - 1);
+
+      // a response other than OKAY in cycle b acts at edge b+3
+      while (stop_edge.size() != 0 && stop_edge[0] <= e) begin
+        stop = 1'b1;
+        if (error_count != '1)
+          error_count++;
+        void'(stop_edge.pop_front());
+      end
+
+      // cases where requests meet
+      if (write && address == REG_CTRL && since >= 1 && since <= 3)
+        hit($sformatf("CTRL write in cycle b+%0d", since));
+      if (clear && since >= 1 && since <= 3 && axi_error)
+        hit($sformatf("AXI_ERR clear in cycle b+%0d while set", since));
+      else if (clear && since >= 1 && since <= 3)
+        hit($sformatf("AXI_ERR clear in cycle b+%0d", since));
+      if (stop && !ctrl[CTRL_WRITER_EN] && !(write && address == REG_CTRL))
+        hit("error with the writer stopped");
+      if (stop && restart_cycle >= 0 && e - RESPONSE_TO_WR_PTR > restart_cycle &&
+          e - RESPONSE_TO_WR_PTR - restart_cycle <= 64)
+        hit("error overrules a restart");
+      if (stop && clear)
+        hit("AXI_ERR set and cleared at one edge");
+
+      // the write and then the stop, which wins over WRITER_EN alone
+      if (write && address == REG_CTRL) begin
+        if (data[CTRL_WRITER_EN] && !ctrl[CTRL_WRITER_EN] && error_cycle.size() != 0)
+          restart_cycle = e - 1;
+        ctrl = data[2:0];
+      end
+      if (stop)
+        ctrl[CTRL_WRITER_EN] = 1'b0;
+      axi_error = stop || (axi_error && !clear);
+
+      if (response && code != 2'b00) begin
+        stop_edge.push_back(e - 1 + RESPONSE_TO_WR_PTR);
+        error_cycle.push_back(e - 1);
+        if (error_cycle.size() > 8)
+          void'(error_cycle.pop_front());
+      end
+
+      // writes of the writer's settings hold off its decisions
+      if (write && (address == REG_CTRL || address == REG_BUF_BASE_LO || address == REG_BUF_BASE_HI ||
+                    address == REG_BUF_SIZE || address == REG_RD_PTR)) begin
+        settings_cycle.push_back(e - 1);
+        if (settings_cycle.size() > 8)
+          void'(settings_cycle.pop_front());
+      end
+      enable_held[e % 8] = ctrl[CTRL_WRITER_EN];
+    endfunction
+
+    // a decision in cycle c needs WRITER_EN in cycle c-1 and no settings write with its data phase in the
+    // four cycles before; called once cycle c has ended
+    function bit may_decide(int c);
+      if (!enable_held[(c - 1) % 8])
+        return 1'b0;
+      foreach (settings_cycle[i])
+        if (c - settings_cycle[i] >= 1 && c - settings_cycle[i] <= SETTINGS_HOLD)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void note_decision(int c);
+      int since = after_error(c);
+      if (since >= 1 && since <= 3) begin
+        hit("decision after an error");
+        hit($sformatf("decision in cycle b+%0d", since));
+      end
     endfunction
   endclass
 
