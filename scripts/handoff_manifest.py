@@ -11,12 +11,8 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
-TOPS = {
-    "1.2.1": ("the release 1.2.1 top (metal-only ECO)",
-              "top of release 1.2.1, the routed top of release 1.2 with the writer stop made in metal"),
-    "1.2": ("the release 1.2 top", "top of release 1.2, without the writer stop"),
-}
-BUILD_INPUTS = ("rtl", "constraints", "flow", "tools", "scripts", "model", "eco")
+RELEASE = "1.3"
+BUILD_INPUTS = ("rtl", "constraints", "flow", "tools", "scripts", "model")
 
 
 class HandoffError(Exception):
@@ -181,7 +177,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--top-release", required=True, choices=sorted(TOPS), help="release of the top handed off")
     parser.add_argument("--tile-files", nargs="+", required=True)
     parser.add_argument("--top-files", nargs="+", required=True)
     parser.add_argument("--tile-judged", nargs="+", required=True, help="the tile's DEF, GDS and synthesized netlist")
@@ -219,7 +214,7 @@ def main():
             return 1
 
         commit = commit_note()
-        top, release = TOPS[options.top_release]
+        top, release = f"the release {RELEASE} top", f"top of release {RELEASE}"
         used = ", ".join(os.path.basename(path) for path in options.tile_used)
         changed = write_level("pmu_tile", None, options.tile_files, os.path.join(options.out, "pmu_tile"),
                               options.run, commit,

@@ -1,98 +1,0 @@
-{
-  "top": "pmu_top",
-  "files": [
-    "build/pmu_top_eco/src/rtl/pmu_pkg.sv",
-    "build/pmu_top_eco/src/rtl/pmu_clock_gate.sv",
-    "build/pmu_top_eco/src/rtl/pmu_counter.sv",
-    "build/pmu_top_eco/src/rtl/pmu_tile_slice.sv",
-    "build/pmu_top_eco/src/rtl/pmu_group.sv",
-    "build/pmu_top_eco/src/rtl/pmu_tile_regs.sv",
-    "build/pmu_top_eco/src/rtl/pmu_tile_trigger.sv",
-    "build/pmu_top_eco/src/rtl/pmu_tile_ring.sv",
-    "build/pmu_top_eco/src/rtl/pmu_tile.sv",
-    "build/pmu_top_eco/src/rtl/pmu_sync.sv",
-    "build/pmu_top_eco/src/rtl/pmu_record_ram.sv",
-    "build/pmu_top_eco/src/rtl/pmu_record_fifo.sv",
-    "build/pmu_top_eco/src/rtl/pmu_timebase.sv",
-    "build/pmu_top_eco/src/rtl/pmu_trigger.sv",
-    "build/pmu_top_eco/src/rtl/pmu_ring_rx.sv",
-    "build/pmu_top_eco/src/rtl/pmu_packer.sv",
-    "build/pmu_top_eco/src/rtl/pmu_axi_writer.sv",
-    "build/pmu_top_eco/src/rtl/pmu_cfg_stage.sv",
-    "build/pmu_top_eco/src/rtl/pmu_revision.sv",
-    "build/pmu_top_eco/src/rtl/pmu_ahb_slave.sv",
-    "build/pmu_top_eco/src/rtl/pmu_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.66667,
-      "target_ns": 0.66667
-    },
-    {
-      "port": "tref_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "tref_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "pmu_top_tb",
-    "files": [
-      "build/pmu_top_eco/src/model/pmu_ref_pkg.sv",
-      "build/pmu_top_eco/src/tb/pmu_stim_pkg.sv",
-      "build/pmu_top_eco/src/tb/pmu_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=reset_clk",
-      "+test=reset_tref",
-      "+test=reset_both",
-      "+test=skip",
-      "+test=axi",
-      "+test=full",
-      "+test=config",
-      "+test=registers",
-      "+test=fill",
-      "+test=fill_meet",
-      "+test=writer +seed=3 +verilator+rand+reset+2 +verilator+seed+11"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/pmu_top_eco/src/model/pmu_ref_pkg.sv",
-  "macros": [
-    "fakeregfile_128x64",
-    "pmu_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/pmu_top/config.mk",
-    "sdc": [
-      "constraints/pmu_top.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_drain_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
