@@ -14,6 +14,7 @@ include tools/tile.mk
 -include tools/top.mk
 -include tools/verify.mk
 -include tools/hier.mk
+-include tools/power.mk
 
 .PHONY: help synth floorplan place figures model ci signoff handoff reports
 help:
@@ -27,6 +28,7 @@ help:
 	@echo "make signoff                       every level from the RTL to GDS, sign-off and the own checks"
 	@echo "make handoff RUN=NAME              signed-off files and views of both levels"
 	@echo "make reports RUN=NAME COMMIT=SHA   IR and timing reports from the whole sign-off runs"
+	@echo "make power-baseline                power of each level by kind, and the shadow gate activity"
 
 synth: tile-synth
 floorplan: tile-floorplan

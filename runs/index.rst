@@ -377,3 +377,4 @@ Records
    eco_fill
    release_12
    eco_stop
+   power_baseline
