@@ -134,6 +134,33 @@ proc eco_relocate {} {
     return [llength $moved]
 }
 
+# A hold miss that repair_timing leaves, on a register whose setup slack
+# can pay for it, gets buffers ahead of its data pin, one at a time. The
+# repair had left AHB data bits 40 ps behind the mean clock arrival that
+# their budget counts from.
+proc eco_hold_buffers {} {
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set added 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        for {set count 0} {$count < 4} {incr count} {
+            set hold [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold >= $margin || $setup < $::env(SETUP_SLACK_MARGIN) + 30} {
+                break
+            }
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_pin -net_name hold_pin
+            incr added
+        }
+        puts [format "eco: %s hold %.1f ps, setup %.1f ps after %d buffers" $name \
+            [get_property $pin slack_min] [get_property $pin slack_max] $count]
+    }
+    if {$added > 0} {
+        estimate_parasitics -placement
+    }
+}
+
 proc eco_repair {misses} {
     remove_fillers
     global_route -start_incremental
@@ -152,6 +179,7 @@ proc eco_repair {misses} {
     # top's bus inputs they would take below it
     if {[worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+        eco_hold_buffers
     }
     if {[worst_slack -max] < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
