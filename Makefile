@@ -68,10 +68,12 @@ ci-tile-function:
 ci-top-function:
 	signoff run signoff/pmu_top.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
 
-# the own checks and the metal-change scripts on their good and bad cases
+# the own checks, the metal-change scripts and the power breakdown on their
+# good and bad cases
 ci-selftest:
 	scripts/selftest_eco.sh
 	scripts/selftest_checks.sh
+	scripts/selftest_power.sh $(abspath $(CI))/power_selftest
 
 # once the tile's views exist, its sign-off checks run beside the top's flow
 .PHONY: ci-tile-layout ci-top-chain ci-top-layout
