@@ -134,30 +134,64 @@ proc eco_relocate {} {
     return [llength $moved]
 }
 
-# A hold miss that repair_timing leaves, on a register whose setup slack
-# can pay for it, gets buffers ahead of its data pin, one at a time. The
-# repair had left AHB data bits 40 ps behind the mean clock arrival that
-# their budget counts from.
-proc eco_hold_buffers {} {
-    set margin $::env(HOLD_SLACK_MARGIN)
-    set added 0
-    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
-        set pin [get_property $path endpoint]
-        set name [get_full_name $pin]
-        for {set count 0} {$count < 4} {incr count} {
-            set hold [get_property $pin slack_min]
-            set setup [get_property $pin slack_max]
-            if {$hold >= $margin || $setup < $::env(SETUP_SLACK_MARGIN) + 30} {
+# A hold miss that repair_timing leaves is mended at its register, which
+# takes buffers ahead of its data pin while its setup slack can pay for
+# one. Where it can't, the slowest cell of its setup path takes a faster
+# threshold voltage first, which on these paths gains 8 to 9 ps of setup at
+# SS for each ps of hold lost at FF. The repair had left AHB write data
+# registers 40 ps behind the mean clock arrival that their port budget
+# counts from, and flat timing reads them up to 5 ps worse than this
+# session.
+proc eco_faster_cell {end} {
+    set path [lindex [find_timing_paths -path_delay max -to $end -group_path_count 1] 0]
+    set best ""
+    set best_delay 0
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && ![llength [get_ports -quiet [get_full_name $pin]]]
+                && $previous ne ""} {
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            set twin ""
+            if {[regsub {_R$} $master _L twin] == 0} {
+                regsub {_L$} $master _SL twin
+            }
+            if {$twin ne $master && $twin ne "" && ![string match hold_pin* [get_full_name $inst]]
+                    && [llength [get_lib_cells -quiet */$twin]] && $arrival - $previous > $best_delay} {
+                set best [list $inst $twin]
+                set best_delay [expr {$arrival - $previous}]
+            }
+        }
+        set previous $arrival
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    replace_cell [lindex $best 0] [lindex [get_lib_cells */[lindex $best 1]] 0]
+    return 1
+}
+
+proc eco_hold_paths {} {
+    set aim $::env(HOLD_SLACK_MARGIN)
+    set buffer_cost 27
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $aim] {
+        set end [get_property $path endpoint]
+        set buffers 0
+        set faster 0
+        for {set step 0} {$step < 8 && [get_property $end slack_min] < $aim} {incr step} {
+            if {[get_property $end slack_max] >= $::env(SETUP_SLACK_MARGIN) + $buffer_cost} {
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $end -buffer_name hold_pin -net_name hold_pin
+                incr buffers
+            } elseif {[eco_faster_cell $end]} {
+                incr faster
+            } else {
                 break
             }
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_pin -net_name hold_pin
-            incr added
         }
-        puts [format "eco: %s hold %.1f ps, setup %.1f ps after %d buffers" $name \
-            [get_property $pin slack_min] [get_property $pin slack_max] $count]
-    }
-    if {$added > 0} {
-        estimate_parasitics -placement
+        puts [format "eco: %s hold %.1f ps, setup %.1f ps after %d buffers and %d faster cells" \
+            [get_full_name $end] [get_property $end slack_min] [get_property $end slack_max] $buffers $faster]
     }
 }
 
@@ -179,7 +213,7 @@ proc eco_repair {misses} {
     # top's bus inputs they would take below it
     if {[worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-        eco_hold_buffers
+        eco_hold_paths
     }
     if {[worst_slack -max] < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
