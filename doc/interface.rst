@@ -565,9 +565,9 @@ changes the buffer.
    * - 0x000
      - ID
      - RO
-     - 0x504D5503
-     - bits 31:8 block identifier 0x504D55, bits 7:0 revision (0x03 in
-       release 1.2.1, 0x02 in release 1.2)
+     - 0x504D5504
+     - bits 31:8 block identifier 0x504D55, bits 7:0 revision (0x04 in
+       release 1.3, 0x03 in release 1.2.1, 0x02 in release 1.2)
    * - 0x004
      - CTRL
      - RW

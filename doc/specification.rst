@@ -546,41 +546,21 @@ having one such gate, and the floorplan check holds both cells within
 10 um of it. A change of metal alone can then move any bit's net to its
 other tie cell and give any revision from 0x00 to 0xFF.
 
-Writer stop in metal (release 1.2.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Writer stop
+~~~~~~~~~~~
 
-Release 1.2.1 clears CTRL.WRITER_EN on a write response other than OKAY
-(Interface, Write errors) and reads revision 0x03. It is made in metal on
-the routed top of release 1.2, by ``flow/pmu_top/eco_stop_edit.tcl`` and
-``eco_stop_route.tcl``, and the tile does not change. The RTL of the change
-is ``eco/writer_stop_rtl.patch``: the register's next state becomes its old
-next state AND NOT ``error_q`` of the writer.
+A write response other than OKAY clears CTRL.WRITER_EN at the edge that
+sets IRQ_STATUS.AXI_ERR, also against a CTRL write in the same cycle
+(Interface, Write errors). The clear is the last assignment to the
+register's bit in ``pmu_ahb_slave``, taken from the writer's error flag.
 
-The layout's flip-flops hold the RTL value and give its complement on QN.
-The QN of ``error_q`` and its buffered copies to the AHB slave therefore
-carry NOT ``error_q``, and the copy that ends beside the CTRL register is
-tapped. A spare NAND2 takes that copy and the register's old data, and a
-spare inverter drives the register's data input from it. Both are the
-nearest free spares of their kind to the register, in cluster 44, 7.6 and
-9.3 um from it. Revision bit 0 moves from its ``TIELOx1`` to its
-``TIEHIx1``.
-
-The written data reaches the register from ``ahb_hwdata[2]`` with 41.0 ps
-of setup slack at SS in release 1.2, and the two gates and their wires add
-about 40 ps. Two buffers on that path serve no purpose once the gates are
-in it. The hold buffer at the register's data input gave the path 11.8 ps
-at FF, which the gates now give, so its output is left open. The gate
-before it now takes the written data ahead of a repair buffer, whose other
-loads keep it. In run ``eco-stop`` the register's data input then has
-25.0 ps of setup slack at SS and 25.2 ps of hold slack at FF.
-
-The changed nets are routed on M2 and M3 alone, with the router's pin
-access on V1, in a session that holds every other net of the top as fixed
-wiring. A net that only gains a pin keeps its wires. Where they reach above
-M3, the new pin is routed to a pin laid on one of the net's own M2 or M3
-segments, and that route becomes a branch of the net. A net that only
-loses pins keeps its wires less those that reached the lost pins. The
-masks above M3, and M1, do not change.
+Release 1.2.1 made this change in metal on the routed top of release 1.2,
+with a spare NAND2 and a spare inverter of cluster 44, 7.6 and 9.3 um from
+the register, and revision bit 0 moved to its tie-high cell (run
+``eco-stop``). The two gates took 40 ps from a path that had 41 ps of
+setup slack at SS, so the path closed only after a repair buffer and a
+hold buffer left it. From release 1.3 the stop is in the RTL, the top is
+laid out anew with its spares placed afresh, and ID reads revision 0x04.
 
 Metal and power
 ~~~~~~~~~~~~~~~
