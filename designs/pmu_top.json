@@ -70,7 +70,7 @@
       "+test=registers",
       "+test=fill",
       "+test=fill_meet",
-      "+test=writer +seed=3 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_both+writer +seed=3 +reset_cycles=8 +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -340,8 +340,9 @@ through before its metal change. A bench run is written as
        WR_PTR at 0, where the manual said that it advances past the burst.
      - low
      - The manual names the exception. The RTL stays as it is.
-     - not covered by a bench run
-     - not checked
+     - the top's run ``reset_both+writer``, case ``writer_stale``, from
+       release 1.3
+     - passes in run ``bench-13``: the RTL matches the manual
    * - R32
      - The new rule pointed to Resets for the ban on ``rst_n`` with bursts
        outstanding, which stood only in the fill-level table, and that table

@@ -175,9 +175,9 @@ package pmu_ref_pkg;
 
   // records that a burst at offset may hold: the free space before the read
   // pointer, the rest of its 512-byte block and the burst limit
-  function automatic int burst_limit(int offset, int read_offset, int size);
-    int free = ((read_offset - offset - RECORD_BYTES + 2 * size) % size) / RECORD_BYTES;
-    int block = (BUFFER_ALIGN - offset % BUFFER_ALIGN) / RECORD_BYTES;
+  function automatic int burst_limit(longint offset, longint read_offset, longint size);
+    int free = int'(((read_offset - offset - RECORD_BYTES + 2 * size) % size) / RECORD_BYTES);
+    int block = int'((BUFFER_ALIGN - offset % BUFFER_ALIGN) / RECORD_BYTES);
     int limit = (free < block) ? free : block;
     return (limit < MAX_BURST_BEATS) ? limit : MAX_BURST_BEATS;
   endfunction

@@ -378,3 +378,4 @@ Records
    release_12
    eco_stop
    power_baseline
+   bench_13

@@ -316,10 +316,10 @@ module pmu_top_tb;
   int axi_error_edges [$];
   int axi_error_count;
   logic [39:0] buffer_base;
-  int buffer_size;
-  int rd_ptr;
-  int issue_ptr;
-  int acked_ptr;
+  longint buffer_size;
+  longint rd_ptr;
+  longint issue_ptr;
+  longint acked_ptr;
 
   // fill level model, its inputs at this edge and the values it gives each cycle
   fill_model fill_reference;
@@ -360,6 +360,7 @@ module pmu_top_tb;
   int error_data_start;
   logic [1:0] response_codes [$];
   int reset_after_response;
+  int stale_errors;
   bit release_after_meet;
   int meet_lead;
   int lead_response_edge;
@@ -416,7 +417,7 @@ module pmu_top_tb;
   bit aw_previous;
   logic [47:0] aw_last;
   int short_bursts [$];
-  int rd_ptr_before;
+  longint rd_ptr_before;
   int rd_ptr_changed;
   logic [63:0] aw_held;
   bit w_waiting;
@@ -442,7 +443,11 @@ module pmu_top_tb;
     tref_epoch = 0;
     tref_rst_n = 1'b0;
     tref_note(0);
-    reset_hold = 10;
+    // rst_n is sampled low at reset_hold + 1 edges from power-up
+    if ($value$plusargs("reset_cycles=%d", reset_hold))
+      reset_hold -= 1;
+    else
+      reset_hold = 10;
     low_edge = -100;
     first_low_edge = -100;
     release_edge = NEVER;
@@ -512,6 +517,7 @@ module pmu_top_tb;
     tref_resets_with_fill = 0;
     responses_held = 0;
     reset_after_response = 0;
+    stale_errors = 0;
     release_after_meet = 1'b0;
     meet_lead = 0;
   endtask
@@ -923,7 +929,7 @@ module pmu_top_tb;
       REG_BUF_BASE_LO: buffer_base[31:9] = data[31:9];
       REG_BUF_BASE_HI: buffer_base[39:32] = data[7:0];
       REG_BUF_SIZE: begin
-        buffer_size = int'(data) & ~511;
+        buffer_size = longint'(data & ~32'h1FF);
         rd_ptr_before = rd_ptr;
         rd_ptr_changed = complete;
         rd_ptr = 0;
@@ -932,7 +938,7 @@ module pmu_top_tb;
       REG_RD_PTR: begin
         rd_ptr_before = rd_ptr;
         rd_ptr_changed = complete;
-        rd_ptr = int'(data) & ~31;
+        rd_ptr = longint'(data & ~32'h1F);
       end
       default: ;
     endcase
@@ -1069,7 +1075,7 @@ module pmu_top_tb;
     if (writer_stalled() && records_outstanding() > FIFO_RECORDS + RECORD_SLACK)
       full = 1;
     if (buffer_size != 0 && outstanding == 0 && complete - last_aw_cycle > 4) begin
-      int free = (rd_ptr - issue_ptr - RECORD_BYTES + buffer_size) % buffer_size;
+      longint free = (rd_ptr - issue_ptr - RECORD_BYTES + buffer_size) % buffer_size;
       if (free >= 2 * RECORD_BYTES)
         buffer_full = 0;
       else if (writer_stalled() && records_outstanding() > 0)
@@ -1202,7 +1208,7 @@ module pmu_top_tb;
     fill_seen[cycle % 1024] = fill_reference.fill;
     level_seen[cycle % 1024] = fill_reference.level;
     write_offset_seen[cycle % 1024] = fill_reference.write_offset;
-    acked_ptr = int'(fill_reference.write_offset);
+    acked_ptr = longint'(fill_reference.write_offset);
   endtask
 
   // axi slave memory
@@ -1246,6 +1252,8 @@ module pmu_top_tb;
       if (response_code_now != 2'b00) begin
         axi_error_edges.push_back(cycle);
         axi_error_count++;
+        if (fill_reference.size_write_cycle >= edge_rise - 1)
+          stale_errors++;
       end
       outstanding--;
       response_active = 1'b0;
@@ -1295,7 +1303,7 @@ module pmu_top_tb;
     if (buffer_size == 0)
       fail("burst with BUF_SIZE 0");
     else begin
-      int free = (rd_ptr - issue_ptr - RECORD_BYTES + 2 * buffer_size) % buffer_size;
+      longint free = (rd_ptr - issue_ptr - RECORD_BYTES + 2 * buffer_size) % buffer_size;
       if (axi_awaddr !== expected)
         fail($sformatf("burst at %h, expected %h", axi_awaddr, expected));
       if ((int'(axi_awaddr) % BUFFER_ALIGN) + bytes > BUFFER_ALIGN)
@@ -2464,6 +2472,62 @@ module pmu_top_tb;
     ahb_wait(ahb_next_tag - 1);
   endtask
 
+  // RD_PTR sets the unread amount, then a level is written, each with FILL cleared and the level at 0 before
+  task automatic fill_against(logic [31:0] unread, logic [31:0] level, bit reached);
+    longint size = longint'(fill_reference.size);
+    reg_write(REG_FILL_LEVEL, 32'h0);
+    reg_write(REG_RD_PTR, 32'((longint'(fill_reference.write_offset) + size - longint'(unread)) % size));
+    reg_write(REG_IRQ_STATUS, 32'h8);
+    reg_write(REG_FILL_LEVEL, level);
+    wait_cycles(4);
+    reg_check(REG_IRQ_STATUS);
+    if (fill_reference.fill != reached)
+      fail($sformatf("bench: level %h with %h bytes unread leaves FILL %b", level, unread, fill_reference.fill));
+  endtask
+
+  // The compare is split at bit 18, and buffers of a few KiB leave the unread amount's upper half at 0. A buffer
+  // of 4 GiB less 512 bytes lets every bit of both halves be set with the pointers inside it.
+  task automatic fill_split();
+    int target;
+    wait_quiet();
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_BUF_SIZE, 32'hFFFFFE00);
+    reg_write(REG_CTRL, 32'h5);
+
+    // each bit of the upper half alone against the amount one record below, in both directions
+    for (int k = 18; k < 32; k++) begin
+      fill_against(32'd1 << k, (32'd1 << k) - 32, 1'b1);
+      fill_against((32'd1 << k) - 32, 32'd1 << k, 1'b0);
+    end
+
+    // upper halves equal and not 0, with the lower half above, equal and below
+    fill_against(32'h00040020, 32'h00040020, 1'b1);
+    fill_against(32'h00040020, 32'h00040040, 1'b0);
+    fill_against(32'h2AA80040, 32'h2AA80020, 1'b1);
+    fill_against(32'h2AA80020, 32'h2AA80040, 1'b0);
+    fill_against(32'hFFFFFDE0, 32'hFFFC0000, 1'b1);
+    fill_against(32'hFFFDFFE0, 32'hFFFC0000, 1'b1);
+    fill_against(32'hFFFBFFE0, 32'hFFFC0000, 1'b0);
+    fill_against(32'hFFFFFDE0, 32'hFFFFFDE0, 1'b1);
+    fill_against(32'hFFFFFDE0, 32'hFFFFFE00, 1'b0);
+
+    // WR_PTR carries the unread amount across bit 18 and bit 24 while a snapshot is written
+    for (int n = 0; n < 2; n++) begin
+      logic [31:0] boundary = (n == 0) ? 32'h00040000 : 32'h01000000;
+      fill_against(boundary - 32'h400, (n == 0) ? boundary - 32 : boundary + 32, 1'b0);
+      target = snapshots_checked + 1;
+      trigger_pin();
+      wait_snapshots(target);
+      wait_quiet();
+      wait_cycles(10);
+      reg_check(REG_WR_PTR);
+      reg_check(REG_IRQ_STATUS);
+      if (!fill_reference.fill)
+        fail($sformatf("bench: %h bytes unread did not reach the level", fill_reference.unread()));
+    end
+    reg_write(REG_FILL_LEVEL, 32'h0);
+  endtask
+
   task automatic run_fill();
     int target;
     logic [31:0] split_levels [$];
@@ -2612,6 +2676,9 @@ module pmu_top_tb;
     reg_check(REG_IRQ_STATUS);
     if (resets_with_fill == 0 || tref_resets_with_fill == 0)
       fail("no reset was applied with FILL set and enabled");
+
+    // the upper half of the compare with unread amounts inside the buffer
+    fill_split();
     require_hits('{"reached by WR_PTR", "reached by RD_PTR", "reached by FILL_LEVEL", "clear at or above the level",
                    "clear after an RD_PTR write", "clear after an RD_PTR write, set again",
                    "clear meets a rise by FILL_LEVEL", "level 0 with unread records",
@@ -3249,22 +3316,114 @@ module pmu_top_tb;
       fail("the writer was never restarted");
   endtask
 
-  // a writer case, alone or in the sequence
+  // An error response to one of two bursts that a BUF_SIZE write made stale (review row R31). Reads of WR_PTR,
+  // CTRL, IRQ_STATUS and AXI_ERR_COUNT follow it every other cycle, in an order that turns with the case.
+  task automatic stale_error(int position, int turn);
+    logic [15:0] registers [4] = '{REG_WR_PTR, REG_CTRL, REG_IRQ_STATUS, REG_AXI_ERR_COUNT};
+    logic [31:0] write_offset;
+    int target = snapshots_checked + 1;
+    int errors_before;
+    room_for(2);
+    responses_held = MAX_BURSTS;
+    trigger_pin();
+    wait_outstanding(2);
+
+    // both pointers cleared with two bursts out, then two more decided from offset 0
+    reg_write(REG_BUF_SIZE, 32'd8192);
+    reg_write(REG_IRQ_STATUS, 32'h8);
+    wait_outstanding(MAX_BURSTS);
+    for (int i = 0; i < position; i++)
+      answer(2'b00, 1);
+    for (int j = 0; j < 5; j++)
+      meet_reads(registers[(j + turn) % 4], 1);
+    errors_before = stale_errors;
+    answer(2'b10, turn % 2);
+    if (stale_errors != errors_before + 1)
+      fail("bench: the error response did not go to a stale burst");
+    reg_check(REG_WR_PTR);
+    reg_check(REG_IRQ_STATUS);
+    responses_held = 0;
+    wait_answered();
+    check_stopped(write_offset);
+    reg_check(REG_IRQ_STATUS);
+    restart_checked(write_offset);
+    drain_all(target);
+  endtask
+
+  task automatic run_writer_stale();
+    logic [31:0] write_offset;
+    int target;
+    restart_after_error = 1'b0;
+    software_reads = 1'b0;
+    consume_every = 20;
+    start(8192);
+    source.set_profile(0, TILES * LANES, 12, 2'd0);
+    reg_write(REG_IRQ_ENABLE, 32'h8);
+    reg_write(REG_FILL_LEVEL, 32'd32);
+    snapshot_round(20);
+    drain_all(1);
+
+    // error on the first or the second stale burst
+    for (int k = 0; k < 4; k++)
+      stale_error(k / 2, k);
+
+    // a BUF_SIZE write whose data phase ends at the edge of the stop
+    target = snapshots_checked + 1;
+    room_for(2);
+    responses_held = MAX_BURSTS;
+    trigger_pin();
+    wait_outstanding(2);
+    meet_push(REG_BUF_SIZE, 32'd8192);
+    meet_reads(REG_WR_PTR, 2);
+    meet_reads(REG_CTRL, 1);
+    meet_reads(REG_AXI_ERR_COUNT, 1);
+    answer(2'b10, 1);
+    if (fill_reference.size_write_cycle != meet_response_cycle + 2)
+      fail($sformatf("bench: BUF_SIZE written in cycle %0d, error response in cycle %0d",
+                     fill_reference.size_write_cycle, meet_response_cycle));
+    reg_check(REG_IRQ_STATUS);
+    responses_held = 0;
+    wait_answered();
+    check_stopped(write_offset);
+    restart_checked(write_offset);
+    drain_all(target);
+    reg_check(REG_AXI_ERR_COUNT);
+    check_counts();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "reset_clk": run_reset_clk();
+      "reset_tref": run_reset_tref();
+      "reset_both": run_reset_both();
+      "skip": run_skip();
+      "axi": run_axi();
+      "full": run_full();
+      "config": run_config();
+      "registers": run_registers();
+      "fill": run_fill();
+      "fill_meet": run_fill_meet();
+      "writer_errors": run_writer_errors();
+      "writer_meet": run_writer_meet();
+      "writer_drain": run_writer_drain();
+      "writer_restart": run_writer_restart();
+      "writer_resets": run_writer_resets();
+      "writer_stale": run_writer_stale();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // one case of a chained run
   task automatic run_case(string name);
     int first_cycle = cycle;
     int first_errors = errors;
     int first_reads = ahb_reads_checked;
     int first_bursts = bursts_total;
     $display("case %s starts at cycle %0d", name, cycle);
-    case (name)
-      "writer_errors": run_writer_errors();
-      "writer_meet": run_writer_meet();
-      "writer_drain": run_writer_drain();
-      "writer_restart": run_writer_restart();
-      default: run_writer_resets();
-    endcase
+    run_test(name);
     wait_cycles(10);
-    if (snapshots_checked == 0)
+    if (snapshots_checked == 0 && name != "registers")
       fail({"no snapshot checked in ", name});
     $display("case %s ends at cycle %0d: %0d snapshots, %0d records, %0d register reads, %0d bursts, %0d cycles, %s",
              name, cycle, snapshots_checked, records_written, ahb_reads_checked - first_reads,
@@ -3308,35 +3467,38 @@ module pmu_top_tb;
       @(negedge clk);
   endtask
 
-  task automatic run_writer();
-    string names [$] = '{"writer_errors", "writer_meet", "writer_drain", "writer_restart", "writer_resets"};
-    foreach (names[i]) begin
-      if (i > 0)
-        fresh_start();
-      run_case(names[i]);
+  // tests joined by "+" run one after another, and writer stands for all of its cases
+  function automatic void chained_tests(string text, ref string names [$]);
+    string writer_cases [$] = '{"writer_errors", "writer_meet", "writer_drain", "writer_restart", "writer_resets",
+                                "writer_stale"};
+    int first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == "+") begin
+        string name = text.substr(first, i - 1);
+        if (name == "writer")
+          names = {names, writer_cases};
+        else
+          names.push_back(name);
+        first = i + 1;
+      end
     end
-  endtask
+  endfunction
 
   initial begin
+    string names [$];
     @(negedge clk);
     while (in_reset)
       @(negedge clk);
-    case (test_name)
-      "workload": run_workload();
-      "reset_clk": run_reset_clk();
-      "reset_tref": run_reset_tref();
-      "reset_both": run_reset_both();
-      "skip": run_skip();
-      "axi": run_axi();
-      "full": run_full();
-      "config": run_config();
-      "registers": run_registers();
-      "fill": run_fill();
-      "fill_meet": run_fill_meet();
-      "writer": run_writer();
-      "writer_errors", "writer_meet", "writer_drain", "writer_restart", "writer_resets": run_case(test_name);
-      default: fail({"unknown test ", test_name});
-    endcase
+    chained_tests(test_name, names);
+    if (names.size() == 1) begin
+      run_test(names[0]);
+    end else begin
+      foreach (names[i]) begin
+        if (i > 0)
+          fresh_start();
+        run_case(names[i]);
+      end
+    end
     wait_cycles(10);
     $display("%0d snapshots, %0d records, %0d register reads, %0d bursts, %0d cycles", snapshots_checked,
              records_written, ahb_reads_checked, bursts_total, cycle);
