@@ -379,3 +379,4 @@ Records
    eco_stop
    power_baseline
    bench_13
+   release_13
