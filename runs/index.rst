@@ -357,6 +357,68 @@ core. A record of each run that decided something follows the table.
      - 5,014 and 3,430
      - 30,859 and 24,985
      - 67.8% (tile)
+   * - top-13a
+     - a68c945
+     - pmu_top
+     - top from the merged RTL of release 1.3 to its routed ECO, sign-off
+       slack only
+     - +12.8
+     - 0
+     - -9.1 (five AHB data bit 0 registers)
+     - 0
+     - 0
+     - not measured
+     - not measured
+     - not measured
+   * - top-13b
+     - d662595
+     - pmu_top
+     - ECO with buffers ahead of failing registers' data pins
+     - +10.0
+     - 0
+     - +5.1 (flat -4.1)
+     - 0
+     - 0
+     - not measured
+     - not measured
+     - not measured
+   * - top-13d
+     - d662595, with RVT swaps along the hold path, uncommitted
+     - pmu_top
+     - ECO that slows the hold path before buffering
+     - +12.8
+     - 0
+     - +2.3 (flat -6.9)
+     - 0
+     - 0
+     - not measured
+     - not measured
+     - not measured
+   * - top-13e
+     - b4b9378
+     - pmu_top
+     - ECO with faster cells on the setup path where no buffer can be
+       paid; sign-off without the function checks, three DRC draws
+     - +12.8
+     - 0
+     - +5.8 (flat +3.2)
+     - 0
+     - 0
+     - 3,600
+     - 26,783
+     - not measured
+   * - bench-13
+     - 3963068, the bench uncommitted (then 1672670)
+     - pmu_top
+     - design, bench, coverage and mutants of the release 1.3 bench
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 Records
 -------

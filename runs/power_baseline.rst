@@ -1,10 +1,11 @@
 Power baseline of release 1.3
 =============================
 
-Release 1.3 recovers power and is measured against this baseline. The tile
-of release 1.3 is that of release 1.2, so its baseline is the tile's
-sign-off run in ``build/signoff/pmu_tile``. The top's rows stay open until
-the release 1.3 top signs off. Every power figure here is the sign-off's own,
+This is the power of both levels of release 1.3 at the peak workload,
+against which the next release, which recovers power, is measured. The
+tile of release 1.3 is that of release 1.2, so its baseline is the tile's
+sign-off run in ``build/signoff/pmu_tile``, and the top's is its record
+run ``record-13``. Every power figure here is the sign-off's own,
 from its power step at SS with extracted parasitics and the activity of the
 peak workload. ``scripts/power_breakdown.py`` only sorts its rows. The
 shadow activity comes from a simulation of the same workload on the RTL,
@@ -409,6 +410,13 @@ The total equals the sign-off's ``power_mw`` of 181.590 mW. The tiles take
 Top of release 1.3
 ------------------
 
+Run power-top-13 sorts the top's sign-off run ``record-13``
+(``signoff run --record`` on the layout of run ``top-13e``, SIGNOFF PASS,
+``power_mw`` 181.633, DEF ``89aa12a84fbb``, commit f712f37 with the
+record uncommitted), with the tile report of power-tile-13 that the run
+read (``ceafb019f6f2``). The top holds 3,698 registers, 22,674 logic
+cells, 411 clock tree cells and 12 macros. In mW at the peak workload:
+
 .. list-table::
    :header-rows: 1
 
@@ -419,53 +427,57 @@ Top of release 1.3
      - Added by the sign-off
      - Total
    * - registers
-     - not yet run
-     - not yet run
-     - not yet run
+     - 5.471
+     - 0.014
+     - 0.091
      -
-     - not yet run
+     - 5.577
    * - combinational logic
-     - not yet run
-     - not yet run
-     - not yet run
+     - 0.281
+     - 0.298
+     - 0.371
      -
-     - not yet run
+     - 0.949
    * - clock tree buffers and inverters
-     - not yet run
-     - not yet run
-     - not yet run
+     - 1.254
+     - 2.002
+     - 0.006
      -
-     - not yet run
+     - 3.262
    * - clock gates
-     - not yet run
-     - not yet run
-     - not yet run
+     - 0.000
+     - 0.000
+     - 0.000
      -
-     - not yet run
+     - 0.000
    * - SRAMs, ``fakeregfile_128x64``
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 32.296
+     - 0.004
+     - 0.516
+     - 12.000
+     - 44.815
    * - tiles, ``pmu_tile``
-     - not yet run
-     - not yet run
-     - not yet run
+     - 95.920
+     - 29.708
+     - 1.402
      -
-     - not yet run
+     - 127.030
    * - fill, decap and tap
-     - not yet run
-     - not yet run
-     - not yet run
+     - 0.000
+     - 0.000
+     - 0.000
      -
-     - not yet run
+     - 0.000
    * - total
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 135.222
+     - 32.025
+     - 2.386
+     - 12.000
+     - 181.633
+
+Against release 1.2 the top's own cells take 0.04 mW more (9.79 against
+9.75 mW), with the ECO's hold buffers and faster cells of release 1.3
+among them, and the total is 181.633 against 181.590 mW.
 
 Running it
 ----------
@@ -506,5 +518,4 @@ Not measured
 Glitch power is not in the sign-off's figures. The shadow counts come from
 the RTL and not from the final netlist, so they show the gate's enable and
 the chain, not the netlist's toggles. Power at one trigger in 512 cycles,
-and the top's registers by group, were not measured. The release 1.3 top
-has not been run.
+and the top's registers by group, were not measured.
