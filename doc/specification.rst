@@ -390,8 +390,8 @@ because a stack at the north corner gave the worst IR drop. The die's
 width is then rounded down until the tile array's west edge meets the M5
 and M7 straps at the phase of release 1.0, since another phase left
 spacing faults where the straps end at a tile's edge. In run
-``release-12`` the die is 543.78 x 197.64 um, the column 37.04 um wide and
-50.9% full, and every channel 10.8 um wide.
+``release-13`` the die is 543.78 x 197.64 um, the column 37.06 um wide and
+50.4% full, and every channel 10.8 um wide.
 
 Each channel, between tiles and between a row and its die edge, is at
 most 12 um wide. The channels carry the ring hops, the trigger and
@@ -478,9 +478,9 @@ the strips, get reach clusters. The AHB slave and the AXI writer, which
 the changes that software asks for reach first, get two more full
 clusters each, at the middle of their registers. The top takes at least
 18 clusters, 1% of its own cells, and in practice as many as coverage
-needs. In run ``release-12`` these are 20 full and 34 reach clusters (484
+needs. In run ``release-13`` these are 22 full and 35 reach clusters (518
 cells, 1.9% of the top's placed cells), and no register is more than
-20.8 um from a spare.
+20.5 um from a spare.
 
 The clusters are placed by ``flow/common/spares.tcl`` after global
 placement and scan stitching, before the placement's repair and
