@@ -11,24 +11,20 @@ registers and their behaviour are defined in the interface manual
 (Specification). Timing figures of the last runs are collected in the
 timing report (Timing report).
 
-Release 1.2 carries the fill-level interrupt of release 1.1 (Interface,
-Fill level) in its RTL, a revision field in ID that reads 0x02, and spare
-cells at both levels, so that a later change can be made in metal alone
-(Spare cells below). Both levels were laid out again. The die, the pins,
-the bumps and the tile's outline and pins are those of release 1.1, and
-the tile's views carry the same arcs and budgets.
-
-Release 1.2.1 stops the writer on a write error (Interface, Write errors)
-and reads revision 0x03. It is the top of release 1.2 changed in metal
-alone: no cell moved, and the masks of M4 and above, M1 and the base
-layers are those of release 1.2 (Specification, Writer stop in metal). The
-tile is the tile of release 1.2, byte for byte, and the top's outline,
-pins, clock tree and port budgets are unchanged.
+Release 1.3 carries the writer stop (Interface, Write errors) in its RTL
+and reads revision 0x04. Its top was laid out again from that RTL, with
+its spare cells placed afresh. The die, the pins, the bumps, the port
+budgets and the tile's outline and pins are those of release 1.2, and the
+tile is the tile of release 1.2, byte for byte. Release 1.2 brought the
+fill-level interrupt (Interface, Fill level), the revision field and the
+spare cells. Release 1.2.1 made the writer stop in metal on the top of
+release 1.2 and read revision 0x03.
 
 Positions are in um from the lower left corner of the level's outline.
-Figures of the layouts and of their timing are from run ``release-12``,
-``make signoff`` from a clean checkout of commit a12db8a and ``signoff run
---release`` of both levels.
+Figures of the layouts and of their timing are from run ``release-13``,
+``make signoff`` from a clean checkout of commit f712f37 and
+``signoff run --release`` of both levels. The tile's figures are those of
+run ``release-12``, whose layout it is.
 
 Hand-off views
 --------------
@@ -47,11 +43,8 @@ changes nothing. Each folder holds a ``MANIFEST`` that gives for every
 file its contents, source and SHA-256, with the run name, the commit and
 the verdict of the sign-off run that judged the layout.
 
-The top handed off is that of release 1.2.1, checked against the sign-off
-run of ``signoff/pmu_top_eco.toml``. ``make handoff RUN=NAME
-TOP_RELEASE=1.2`` hands off the top of release 1.2 instead, checked
-against that of ``signoff/pmu_top.toml``. The tile is checked against the
-sign-off run of ``signoff/pmu_tile.toml`` either way. The top was laid
+The top is checked against the sign-off run of ``signoff/pmu_top.toml``
+and the tile against that of ``signoff/pmu_tile.toml``. The top was laid
 out on the tile views in ``build/pmu_tile/abstract``, and its stamps must
 list the same tile views and GDS that are handed off.
 
@@ -108,11 +101,11 @@ from the lockup latch ``scan_lockup_tref`` into tile 0's scan input
 no path from an input pin or to an output pin reaches or leaves a
 ``tref_clk`` register except ``tref_rst_n`` into its synchronizer, whose
 exceptions name only ``-from`` and stay in the model (``make
-top-crossings`` on the layout of run ``release-12``). So no arc of the
+top-crossings`` on the layout of run ``release-13``). So no arc of the
 top's Liberty views and no pin of its LEF is affected, and an integrator who uses the
 models needs no constraint in their place. ``tref_rst_n`` appears with a
 setup arc against ``tref_clk`` and no hold arc. The models' minimum
-period of ``tref_clk`` (3,156 ps at SS in run ``release-12``) comes from
+period of ``tref_clk`` (2,956 ps at SS in run ``release-13``) comes from
 the time counter's carry chain within ``tref_clk``. Flat timing of the chip with the netlist
 and SPEF reads the handed-off constraints, which carry all four
 exceptions.
@@ -138,10 +131,10 @@ netlists of both levels as cells whose outputs are open.
      - 308
      - 1.0%
    * - ``pmu_top``
-     - 20
-     - 34
-     - 484
-     - 1.8%
+     - 22
+     - 35
+     - 518
+     - 1.9%
 
 A cluster ``C`` holds ``spare_C_KIND_I`` cells, where ``KIND`` is
 ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi21``, ``oai21``, ``aoi22``,
@@ -155,13 +148,10 @@ fanout. The DEF gives each spare's place.
 ID bits 7:0 come from the tie cells
 ``u_ahb_slave.u_revision.g_bit[i].u_high`` and ``u_low``, one pair for each
 bit, placed beside the gate that reads the bit. The bit's net is on the
-pair's ``TIEHIx1`` for a 1 and on its ``TIELOx1`` for a 0. Release 1.2
-reads 0x02 and release 1.2.1 0x03.
-
-Release 1.2.1 uses ``spare_44_nand2_1`` and ``spare_44_inv_1`` of the top,
-whose outputs now drive the WRITER_EN register's data input, and leaves the
-output of the hold buffer ``hold33703`` open in their place. Its spare
-flip-flops are all still unused, so no register is off the scan chains.
+pair's ``TIEHIx1`` for a 1 and on its ``TIELOx1`` for a 0. Release 1.3
+reads 0x04. No spare cell of release 1.3 is in use, so every spare
+output is open and no register is off the scan chains but the spare
+flip-flops.
 
 Top
 ---
@@ -282,7 +272,7 @@ synchronous to ``clk``. The block has no clock output and no generated
 clock. Both clocks are timed with 20 ps of setup and 8 ps of hold
 uncertainty.
 
-.. list-table:: Mean clock arrival from the clock port, run release-12
+.. list-table:: Mean clock arrival from the clock port, run release-13
    :header-rows: 1
 
    * - Registers
@@ -290,16 +280,16 @@ uncertainty.
      - TT
      - FF
    * - top's own ``clk`` registers
-     - 422.0 ps
-     - 320.3 ps
-     - 263.6 ps
+     - 417.7 ps
+     - 322.9 ps
+     - 269.0 ps
    * - ``tref_clk`` registers
-     - 113.3 ps
-     - 82.0 ps
-     - 64.8 ps
+     - 81.0 ps
+     - 59.9 ps
+     - 48.8 ps
 
-The counter flip-flops of the eight tiles are clocked 426 to 455 ps after
-the ``clk`` port at SS, 28.5 ps apart at most (run ``release-12``).
+The counter flip-flops of the eight tiles are clocked 428 to 459 ps after
+the ``clk`` port at SS, 30.4 ps apart at most (run ``release-13``).
 
 Resets
 ~~~~~~
@@ -352,7 +342,7 @@ change and ``scan_out`` is sampled on the falling edge. Every flip-flop
 is an SDFHx*_ASAP7 whose QN output feeds the chain, so some chains invert
 their data (Output below).
 
-.. list-table:: Chains of run release-12
+.. list-table:: Chains of run release-13
    :header-rows: 1
 
    * - Chains
