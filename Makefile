@@ -49,11 +49,9 @@ model:
 # constraints on the placed layouts, the layout checks that the pending list
 # may excuse, and the equivalence of the last netlists. The function checks
 # of both levels and the layout chain run side by side, each at a fixed
-# thread count: six for each layout step, seven for the top's function run,
-# whose mutants take longest, and two for the tile's.
+# thread count: five for each function run and six for each layout step.
 CI := build/ci
-CI_TILE_THREADS := 2
-CI_TOP_THREADS := 7
+CI_THREADS := 5
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
@@ -65,10 +63,10 @@ ci: tools-present
 	status=$$?; echo "ci: $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-tile-function:
-	signoff run signoff/pmu_tile.toml -j $(CI_TILE_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/tile_function
+	signoff run signoff/pmu_tile.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/tile_function
 
 ci-top-function:
-	signoff run signoff/pmu_top.toml -j $(CI_TOP_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
+	signoff run signoff/pmu_top.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
 
 # the own checks, the metal-change scripts and the power breakdown on their
 # good and bad cases
