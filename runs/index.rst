@@ -419,6 +419,57 @@ core. A record of each run that decided something follows the table.
      - not measured
      - not measured
      - not measured
+   * - record-13
+     - f712f37, the record uncommitted (then a3202b0)
+     - pmu_top
+     - ``signoff run --record`` on the layout of top-13e: SIGNOFF PASS (29)
+     - +12.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,600
+     - 26,783
+     - not measured
+   * - release-13
+     - f712f37 (a3202b0 taken in before the top's sign-off)
+     - both
+     - ``make signoff`` from a clean checkout, ``signoff run --release`` of
+       both levels, ``make handoff`` twice
+     - tile +25.2, top +12.8
+     - 0
+     - tile +4.9, top +5.8
+     - 0
+     - 0
+     - 5,014 and 3,600
+     - 30,859 and 26,783
+     - 67.8% (tile)
+   * - ci-13
+     - 85f15e2
+     - both
+     - ``bash .ci/run`` on a clean checkout, nothing else running: passed
+       in 2,009 s, over the 30 minutes aimed at
+     - tile +25.2, top +12.8
+     - 0
+     - tile +4.9, top +5.8
+     - 0
+     - 0
+     - 5,014 and 3,600
+     - 30,859 and 26,783
+     - 67.8% (tile)
+   * - ci-13b
+     - 0d7bfa2
+     - both
+     - the same with seven threads for the top's function run and two for
+       the tile's: passed in 2,093 s, taken back
+     - tile +25.2, top +12.8
+     - 0
+     - tile +4.9, top +5.8
+     - 0
+     - 0
+     - 5,014 and 3,600
+     - 30,859 and 26,783
+     - 67.8% (tile)
 
 Records
 -------

@@ -141,3 +141,127 @@ Against release 1.2.1 the top keeps less hold:
    * - farthest register from a spare
      - 20.8 um
      - 20.5 um
+
+Spares and revision
+-------------------
+
+The spares were placed afresh by the same script as in release 1.2. The
+top's floorplan check on the final DEF of run top-13e:
+
+.. code-block:: text
+
+   FIGURE spare_clusters 57
+   FIGURE spare_cells 518
+   FIGURE spare_reach_clusters 35
+   FIGURE spare_cluster_faults 0
+   FIGURE spare_reach_max_um 20.479
+   FIGURE revision_tie_distance_max_um 1.159
+   FIGURE revision 0x04
+
+The 22 full clusters are two more than in release 1.2, at the same rule.
+Scan shift runs through 8 + 16 chains with 64,762 flip-flops, and the 198
+spare flip-flops stay off them.
+
+Release run
+-----------
+
+Run ``release-13`` is a clean checkout of f712f37 with its own build
+folder. Commit a3202b0, which holds only the top's recorded figures of run
+``record-13`` (``signoff run --record`` on the layout of top-13e), was
+taken in after the tile's sign-off and before the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``
+     - SIGNOFF PASS ``pmu_tile`` (28) and ``pmu_top`` (30), every step
+       passed
+     - 2,875 s
+   * - ``signoff run signoff/pmu_tile.toml --release``
+     - SIGNOFF PASS (28)
+     - 254 s
+   * - ``signoff run signoff/pmu_top.toml --release``
+     - SIGNOFF PASS (30)
+     - 2,147 s
+   * - ``make handoff RUN=release-13``, twice
+     - the first wrote both levels, the second: ``build/handoff already
+       holds these files``
+     -
+
+The tile's DEF (``f7ee8f68``) and GDS (``91f381df``) are those of release
+1.2, byte for byte, because its RTL, constraints and scripts did not
+change and the flow repeats at a fixed thread count. The top's DEF
+(``89aa12a8``) and GDS (``68a35289``) equal those of run top-13e. The own
+checks of the run:
+
+.. code-block:: text
+
+   FIGURE flat_setup_slack_func_SS_ps 13.63
+   FIGURE flat_hold_slack_func_FF_ps 3.23
+   FIGURE flat_setup_slack_shift_SS_ps 299.34
+   FIGURE flat_hold_slack_shift_FF_ps 3.23
+   flat timing: PASS
+   FIGURE skew_SS_ps 30.40
+   FIGURE skew_FF_ps 39.26
+   skew: PASS
+   scan-shift-top: SCAN PASS: 16 chains, 64762 flops
+   fourstate-top-layout: X PASS pmu_top, 595 cycles, 8 bursts, 104 write beats, drain 392 cycles
+   pmu_top layout: Verdict: EQUIVALENT (exit 0)
+
+The top's IR drop at peak is 1.482% (1.506% in release 1.2.1), both
+levels at 1.25 times peak give VDD 2.346% and VSS 2.281% (estimate), and
+the top's power is 181.6 mW (Power baseline of release 1.3).
+
+DRC windows
+-----------
+
+The deck ran on the default draw of the top's windows in the release runs
+and, on the same GDS (that of top-13e), in two more draws (``signoff run
+--only drc --seed 2`` and ``--seed 3``, each with its own ``--out``).
+Windows are counted as distinct by the content of the clip that the deck
+read, with its dates zeroed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Windows of the die
+     - Each draw
+     - Covered by the three draws
+     - Markers judged
+   * - ``pmu_top``
+     - 1,100
+     - 220
+     - 407
+     - 0 in every draw
+
+Markers of the rules that stock blocks break too are not judged (556,211
+to 561,424). The tile's three draws of release 1.2 (70 of 108 windows)
+stand, since its GDS is the same. About 63% of the top's windows have not
+been read by the deck.
+
+Not checked
+-----------
+
+The four surviving mutants of the top are those of release 1.1. The bench
+does not drive ``rst_n`` with bursts outstanding (review row R20). No
+metal change has been made through the spares of release 1.3. The
+release's hold at FF is 2.6 ps less than release 1.2.1's at the top and
+1.5 ps less in flat timing, because of the AHB data registers above.
+
+CI
+--
+
+Run ``ci-13`` is ``bash .ci/run`` on a clean checkout of 85f15e2 with an
+empty ``build/`` and an empty ``HOME``, with nothing else running on the
+machine. It passed in 2,009 s (33.5 min), over the 30 minutes aimed at.
+The layout chain ended after about 25 minutes. The top's function run
+ended last: the sign-off command's mutant check compiled its bench from
+the first to the 29th minute, one C++ file of 22 MB taking most of it,
+beside the mutant proofs (16 minutes). Run ``ci-13b`` on 0d7bfa2 gave the
+top's function run seven threads and the tile's two. It passed in
+2,093 s, since neither the compile nor the proofs use more threads, and
+the change was taken back.
