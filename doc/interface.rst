@@ -7,7 +7,7 @@ able to check every result against it. Cycle numbers count rising edges of
 ``clk``. "Cycle c" is the clock period that ends with edge c+1, so a signal
 that is high in cycle c is sampled at edge c+1.
 
-The tile has one parameter, ``COUNTERS`` (N). N is a multiple of 8 from 48
+The tile has one parameter, ``COUNTERS`` (N). N is a multiple of 16 from 48
 to 96, and the top instantiates every tile with the default. Each of the 8
 lane groups holds N/8 counters. Figures below are for N = 96 unless a
 formula is given.
@@ -565,9 +565,10 @@ changes the buffer.
    * - 0x000
      - ID
      - RO
-     - 0x504D5504
-     - bits 31:8 block identifier 0x504D55, bits 7:0 revision (0x04 in
-       release 1.3, 0x03 in release 1.2.1, 0x02 in release 1.2)
+     - 0x504D5505
+     - bits 31:8 block identifier 0x504D55, bits 7:0 revision (0x05 in
+       release 1.4, 0x04 in release 1.3, 0x03 in release 1.2.1, 0x02 in
+       release 1.2)
    * - 0x004
      - CTRL
      - RW

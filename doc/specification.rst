@@ -72,7 +72,7 @@ Tile
 ----
 
 The tile has one parameter, ``COUNTERS`` (N), which is 96. N must be a
-multiple of 8 and must not exceed 96 (see Drain and counter count below).
+multiple of 16 and must not exceed 96 (see Drain and counter count below).
 The 128 lanes form 8 groups of 16, and each group holds N/8 counters (12
 at N = 96). Each counter selects one lane of its group through a 4-bit
 lane select.
@@ -95,7 +95,8 @@ Counting pipeline
        select), 0 while its group or the tile is disabled
    * - L2
      - accumulator
-     - 32 bits per counter, ``acc <= load ? inc : acc + inc``
+     - 32 bits per counter, ``acc <= load ? inc : acc + inc``, in a low
+       byte with the wrap flag and an upper part of bits 8 to 31
    * - S
      - shadow
      - 32 bits per counter, ``shadow <= acc`` on the load edge, shifted
@@ -108,6 +109,12 @@ restarts with that cycle's increment, so no event is lost. A disabled
 group's increment is 0, so from its next load on it restarts at 0 and
 reports 0. An accumulator wraps at 2^32 and sets the tile's sticky
 overflow flag.
+
+Bits 8 to 31 change only when the low byte's add carries, on a load and in
+reset. They have a clock gate of their own for each counter (see Clock
+gates), and the low byte and the wrap flag stay behind the group's
+accumulator gate. The wrap flag must stay there, because it falls in the
+cycle after a wrap, when the low byte does not carry.
 
 The tile enable (TILE_CTRL.TILE_EN) forces L1 to 0 in all groups and
 stops nothing else. A disabled tile still takes triggers, sends its packet
@@ -133,28 +140,84 @@ during a drain therefore belongs to the next snapshot in all tiles alike.
 Clock gates
 ~~~~~~~~~~~
 
-Each group has two clock gates (ICGx*_ASAP7), 16 in a tile. The
-accumulator gate is open while the group counts, in the cycle before a
-load edge and during reset. The shadow gate is open before a load edge,
-while the tile drains and during reset. The test pin of each gate is on
-``scan_en``.
+The tile has 112 clock gates (ICGx2_ASAP7), each behind the
+``pmu_clock_gate`` wrapper. Every enable includes the group's reset stage,
+and the test pin of every gate is on ``scan_en``, so every gated register
+shifts in ``shift``. Each gate's input is ``clk`` at the tile's tree, so
+every register of the tile is one gate or none from the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Number
+     - Registers behind it
+     - Open in the cycle before an edge that
+   * - accumulator gate (``u_acc_gate``)
+     - 1 per group
+     - low bytes and wrap flags of the group's N/8 accumulators
+     - counts (``active_q``), loads or resets
+   * - upper gate (``u_upper_gate``)
+     - 1 per counter
+     - bits 8 to 31 of its accumulator, 24 flip-flops
+     - carries out of the low byte, loads or resets
+   * - shadow gate (``u_shadow_gate``)
+     - 1 per group
+     - the group's N/8 shadows
+     - loads, resets or shifts this group's chain
 
 The accumulator gate's enable is taken from the copy of the group and tile
 enables that travels with L1. An enable taken from the configuration
 register itself would close the gate one cycle early and drop the last
 increment before a disable.
 
+The upper gate's enable is the carry out of the 8-bit add of the low byte
+and the L1 increment, or the T3 load register, or the group's reset
+stage. Its path from the accumulator's low byte through the carry to the
+gate's enable pin is about a third of the counter loop and is timed like
+any data path. A disabled group's L1 increment is 0, so its low byte
+never carries. The upper gate is therefore open only in cycles in which
+the accumulator gate is open too, and the upper bits need no term of the
+accumulator gate.
+
+Three gates replace a register's hold: the upper gate and, at the top,
+the two clock gates of each SRAM (see Receiver, packer and FIFO). Each
+has a formal proof on its unit that whenever the gate is closed, the
+register or memory clocked without the gate would have kept its value.
+The shadows have no hold term, because their gate is what holds them, so
+the drain by group is shown instead by a formal comparison of the ring
+port with that of release 1.3 (see Drain).
+
 Drain
 ~~~~~
 
 After a load the tile sends one packet of N/2 + 1 beats, a header beat
-and N/2 count beats (Interface, Ring packets). The shadows form a 64-bit
-shift chain of N/2 stages, one counter pair to a stage, that runs from
-group 7 to group 0. The ring node sends the header register first, and
-then the pair at the group 0 end of the chain, and the chain moves one
-stage for each count beat sent. The chain keeps each drain wire between
-neighbouring pairs, where a multiplexer would bring all 3,072 shadow bits
-to one place.
+and N/2 count beats (Interface, Ring packets). Each group's shadows form
+a 64-bit shift chain of N/16 stages (6 at N = 96), one counter pair to a
+stage, which shifts zeros in at its far end. The ring node sends the
+header register first and then the groups in turn, from group 0 to group
+7. For each count beat it takes the pair at the head of the current
+group's chain through an 8:1 select of 64 bits, and only that group's
+chain moves one stage. Count beat k (k = 1 to N/2) therefore carries
+counters 2(k-1) and 2(k-1)+1, and every beat leaves the ring port in the
+cycle in which the single 48-stage chain of release 1.3 sent it.
+
+The select is registered. A one-hot group register and a stage counter
+restart at group 0 on the load edge and in reset, and advance on each
+count beat sent. A group's shadow gate is then open for a load, in reset
+and for that group's N/16 shifts, where one chain through all groups
+clocked all 3,072 shadow flip-flops on every count beat.
+
+A group must fill whole beats, so N is a multiple of 16. At N = 88 a
+group would hold 11 counters, and beat 6 would carry counter 10 of group
+0 and counter 11 of group 1, which a select of whole group words cannot
+form. The tile stops elaboration with an error at such an N.
+
+The drain by group is shown by a formal comparison of the tile's ring
+port (``ring_out_valid``, ``ring_out_last``, ``ring_out_data``,
+``ring_in_credit``) with that of release 1.3 at N = 16, over a reset, a
+load and a whole drain, with triggers, credits and ring input free.
+N = 16 keeps the eight groups and the select, at one stage a group.
 
 Ring node
 ~~~~~~~~~
@@ -314,6 +377,16 @@ The FIFO holds 128 records in four 128 x 64 two-clock 1R1W SRAMs, one for
 each 64-bit quarter of a record, with both SRAM clocks on ``clk``. The
 SRAM has a single abstract timing view, so all timing figures through it
 are estimates.
+
+The SRAM's view charges a fixed energy for every edge on ``wclk`` and on
+``rclk``, whatever its enables are. Each SRAM therefore has two clock
+gates in ``pmu_record_ram`` (``u_write_gate`` and ``u_read_gate``, ICGx2),
+``wclk`` enabled by the push or reset and ``rclk`` by the fetch or reset,
+with the test pins on ``scan_en``. The read data holds between reads, so
+a closed ``rclk`` changes nothing at the SRAM's output. Both enables come
+from registers through one level of logic. The gates sit beside the
+SRAM's clock pins and are sinks of the register tree, so each SRAM pin is
+clocked one gate delay (about 30 ps) after the registers around it.
 
 AXI writer
 ~~~~~~~~~~
@@ -535,7 +608,8 @@ cell, the flop's clock pin aside, which must be on ``clk``'s ungated tree.
 Revision field
 ~~~~~~~~~~~~~~
 
-ID bits 7:0 hold the revision (Interface, Top registers). Each bit has its
+ID bits 7:0 hold the revision (Interface, Top registers), 0x05 from
+release 1.4. Each bit has its
 own ``TIEHIx1`` and ``TIELOx1`` in ``pmu_revision``, and the bit's net is
 on one of them. Synthesis keeps both cells and the net as written. The
 layout marks the 16 cells and 8 nets ``dont_touch`` before its dead-logic
@@ -708,10 +782,9 @@ Drain and counter count
 A snapshot is eight packets of N/2 + 1 beats, and the ring carries one
 beat in each cycle, so the drain takes 8 x (N/2 + 1) cycles at the
 receiver. At N = 96 that is 8 x 49 = 392 cycles against the limit of 400.
-N must be a multiple of 8, and the next value, 104, gives 8 x 53 = 424.
-N must therefore not exceed 96, although the area would allow more
-counters. The trial synthesis may set N lower, within 48 to 96, to come
-nearest the planned size.
+N must be a multiple of 16 (see Drain), and the next value, 112, gives
+8 x 57 = 456. N must therefore not exceed 96, although the area would
+allow more counters. The values 48, 64, 80 and 96 remain.
 
 With the shadows loaded at edge t+4 and two registers from a tile's
 output to the receiver's buffer, the last beat of a snapshot is accepted
@@ -848,3 +921,71 @@ and 1.8% (11.3 mV) in the top's grid, from the bumps to the tile pins.
 The top takes the larger share because its grid carries the current of all
 eight tiles and the SRAMs from bumps 70.7 um apart, while a tile's cells
 lie under its M6 pins.
+
+Power
+~~~~~
+
+Power is judged at the peak workload of each level (``test=peak`` in the
+tile, ``test=workload`` at the top) at SS with extracted parasitics. In
+release 1.3 a tile took 15.879 mW and the block 181.633 mW, of which the
+eight tiles took 127.03 mW, the four SRAMs 44.82 mW (32.30 mW of it the
+fixed energy of their clock edges, and 4 x 3 mW that the specification
+assumes) and the top's own logic 9.79 mW. In the tile the accumulators
+took 7.57 mW and the shadows 4.58 mW, clock tree included. Release 1.4
+must take at most 10.3 mW in a tile and 118.0 mW in the block, 35% less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Level
+     - Activity at the peak workload
+     - Saving (estimate)
+   * - SRAM clock gates
+     - top
+     - each SRAM written on 624 and read on 624 of 3,162 cycles
+     - about 26 mW
+   * - upper gates of the accumulators
+     - tile
+     - bits 8 to 31 clocked about once in 85 cycles at 3 a cycle
+     - about 3.9 mW
+   * - drain by group
+     - tile
+     - a group's shadows clocked on 6 of 48 count beats
+     - about 3.7 mW
+
+With all three the estimate is about 8.7 mW a tile and 97 mW for the
+block. The rest of each target is kept for what the estimates leave out,
+which is the new gates' own clock pins, the select's switching and the
+rebalanced clock tree. Leakage (2.4 mW of the block) and threshold
+voltage are not changed. The top's wide registers that load on a valid
+(the receiver's entries and the packer's record) keep their load enables
+without a gate, because together they would save at most 1 mW. The AXI
+write data register must never be gated, since it follows the FIFO head
+in every idle cycle and ``axi_wdata`` would change at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in the tile's outline
+     - Area (estimate)
+   * - 96 upper gates (ICGx2)
+     - +26.6 um2
+   * - their enables, an OR of carry, load and reset for each counter
+     - +8.4 um2
+   * - 8:1 select of 64 bits
+     - +36.4 um2
+   * - one-hot group register and stage counter (11 flip-flops)
+     - +3.3 um2
+   * - last chain stage of each group, a multiplexer replaced by an AND
+     - about -20 um2
+   * - net change
+     - about +55 um2, 0.7% of the L-shaped core
+
+The tile's cells filled 67.8% of its core in release 1.3, spares
+included, so the change takes it to about 68.5%, the top of the band of
+67.5 to 68.5% that the utilization target allows. Area is recovered on
+paths with slack in the layout and not by removing function, and the
+floorplan check holds the band at placement and at sign-off. The top's
+eight SRAM gates are not bound by a utilization target.
+
