@@ -14,7 +14,9 @@ release 1.2 (Specification, Spare cells and Revision field), worked through
 before their layout with the layouts of release 1.0.1. Rows R30 to R34 come
 from the review of the writer stop of release 1.2.1, whose specification, the
 section Write errors of the interface manual, and RTL patch were worked
-through before its metal change. A bench run is written as
+through before its metal change. Rows P1 to P9 come from the review of the
+power design of release 1.4 (Specification, Clock gates, Drain and Power),
+worked through before its RTL. A bench run is written as
 ``LEVEL:TEST``, the run of the tile's or the top's testbench with
 ``+test=TEST``.
 
@@ -374,6 +376,99 @@ through before its metal change. A bench run is written as
        the writer run.
      - every ``top`` run on the patched sources
      - bench
+   * - P1
+     - The gate-sufficiency proof cannot hold for the shadows or for the wrap
+       flag. The shadow register is ``load ? count : shadow_in`` with no hold
+       term, so at the edge of count beat 1 group 1's closed gate holds counter
+       12 where the ungated register would take counter 14. The wrap flag falls
+       in the cycle after a wrap without a carry, and would hold behind a gate
+       enabled by the carry.
+     - high
+     - Only gates that replace a hold get the proof (SRAM clocks, upper
+       accumulator bits). The drain by group is shown by a formal comparison of
+       the tile's ring port with release 1.3. The wrap flag stays on the group's
+       accumulator gate.
+     - formal proofs of the upper gate and both SRAM gates, each seen to fail on
+       an enable without its load or port term; formal comparison of the ring
+       port; the bench
+     - open
+   * - P2
+     - The drain by group cannot form a beat that spans two groups. At N = 88 a
+       group holds 11 counters, so count beat 6 carries counter 10 of group 0
+       and counter 11 of group 1. N = 56 and 72 fail the same way.
+     - medium
+     - N is a multiple of 16, held by an elaboration check in ``pmu_tile``.
+     - ``make counters-check``: 56, 72 and 88 refused with the check's message,
+       48, 64, 80 and 96 elaborate
+     - open
+   * - P3
+     - Gating the top's wide registers cannot save 2 to 4 mW. They take about
+       1.48 uW each, so the 773 named registers save at most about 1.8 mW with
+       their clock tree if never clocked. The AXI write data register follows
+       the FIFO head in every idle cycle, so a gate on it would change
+       ``axi_wdata`` at the port.
+     - low
+     - The top's wide registers keep their load enables without a gate in
+       release 1.4. The AXI write data register is never gated.
+     - the bench's AXI checks; the power breakdown of the top by kind
+     - open
+   * - P4
+     - The area added is not paid for by the area removed. The upper gates (26.6
+       um2), their enables (8.4 um2) and the 64-bit select (36.4 um2) add about
+       72 um2, and the chain stages that shift in zeros remove about 20 um2,
+       which takes the tile from 67.8% to about 68.5% of its core.
+     - low
+     - The specification states the net area and the utilization against the
+       target, and area is recovered on paths with slack.
+     - ``check_tile_floorplan`` at placement and at sign-off
+     - open
+   * - P5
+     - The power breakdown stops on the new gates, since it knows only the group
+       gates and fails on a gate that matches no group.
+     - low
+     - The breakdown's groups gain the upper gates, the accumulators' upper bits
+       and the SRAM clock gates before the first measurement.
+     - ``scripts/selftest_power.sh`` with a case for each new group
+     - open
+   * - P6
+     - The area table leaves out the shift terms, the select registers' next-
+       state logic, the select-line buffers and the repeaters of the chain
+       heads, which take the tile to about 68.55%, over the band, with the
+       outline at its limit.
+     - medium
+     - The table counts them. Area is recovered on paths with slack, and if the
+       band is still missed the counters of a pair share one upper gate (about
+       17.5 um2 less).
+     - ``check_tile_floorplan`` at placement and at sign-off
+     - open
+   * - P7
+     - At N = 16 each group has one chain stage, so the comparison of the ring
+       port never exercises the stage counter or the order inside a group, and
+       with lanes and configuration held the counts after reset are all 0, so a
+       select with two inputs swapped passes.
+     - medium
+     - The comparison runs at an N with more than one stage a group, with the
+       lanes, the configuration port, triggers, credits and ring input free, and
+       is seen to fail on faulty selects.
+     - formal comparison of the ring port and its faulty variants; the bench's
+       whole drains at N = 96 against the model
+     - open
+   * - P8
+     - The combined estimates do not follow from the table (15.879 - 3.9 - 3.7 =
+       8.3 mW a tile, 95 mW for the block, not 8.7 and 97), and the SRAM power
+       given for the IR run is out of date.
+     - low
+     - The specification gives 8.3 and 95 mW, about 4.7 mW for each SRAM in the
+       IR run, and marks the SRAM saving as resting on the typical-only view.
+     - the sign-off power of both levels; the IR report
+     - open
+   * - P9
+     - The rule that N is a multiple of 16 drops N = 56, 72 and 88, which the
+       requirements' range of 48 to 112 allows.
+     - low
+     - The specification records the coarser step and its reason. N stays 96.
+     - ``make counters-check``
+     - open
 
 No fault was found in the drain of 392 beats at N = 96, the 104 records
 of a snapshot in the 128-record FIFO, the AXI writer's load of about a
@@ -388,3 +483,12 @@ last decision in cycle b+3 and ``awvalid`` by edge b+4), a CTRL write in
 cycles b+1 to b+3, errors on up to four outstanding bursts, beats sent ahead
 of their address, WR_PTR while stopped, the restart, the hold-off after a
 CTRL write, each reset and the revision came out as the manual states.
+
+In the review of release 1.4 no fault was found in a load in the same
+cycle as a carry, the wrap flag after a wrap, a disabled group's upper
+gate, credit stalls at group boundaries, a take on the edge after the last
+beat, reset from a random start, scan shift and the return to functional
+mode, the 112 gates of a tile, the SRAM saving of about 25.9 mW and the
+enable paths against the period. The skew of the gated counters and the
+later clock at the SRAM pins could not be judged from the documents and
+are measured on the layouts.

@@ -422,8 +422,9 @@ quadrant and shadows in the north-west quadrant would bring 1,536
 accumulator bits and the ring (about 1,603 wires) through the 44.5 um
 boundary below the notch, where M4 and M6 have about 1,622 tracks before
 power straps, and would put the loads of one T3 about 100 um apart. With
-whole groups only the ring, the drain chain between groups 5 and 4 and the
-trigger and configuration wires cross that boundary. The local fill is
+whole groups only the ring, the chain heads of groups 0 to 4 on their way
+to the ring's select (320 wires) and the trigger and configuration wires
+cross that boundary. The local fill is
 about 62% in the west half and 71% in the south-east quadrant (estimate).
 
 .. list-table::
@@ -661,8 +662,10 @@ that drawing.
 The peak workload is all lanes firing 3 in each cycle, with a drain and
 the AXI writer running, at one trigger each 512 cycles. Power and IR drop
 are computed at the slow corner. The sign-off adds the specified 3 mW to
-each SRAM's own Liberty power (8.2 mW from its typical-only view), so each
-SRAM counts at about 11.2 mW and the top's drop errs on the high side.
+each SRAM's own Liberty power from its typical-only view. With the SRAM
+clock gates of release 1.4 that own power falls from 8.2 mW to about
+1.7 mW (estimate), so each SRAM counts at about 4.7 mW, and the top's drop
+still errs on the high side of the specified 3 mW.
 
 Clocking
 --------
@@ -784,7 +787,10 @@ beat in each cycle, so the drain takes 8 x (N/2 + 1) cycles at the
 receiver. At N = 96 that is 8 x 49 = 392 cycles against the limit of 400.
 N must be a multiple of 16 (see Drain), and the next value, 112, gives
 8 x 57 = 456. N must therefore not exceed 96, although the area would
-allow more counters. The values 48, 64, 80 and 96 remain.
+allow more counters. The values 48, 64, 80 and 96 remain. The drain by
+group gives up 56, 72 and 88, which the requirements' range of 48 to 112
+would allow, because a beat that spans two groups would need a second
+32-bit select and a two-stage shift in a tile with no area to spare.
 
 With the shadows loaded at edge t+4 and two registers from a tile's
 output to the receiver's buffer, the last beat of a snapshot is accepted
@@ -954,8 +960,10 @@ must take at most 10.3 mW in a tile and 118.0 mW in the block, 35% less.
      - a group's shadows clocked on 6 of 48 count beats
      - about 3.7 mW
 
-With all three the estimate is about 8.7 mW a tile and 97 mW for the
-block. The rest of each target is kept for what the estimates leave out,
+With all three the estimate is about 8.3 mW a tile and 95 mW for the
+block. The SRAM saving rests on the SRAM's typical-only view, which charges
+its clock edges whatever the enables are, so the block's figure is an
+estimate. The rest of each target is kept for what the estimates leave out,
 which is the new gates' own clock pins, the select's switching and the
 rebalanced clock tree. Leakage (2.4 mW of the block) and threshold
 voltage are not changed. The top's wide registers that load on a valid
@@ -977,15 +985,26 @@ in every idle cycle and ``axi_wdata`` would change at the port.
      - +36.4 um2
    * - one-hot group register and stage counter (11 flip-flops)
      - +3.3 um2
+   * - their next-state logic and the eight shift terms of the shadow gates
+     - about +3 um2
+   * - buffers on the eight select lines (64 loads each) and repeaters on
+       the chain heads' way to the select
+     - about +3.5 um2
    * - last chain stage of each group, a multiplexer replaced by an AND
      - about -20 um2
    * - net change
-     - about +55 um2, 0.7% of the L-shaped core
+     - about +61 um2, 0.8% of the L-shaped core
 
 The tile's cells filled 67.8% of its core in release 1.3, spares
-included, so the change takes it to about 68.5%, the top of the band of
-67.5 to 68.5% that the utilization target allows. Area is recovered on
-paths with slack in the layout and not by removing function, and the
-floorplan check holds the band at placement and at sign-off. The top's
+included, so the change takes it to about 68.6%, just over the band of
+67.5 to 68.5% that the utilization target allows, and the outline is at
+its limit of 10,400 um2. Area is recovered on paths with slack in the
+layout and not by removing function, and the floorplan check holds the
+band at placement and at sign-off. If that does not suffice, the counters
+of a pair share one upper gate, opened by either counter's carry, a load
+or reset. A counter that does not carry then takes its upper bits plus 0,
+so the gate still replaces a hold, and at the peak workload the counters
+of a pair carry in the same cycle. That removes 48 gates and their
+enables, about 17.5 um2. The top's
 eight SRAM gates are not bound by a utilization target.
 
