@@ -1,6 +1,7 @@
 module pmu_record_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         push,
   input  logic [255:0] push_data,
   output logic         full,
@@ -20,6 +21,8 @@ module pmu_record_fifo (
   for (genvar m = 0; m < 4; m++) begin : g_ram
     pmu_record_ram u_ram (
       .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .write_enable  (push),
       .write_address (write_index_q),
       .write_data    (push_data[64*m +: 64]),

@@ -458,6 +458,7 @@ module pmu_top (
   pmu_record_fifo u_record_fifo (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .push       (record_push),
     .push_data  (record_data),
     .full       (fifo_full),

@@ -27,10 +27,10 @@ proc clock_port_of {net} {
 }
 
 # srams on the register tree
-# The two clock pins of a sram load 50 fF, as much as a hundred flops, too
-# much to add to a leaf of the tree. Each sram gets a buffer of its own, a
-# sibling of the leaf buffer that stands nearest to its clock pins, so that
-# it is clocked with the flops around it.
+# Each sram's two clock gates get a buffer of their own, a sibling of the
+# leaf buffer that stands nearest to the sram's clock pins, so that the gates
+# are clocked with the flops around them. Each pin then lags its gate's clock
+# by the gate's delay alone.
 set leaves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
@@ -49,13 +49,13 @@ foreach inst [$block getInsts] {
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set srams {}
 foreach entry $::sram_clock_pins {
-    lassign $entry name pin clock_net
-    dict lappend srams $name [list $pin $clock_net]
+    lassign $entry name gate pin clock_net
+    dict lappend srams $name [list $gate $pin $clock_net]
 }
 dict for {name pins} $srams {
     set inst [$block findInst $name]
-    set port [clock_port_of [$block findNet [lindex $pins 0 1]]]
-    lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] - x y
+    set port [clock_port_of [$block findNet [lindex $pins 0 2]]]
+    lassign [[$inst findITerm wclk] getAvgXY] - x y
     set best ""
     dict for {leaf value} $leaves {
         lassign $value net driver
@@ -81,7 +81,8 @@ dict for {name pins} $srams {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     foreach entry $pins {
-        [$inst findITerm [lindex $entry 0]] connect $net
+        lassign $entry gate pin
+        [[$block findInst $gate] findITerm $pin] connect $net
     }
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
