@@ -14,7 +14,7 @@ TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/pmu_top/eco
 TOP_ECO_LOGS := $(TOP_LOGS)/eco
 TOP_SIGNOFF := build/signoff/pmu_top
 
-TOP_RTL := $(addprefix rtl/,pmu_pkg.sv pmu_sync.sv pmu_revision.sv pmu_ahb_slave.sv pmu_cfg_stage.sv pmu_trigger.sv \
+TOP_RTL := $(addprefix rtl/,pmu_pkg.sv pmu_clock_gate.sv pmu_sync.sv pmu_revision.sv pmu_ahb_slave.sv pmu_cfg_stage.sv pmu_trigger.sv \
 	pmu_timebase.sv pmu_ring_rx.sv pmu_packer.sv pmu_record_ram.sv pmu_record_fifo.sv pmu_axi_writer.sv pmu_top.sv)
 
 # the tile's abstract, its timing view for each corner, its layout and its
