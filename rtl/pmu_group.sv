@@ -78,6 +78,7 @@ module pmu_group
       .clk(clk),
       .acc_clk(acc_clk),
       .shadow_clk(shadow_clk),
+      .scan_en(scan_en),
       .rst(rst_q),
       .take(take),
       .count_en(count_en),

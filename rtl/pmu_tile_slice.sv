@@ -6,6 +6,7 @@ module pmu_tile_slice
   input  logic                                 clk,
   input  logic                                 acc_clk,
   input  logic                                 shadow_clk,
+  input  logic                                 scan_en,
   input  logic                                 rst,
   input  logic                                 take,
   input  logic                                 count_en,
@@ -21,6 +22,8 @@ module pmu_tile_slice
   logic [1:0] inc_q;
   logic load_q;
   logic [COUNT_WIDTH-1:0] count;
+  logic carry;
+  logic upper_clk;
 
   // lane select
   always_ff @(posedge clk) begin
@@ -38,14 +41,26 @@ module pmu_tile_slice
   always_ff @(posedge clk)
     load_q <= take | rst;
 
+  // Bits 8 to 31 change only on a carry out of the low byte, a load or reset.
+  // A disabled group's increment is 0, so this gate never opens while the
+  // group's accumulator gate is closed.
+  pmu_clock_gate u_upper_gate (
+    .clk(clk),
+    .enable(carry | load_q | rst),
+    .scan_en(scan_en),
+    .gated_clk(upper_clk)
+  );
+
   pmu_counter #(
     .WIDTH(COUNT_WIDTH)
   ) u_counter (
     .clk(acc_clk),
+    .upper_clk(upper_clk),
     .rst(rst),
     .load(load_q),
     .inc(inc_q),
     .count(count),
+    .carry(carry),
     .wrap(wrap)
   );
 

@@ -2,21 +2,34 @@
 
 module pmu_counter_wrap_tb;
 
-  localparam int WIDTH = 8;
+  localparam int WIDTH = 10;
 
   logic clk;
   logic rst;
   logic load;
   logic [1:0] inc;
   logic [WIDTH-1:0] count;
+  logic carry;
   logic wrap;
+  logic upper_clk;
+  logic upper_enable;
+
+  // the upper bits' clock gate, as the slice enables it
+  always_latch begin
+    if (!clk)
+      upper_enable = carry | load | rst;
+  end
+
+  assign upper_clk = clk & upper_enable;
 
   pmu_counter #(.WIDTH(WIDTH)) dut (
     .clk(clk),
+    .upper_clk(upper_clk),
     .rst(rst),
     .load(load),
     .inc(inc),
     .count(count),
+    .carry(carry),
     .wrap(wrap)
   );
 
@@ -84,7 +97,7 @@ module pmu_counter_wrap_tb;
     rst = 1'b0;
 
     // free running, wrapping many times
-    drive(2000, 0, 0, 1'b0);
+    drive(8000, 0, 0, 1'b0);
 
     // restart by load, also in the cycle after a wrap
     drive(2000, 3, 0, 1'b0);
