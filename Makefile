@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 
-# counters per tile for a trial synthesis, a multiple of 8 from 48 to 96;
+# counters per tile for a trial synthesis, a multiple of 16 from 48 to 96;
 # empty keeps the package's value, which the top uses too
 COUNTERS ?=
 

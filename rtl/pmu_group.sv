@@ -15,7 +15,6 @@ module pmu_group
   input  logic [5:0]               cfg_addr,
   input  logic [31:0]              cfg_wdata,
   output logic [31:0]              select_rdata,
-  input  logic [BEAT_WIDTH-1:0]    chain_in,
   output logic [BEAT_WIDTH-1:0]    chain_out,
   output logic                     wrap
 );
@@ -92,9 +91,9 @@ module pmu_group
     );
   end
 
-  // drain chain, two counts per beat
-  assign shadow[SIZE] = chain_in[COUNT_WIDTH-1:0];
-  assign shadow[SIZE+1] = chain_in[BEAT_WIDTH-1:COUNT_WIDTH];
+  // drain chain of this group, two counts per beat
+  assign shadow[SIZE] = '0;
+  assign shadow[SIZE+1] = '0;
   assign chain_out = {shadow[1], shadow[0]};
 
   assign wrap = |wraps;

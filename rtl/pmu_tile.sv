@@ -30,7 +30,7 @@ module pmu_tile
   logic rst_q;
   logic take;
   logic load_q;
-  logic shift;
+  logic [GROUPS-1:0] group_shift;
   logic draining;
   logic wrap;
   logic cfg_write;
@@ -39,7 +39,7 @@ module pmu_tile
   logic [GROUPS-1:0] group_wrap;
   logic [31:0] select_rdata;
   logic [31:0] group_select_rdata [GROUPS];
-  logic [BEAT_WIDTH-1:0] chain [GROUPS+1];
+  logic [BEAT_WIDTH-1:0] group_heads [GROUPS];
   logic [SEQUENCE_WIDTH-1:0] sequence_number;
   logic [SKIP_WIDTH-1:0] skip_count;
   logic overflow;
@@ -47,6 +47,11 @@ module pmu_tile
   logic [SKIP_WIDTH-1:0] header_skip;
   logic header_overflow;
   logic [BEAT_WIDTH-1:0] header;
+
+  // a group drains in whole beats
+  if (COUNTERS % 16 != 0) begin : g_counters_check
+    $fatal(1, "pmu_tile: COUNTERS is %0d, and must be a multiple of 16", COUNTERS);
+  end
 
   // reset stage for the control logic
   always_ff @(posedge clk)
@@ -90,9 +95,7 @@ module pmu_tile
     .tile_en(tile_en)
   );
 
-  // counter groups, drained from group 7 down to group 0
-  assign chain[GROUPS] = '0;
-
+  // counter groups, drained from group 0 up to group 7
   pmu_group #(.GROUP(0), .COUNTERS(COUNTERS)) u_group0 (
     .clk(clk),
     .rst_n(rst_n),
@@ -100,13 +103,12 @@ module pmu_tile
     .ev_inc(ev_inc[0*2*GROUP_LANES +: 2*GROUP_LANES]),
     .take(take),
     .count_en(group_en[0] & tile_en),
-    .shift(shift),
+    .shift(group_shift[0]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .select_rdata(group_select_rdata[0]),
-    .chain_in(chain[1]),
-    .chain_out(chain[0]),
+    .chain_out(group_heads[0]),
     .wrap(group_wrap[0])
   );
 
@@ -117,13 +119,12 @@ module pmu_tile
     .ev_inc(ev_inc[1*2*GROUP_LANES +: 2*GROUP_LANES]),
     .take(take),
     .count_en(group_en[1] & tile_en),
-    .shift(shift),
+    .shift(group_shift[1]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .select_rdata(group_select_rdata[1]),
-    .chain_in(chain[2]),
-    .chain_out(chain[1]),
+    .chain_out(group_heads[1]),
     .wrap(group_wrap[1])
   );
 
@@ -134,13 +135,12 @@ module pmu_tile
     .ev_inc(ev_inc[2*2*GROUP_LANES +: 2*GROUP_LANES]),
     .take(take),
     .count_en(group_en[2] & tile_en),
-    .shift(shift),
+    .shift(group_shift[2]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .select_rdata(group_select_rdata[2]),
-    .chain_in(chain[3]),
-    .chain_out(chain[2]),
+    .chain_out(group_heads[2]),
     .wrap(group_wrap[2])
   );
 
@@ -151,13 +151,12 @@ module pmu_tile
     .ev_inc(ev_inc[3*2*GROUP_LANES +: 2*GROUP_LANES]),
     .take(take),
     .count_en(group_en[3] & tile_en),
-    .shift(shift),
+    .shift(group_shift[3]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .select_rdata(group_select_rdata[3]),
-    .chain_in(chain[4]),
-    .chain_out(chain[3]),
+    .chain_out(group_heads[3]),
     .wrap(group_wrap[3])
   );
 
@@ -168,13 +167,12 @@ module pmu_tile
     .ev_inc(ev_inc[4*2*GROUP_LANES +: 2*GROUP_LANES]),
     .take(take),
     .count_en(group_en[4] & tile_en),
-    .shift(shift),
+    .shift(group_shift[4]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .select_rdata(group_select_rdata[4]),
-    .chain_in(chain[5]),
-    .chain_out(chain[4]),
+    .chain_out(group_heads[4]),
     .wrap(group_wrap[4])
   );
 
@@ -185,13 +183,12 @@ module pmu_tile
     .ev_inc(ev_inc[5*2*GROUP_LANES +: 2*GROUP_LANES]),
     .take(take),
     .count_en(group_en[5] & tile_en),
-    .shift(shift),
+    .shift(group_shift[5]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .select_rdata(group_select_rdata[5]),
-    .chain_in(chain[6]),
-    .chain_out(chain[5]),
+    .chain_out(group_heads[5]),
     .wrap(group_wrap[5])
   );
 
@@ -202,13 +199,12 @@ module pmu_tile
     .ev_inc(ev_inc[6*2*GROUP_LANES +: 2*GROUP_LANES]),
     .take(take),
     .count_en(group_en[6] & tile_en),
-    .shift(shift),
+    .shift(group_shift[6]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .select_rdata(group_select_rdata[6]),
-    .chain_in(chain[7]),
-    .chain_out(chain[6]),
+    .chain_out(group_heads[6]),
     .wrap(group_wrap[6])
   );
 
@@ -219,13 +215,12 @@ module pmu_tile
     .ev_inc(ev_inc[7*2*GROUP_LANES +: 2*GROUP_LANES]),
     .take(take),
     .count_en(group_en[7] & tile_en),
-    .shift(shift),
+    .shift(group_shift[7]),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .select_rdata(group_select_rdata[7]),
-    .chain_in(chain[8]),
-    .chain_out(chain[7]),
+    .chain_out(group_heads[7]),
     .wrap(group_wrap[7])
   );
 
@@ -247,8 +242,8 @@ module pmu_tile
     .rst(rst_q),
     .start(load_q),
     .header(header),
-    .chain_head(chain[0]),
-    .shift(shift),
+    .group_heads(group_heads),
+    .group_shift(group_shift),
     .draining(draining),
     .ring_in_valid(ring_in_valid),
     .ring_in_last(ring_in_last),

@@ -1,5 +1,5 @@
 module pmu_tile_ring
-  import pmu_pkg::BEAT_WIDTH, pmu_pkg::RING_DEPTH, pmu_pkg::RING_INDEX_WIDTH, pmu_pkg::RING_COUNT_WIDTH;
+  import pmu_pkg::GROUPS, pmu_pkg::BEAT_WIDTH, pmu_pkg::RING_DEPTH, pmu_pkg::RING_INDEX_WIDTH, pmu_pkg::RING_COUNT_WIDTH;
 #(
   parameter int COUNTERS = pmu_pkg::COUNTERS
 ) (
@@ -7,8 +7,8 @@ module pmu_tile_ring
   input  logic                  rst,
   input  logic                  start,
   input  logic [BEAT_WIDTH-1:0] header,
-  input  logic [BEAT_WIDTH-1:0] chain_head,
-  output logic                  shift,
+  input  logic [BEAT_WIDTH-1:0] group_heads [GROUPS],
+  output logic [GROUPS-1:0]     group_shift,
   output logic                  draining,
   input  logic                  ring_in_valid,
   input  logic                  ring_in_last,
@@ -22,6 +22,8 @@ module pmu_tile_ring
 
   localparam int BEATS = COUNTERS / 2;
   localparam int INDEX_WIDTH = 6;
+  localparam int STAGES = COUNTERS / (2 * GROUPS);
+  localparam int STAGE_WIDTH = $clog2(STAGES + 1);
 
   typedef enum logic [1:0] {
     BOUNDARY,
@@ -48,6 +50,10 @@ module pmu_tile_ring
   logic send_own;
   logic forward;
   logic send;
+  logic shift;
+  logic [GROUPS-1:0] group_q;
+  logic [STAGE_WIDTH-1:0] stage_q;
+  logic [BEAT_WIDTH-1:0] chain_head;
 
   // input buffer, written straight from the ring
   always_ff @(posedge clk) begin
@@ -127,6 +133,26 @@ module pmu_tile_ring
 
   assign send = send_own | forward;
   assign shift = send_own && own_index != '0;
+  assign group_shift = group_q & {GROUPS{shift}};
+
+  // group being drained, one-hot, and its chain stage
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      group_q <= GROUPS'(1);
+      stage_q <= '0;
+    end else if (shift && stage_q == STAGE_WIDTH'(STAGES - 1)) begin
+      group_q <= {group_q[GROUPS-2:0], group_q[GROUPS-1]};
+      stage_q <= '0;
+    end else if (shift) begin
+      stage_q <= stage_q + 1'b1;
+    end
+  end
+
+  always_comb begin
+    chain_head = '0;
+    for (int g = 0; g < GROUPS; g++)
+      chain_head = chain_head | (group_heads[g] & {BEAT_WIDTH{group_q[g]}});
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
