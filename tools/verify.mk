@@ -221,3 +221,28 @@ equiv-top-layout:
 	@tools/eqcheck/tie_box_pins.py pmu_tile scan_in 8 $(EQCHECK)/pmu_top_layout/in/netlist.v \
 		$(EQCHECK)/pmu_top_layout/in/netlist.v
 	$(call eqcheck_run,pmu_top,layout,$(TOP_RTL),--remove-port scan_out)
+
+# The tile stops elaboration at a counter count that leaves a group without
+# whole beats. The synthesis front end elaborates it at each value.
+COUNTERS_REFUSED := 56 72 88
+COUNTERS_ACCEPTED := 48 64 80 96
+
+.PHONY: counters-check
+counters-check:
+	@mkdir -p $(VERIFY)/counters
+	@models="$(wildcard $(VERIFY_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)"; \
+	test -n "$$models" || { echo "counters-check: no cell models in $(VERIFY_CELL_MODELS)"; exit 1; }; \
+	for n in $(COUNTERS_REFUSED) $(COUNTERS_ACCEPTED); do \
+		log=$(VERIFY)/counters/$$n.log; \
+		gatesyn lint --top pmu_tile -G COUNTERS=$$n $$(printf -- '-v %s ' $$models) $(call verify_rtl,$(TILE_RTL)) > $$log 2>&1; \
+		status=$$?; \
+		case " $(COUNTERS_REFUSED) " in \
+		*" $$n "*) \
+			if [ $$status -eq 1 ] && grep -q "COUNTERS is $$n, and must be a multiple of 16" $$log; then \
+				echo "counters-check: N = $$n refused"; \
+			else echo "counters-check: N = $$n not refused (exit $$status), see $$log"; exit 1; fi ;; \
+		*) \
+			if [ $$status -eq 0 ]; then echo "counters-check: N = $$n elaborates"; \
+			else echo "counters-check: N = $$n fails (exit $$status), see $$log"; exit 1; fi ;; \
+		esac; \
+	done
