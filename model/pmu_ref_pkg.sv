@@ -48,7 +48,7 @@ package pmu_ref_pkg;
 
   // block identifier and revision
   localparam logic [23:0] ID_BLOCK = 24'h504D55;
-  localparam logic [7:0] ID_REVISION = 8'h04;
+  localparam logic [7:0] ID_REVISION = 8'h05;
   localparam logic [31:0] ID_VALUE = {ID_BLOCK, ID_REVISION};
 
   localparam int CTRL_TRIG_EN = 0;

@@ -64,7 +64,7 @@ module pmu_ahb_slave (
   localparam logic [4:0] REG_AXI_ERR_COUNT = 5'h11;
   localparam logic [4:0] REG_FILL_LEVEL = 5'h12;
   localparam logic [23:0] BLOCK_ID = 24'h504d55;
-  localparam logic [7:0] REVISION = 8'h04;
+  localparam logic [7:0] REVISION = 8'h05;
 
   // revision field of ID, on tie cells
   logic [7:0] revision;

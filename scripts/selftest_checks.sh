@@ -132,7 +132,7 @@ expect check_top_floorplan "$cases/top_revision_both.def" revision_ties --lef "$
 expect check_top_floorplan "$cases/top_revision_outside.def" revision_loads --lef "$tile_lef"
 expect check_top_floorplan "$cases/top_revision_value.def" revision_value --lef "$tile_lef"
 expect check_top_floorplan "$cases/top_revision_far.def" revision_placement --lef "$tile_lef"
-mentions check_top_floorplan "$cases/top_good.def" "FIGURE revision 0x04" --lef "$tile_lef"
+mentions check_top_floorplan "$cases/top_good.def" "FIGURE revision 0x05" --lef "$tile_lef"
 
 # used spares and a new revision
 eco=$cases/top_eco.def
@@ -144,7 +144,7 @@ for fault in spare_inputs spare_outputs; do
 done
 expect check_top_floorplan "$eco" revision_value --lef "$tile_lef" --used-spares "$cases/used_good.tsv"
 expect check_top_floorplan "$cases/top_good.def" revision_value --lef "$tile_lef" --revision 0x03
-expect check_top_floorplan "$cases/top_good.def" pass --lef "$tile_lef" --revision 0x04
+expect check_top_floorplan "$cases/top_good.def" pass --lef "$tile_lef" --revision 0x05
 expect check_top_floorplan "$cases/top_good.def" revision_value --lef "$tile_lef" --revision 0x100
 expect check_top_floorplan "$cases/top_good.def" error --lef "$tile_lef" --revision 3
 for list in absent not_spare tie; do
