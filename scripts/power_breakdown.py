@@ -25,14 +25,18 @@ KINDS = (
     ("clock_tree", "clock tree buffers and inverters"),
     ("clock_logic", "other cells in the clock network"),
     ("clock_gates", "clock gates"),
+    ("sram_gates", "SRAM clock gates"),
     ("macros", "SRAMs and hardened blocks"),
     ("physical", "fill, decap and tap cells"),
 )
 
 # register groups of the tile, by the module paths that the flat netlist keeps
 SLICE = r"u_group\d+\.g_slice\[\d+\]\.u_slice\."
+COUNTER = SLICE + r"u_counter\."
 TILE_GROUPS = (
-    ("accumulators", "accumulators (u_counter)", SLICE + r"u_counter\."),
+    ("accumulators", "accumulators, whole count (u_counter.count)", COUNTER + r"count\["),
+    ("low_bytes", "accumulator low bytes and wrap flags", COUNTER + r"(low_byte\[|wrap\$)"),
+    ("upper_bits", "accumulator upper bits (upper_bits)", COUNTER + r"upper_bits\["),
     ("shadows", "shadows", SLICE + r"shadow\["),
     ("increment", "L1 increment registers (inc_q)", SLICE + r"inc_q\["),
     ("select", "lane select registers", SLICE + r"select\["),
@@ -44,9 +48,18 @@ TILE_GROUPS = (
     ("control", "reset and enable stages", r"rst_q\$|u_group\d+\.(rst_q|active_q)\$"),
     ("spare", "spare registers", r"spare_\d+_dff_\d+$"),
     ("acc_gates", "accumulator clock gates", r"u_group\d+\.u_acc_gate\.u_icg$"),
+    ("upper_gates", "upper accumulator clock gates", SLICE + r"u_upper_gate\.u_icg$"),
     ("shadow_gates", "shadow clock gates", r"u_group\d+\.u_shadow_gate\.u_icg$"),
 )
 GROUP_RULES = {"pmu_tile": TILE_GROUPS}
+
+# A counter with a whole 32-bit count keeps its wrap flag in the same adder,
+# so that flag stays in the accumulator row with the count.
+WHOLE_COUNT = re.compile(r"(.*\.u_counter\.)count\[")
+WRAP_FLAG = re.compile(r"(.*\.u_counter\.)wrap\$")
+
+# clock gates of a level without register groups, each of which must match a row
+GATE_RULES = {"pmu_top": (("sram_gates", r"u_record_fifo\.g_ram\[\d+\]\.u_ram\.u_(write|read)_gate\.u_icg$"),)}
 
 SHARED = ("shared", "logic and clock tree shared by several groups")
 UNLOADED = ("unloaded", "cells that reach no register (ports, spare and tie cells)")
@@ -326,13 +339,30 @@ def register_group(name, rules):
     return None
 
 
+def gate_rows(kinds, masters, rules, top):
+    for name, kind in kinds.items():
+        if kind != "clock_gates":
+            continue
+        for key, pattern in rules:
+            if re.match(pattern, name):
+                kinds[name] = key
+                break
+        else:
+            raise InputError(f"clock gate {name} ({masters[name]}) matches no clock gate row of {top}")
+
+
 def cone_groups(rows, kinds, cells, masters, nets, pins, rules):
+    whole = {found.group(1) for found in map(WHOLE_COUNT.match, masters) if found}
     labels = {}
     for name, *_ in rows:
         if kinds[name] in ("registers", "clock_gates"):
             group = register_group(name, rules)
             if group is None:
-                raise InputError(f"register {name} ({masters[name]}) matches no register group")
+                kind = "clock gate" if kinds[name] == "clock_gates" else "register"
+                raise InputError(f"{kind} {name} ({masters[name]}) matches no register group")
+            found = WRAP_FLAG.match(name)
+            if group == "low_bytes" and found and found.group(1) in whole:
+                group = "accumulators"
             labels[name] = frozenset([group])
         elif kinds[name] == "macros":
             labels[name] = frozenset(["macros"])
@@ -466,6 +496,8 @@ def breakdown(arguments):
     kinds = classify(rows, cells, masters, pins, clock_cells)
 
     top = report["top"]
+    if top in GATE_RULES:
+        gate_rows(kinds, masters, GATE_RULES[top], top)
     config = Path(arguments.config) if arguments.config else ROOT / "signoff" / f"{report.get('name', top)}.toml"
     assumed = config_macro_mw(config)
     blocks = hardened_blocks(report, arguments.block, rows, cells)
@@ -515,6 +547,8 @@ def breakdown(arguments):
             continue
         if key == "clock_logic" and key not in by_kind:
             continue
+        if key == "sram_gates" and top not in GATE_RULES:
+            continue
         parts = by_kind.get(key, [0.0, 0.0, 0.0]) + [0.0]
         out.append(line(label, parts + [sum(parts)], width))
         grand = [a + b for a, b in zip(grand, parts)]
@@ -536,8 +570,8 @@ def breakdown(arguments):
     groups = None
     if rules:
         groups = cone_groups(rows, kinds, cells, masters, nets, pins, rules)
-        columns = {"registers": 0, "clock_gates": 0, "logic": 1, "clock_tree": 2, "clock_logic": 2, "physical": 1,
-                   "macros": 1}
+        columns = {"registers": 0, "clock_gates": 0, "sram_gates": 0, "logic": 1, "clock_tree": 2, "clock_logic": 2,
+                   "physical": 1, "macros": 1}
         table = {}
         for name, cell, internal, switching, leakage in rows:
             entry = table.setdefault(groups[name], [0.0, 0.0, 0.0, 0.0])
