@@ -295,7 +295,7 @@ TRIGGER_HOPS = (
     ("pmu_tile", "T3 to the shadows, at every shadow", r"u_group\d\.g_slice\[\d+\]\.u_slice\.shadow\[\d+\]\$[^/]*/D",
      r".*"),
     ("pmu_tile", "T3 to the accumulators' restart, at every accumulator",
-     r"u_group\d\.g_slice\[\d+\]\.u_slice\.u_counter\.count\[\d+\]\$[^/]*/D", r".*"),
+     r"u_group\d\.g_slice\[\d+\]\.u_slice\.u_counter\.(low_byte|upper_bits)\[\d+\]\$[^/]*/D", r".*"),
 )
 
 

@@ -12,7 +12,7 @@ export SCAN_CHAINS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
 # scan_out shows the last flop of its chain in functional mode, so each chain
 # ends on a counter flop, which the group's reset stage clears
-export SCAN_END_FLOPS = *.u_counter.count*
+export SCAN_END_FLOPS = *.u_counter.*
 
 # spare cells: full clusters of 14 cells, 1% of the placed cells, every
 # register within 22 um of one

@@ -121,7 +121,7 @@ if {$clocked} {
     foreach pin [get_pins -hierarchical */CLK -filter is_register_clock] {
         set arrival [get_property $pin arrival_max_rise]
         lappend arrivals $arrival
-        if {[string match *u_counter.count* [get_full_name $pin]] || [string match *.shadow* [get_full_name $pin]]} {
+        if {[string match *u_counter.low_byte* [get_full_name $pin]] || [string match *u_counter.upper_bits* [get_full_name $pin]] || [string match *.shadow* [get_full_name $pin]]} {
             lappend counters $arrival
         }
     }
