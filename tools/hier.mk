@@ -84,7 +84,7 @@ $(FLAT)/estimate/pmu_top.v $(FLAT)/estimate/pmu_top.spef &: $(FLAT)/estimate/dat
 SKEW_LIMIT_PS := 120
 SKEW_COUNTERS := $(or $(COUNTERS),96)
 SKEW_FLOPS := $(shell echo $$((8 * $(SKEW_COUNTERS) * 64)))
-SKEW_PATTERNS := u_tile*/u_group*.g_slice*.u_slice.u_counter.count* u_tile*/u_group*.g_slice*.u_slice.shadow*
+SKEW_PATTERNS := u_tile*/u_group*.g_slice*.u_slice.u_counter.low_byte* u_tile*/u_group*.g_slice*.u_slice.u_counter.upper_bits* u_tile*/u_group*.g_slice*.u_slice.shadow*
 
 # the estimate is built here, and the routed files are only read
 flat_own = $(filter $(FLAT)/%,$(1))
