@@ -28,3 +28,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # margins kept by every repair from here on, for the extraction at sign-off (ps)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 8
+
+# port registers brought to the mean arrival at SS, to within about half a
+# buffer's delay (ps)
+export PORT_REGISTERS_TCL = $(TOP_FLOW_DIR)/port_registers.tcl
+export PORT_CLOCK_MATCH = 8
+export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L

@@ -236,6 +236,149 @@ for {set tile 0} {$tile < 8} {incr tile} {
         [tile_clock_arrival $tile] [dict get [tile_lateness] $tile] [dict get $skipped $tile] $added]
 }
 
+# port registers
+# The port budgets count from the mean arrival over all the top's registers,
+# and a port register clocked away from it loses that distance on setup or
+# hold. The trigger's decision registers stand beside their tiles and others
+# at the die's edges, on leaves up to 30 ps from the mean at SS. The port
+# registers of a leaf that is late get a buffer of their own on a net further
+# up the tree, and those of an early leaf get buffers in front.
+source $::env(PORT_REGISTERS_TCL)
+proc port_arrival {names} {
+    set times {}
+    foreach name $names {
+        with_output_to_variable report { report_arrival -scene slow -digits 2 [get_pins $name/CLK] }
+        if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+) } $report -> early late]} {
+            error "cts.tcl: no clock arrival at $name/CLK"
+        }
+        lappend times [expr {($early + $late) / 2}]
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# the mean moves by a small fraction of a ps as a few registers move, so it
+# is taken once
+set ::port_target [mean_clock_arrival clk slow]
+proc port_offset {names} {
+    expr {[port_arrival $names] - $::port_target}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc port_move {names net} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set iterm [[$block findInst $name] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+set by_leaf {}
+foreach name [lsort -unique [concat {*}[dict values [port_register_groups]]]] {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    set leaf [net_driver $net]
+    if {$leaf ne ""} {
+        dict lappend by_leaf [$leaf getName] $name
+    }
+}
+set buffer_master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
+set index 0
+dict for {leaf_name names} $by_leaf {
+    set offset [port_offset $names]
+    if {abs($offset) <= $::env(PORT_CLOCK_MATCH)} {
+        continue
+    }
+    set leaf [$block findInst $leaf_name]
+    set leaf_net [[[$block findInst [lindex $names 0]] findITerm CLK] getNet]
+    set before $offset
+    set action "kept"
+
+    # late: try each buffered level above the leaf and keep the nearest
+    if {$offset > 0 && [string match BUF* [[$leaf getMaster] getName]]} {
+        set x 0
+        set y 0
+        foreach name $names {
+            lassign [[$block findInst $name] getLocation] name_x name_y
+            incr x $name_x
+            incr y $name_y
+        }
+        set x [expr {$x / [llength $names]}]
+        set y [expr {$y / [llength $names]}]
+        set feeds {}
+        set cell $leaf
+        while {[llength $feeds] < 3 && $cell ne "" && [string match BUF* [[$cell getMaster] getName]]} {
+            set feed [[$cell findITerm A] getNet]
+            lappend feeds $feed
+            set cell [net_driver $feed]
+        }
+        set best ""
+        set best_offset $offset
+        set slew_misses [sta::max_slew_violation_count]
+        foreach feed $feeds {
+            set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$index]
+            set net [odb::dbNet_create $block clknet_port_$index]
+            $net setSigType CLOCK
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            port_move $names $net
+            estimate_parasitics -placement
+            set moved [port_offset $names]
+            if {abs($moved) < abs($best_offset) - 1.0 && [sta::max_slew_violation_count] <= $slew_misses} {
+                set best $feed
+                set best_offset $moved
+            }
+            port_move $names $leaf_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        if {$best ne ""} {
+            set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$index]
+            set net [odb::dbNet_create $block clknet_port_$index]
+            $net setSigType CLOCK
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $best
+            [$buffer findITerm Y] connect $net
+            port_move $names $net
+            incr index
+            set action "fed from [$best getName]"
+        }
+        estimate_parasitics -placement
+    }
+
+    # early: buffers in front while each brings the registers nearer
+    set added 0
+    while {$offset < 0 && $added < 3} {
+        set offset [port_offset $names]
+        if {-$offset <= $::env(PORT_CLOCK_MATCH)} {
+            break
+        }
+        set pins [lmap name $names { get_pins $name/CLK }]
+        set buffer [insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -load_pins $pins \
+            -buffer_name clkbuf_port_early_ -net_name clknet_port_early_]
+        estimate_parasitics -placement
+        if {abs([port_offset $names]) >= -$offset} {
+            remove_buffers [get_name $buffer]
+            estimate_parasitics -placement
+            break
+        }
+        incr added
+        set action "$added buffers in front"
+    }
+    puts [format "cts: %d port registers of %s from %.1f to %.1f ps off the mean, %s" [llength $names] $leaf_name \
+        $before [port_offset $names] $action]
+}
+
 # Hold is repaired after global routing, on its parasitics. Here, the
 # placement's estimate of the long nets to the tile pins puts the tiles some
 # 30 ps later against the top's registers than extraction does, and hold
