@@ -118,7 +118,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.s
 
 # clock tree, with the srams hung on its leaves and the constraints read
 # again behind it
-$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sum,$(addprefix $(TOP_FLOW)/,cts.mk cts_pre.tcl cts.tcl),))
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sum,$(addprefix $(TOP_FLOW)/,cts.mk cts_pre.tcl cts.tcl port_registers.tcl),))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sum
 	$(TOP_ORFS) do-cts
@@ -218,6 +218,17 @@ $(TOP_TIMING)/%.figures: $(TOP_FINAL)/pmu_top.odb $(TOP_FLOW)/timing.tcl $(TOP_S
 	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/timing.tcl) RUN_LOG_NAME_STEM=timing_$* CORNERS=$$corner \
 		TOP_DATABASE=$(abspath $<) TOP_MODE=$$mode TOP_REPORT=$(abspath $(TOP_TIMING))
+
+# clock arrival at the port registers of each interface against the mean
+# from which the port budgets count, one corner a session
+.PHONY: top-port-arrivals
+top-port-arrivals: $(TOP_TIMING)/port_arrivals_slow.txt $(TOP_TIMING)/port_arrivals_fast.txt
+
+$(TOP_TIMING)/port_arrivals_%.txt: $(TOP_FINAL)/pmu_top.odb $(TOP_FLOW)/port_arrivals.tcl $(TOP_FLOW)/port_registers.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/port_arrivals.tcl) RUN_LOG_NAME_STEM=port_arrivals_$* CORNERS=$* \
+		TOP_DATABASE=$(abspath $<) TOP_REPORT=$(abspath $@) PORT_REGISTERS_TCL=$(abspath $(TOP_FLOW)/port_registers.tcl)
+	cat $@
 
 # port paths into and out of the tref_clk registers, which decide what the
 # timing models' missing -to exceptions could touch
