@@ -143,3 +143,9 @@ driver = "BUFx4_ASAP7_75t_R"
 # run drives.
 [power]
 workload = "test=peak"
+
+# power target of release 1.4 at the peak workload, 35% below release 1.3's
+# 15.879 mW
+[[goal]]
+figure = "power_mw"
+max = 10.3

@@ -147,3 +147,9 @@ reason = "lockup latches between the clk and tref_clk flops of one scan chain"
 # bench's workload run drives.
 [power]
 workload = "test=workload"
+
+# power target of release 1.4 at the peak workload, 35% below release 1.3's
+# 181.633 mW
+[[goal]]
+figure = "power_mw"
+max = 118.0
