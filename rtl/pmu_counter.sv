@@ -14,9 +14,11 @@ module pmu_counter #(
   logic [7:0] low_byte;
   logic [WIDTH-9:0] upper_bits;
   logic [8:0] low_sum;
+  logic [WIDTH-8:0] upper_sum;
 
   assign low_sum = {1'b0, low_byte} + 9'(inc);
   assign carry = low_sum[8];
+  assign upper_sum = {1'b0, upper_bits} + (WIDTH - 7)'(carry);
   assign count = {upper_bits, low_byte};
 
   // low byte and wrap flag, behind the group's gate
@@ -29,7 +31,7 @@ module pmu_counter #(
       wrap <= 1'b0;
     end else begin
       low_byte <= low_sum[7:0];
-      wrap <= carry & (&upper_bits);
+      wrap <= upper_sum[WIDTH-8];
     end
   end
 
@@ -40,7 +42,7 @@ module pmu_counter #(
     else if (load)
       upper_bits <= '0;
     else
-      upper_bits <= upper_bits + (WIDTH - 8)'(carry);
+      upper_bits <= upper_sum[WIDTH-9:0];
   end
 
 endmodule
