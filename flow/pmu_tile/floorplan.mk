@@ -5,6 +5,8 @@ export TILE_UTILIZATION = 68
 export TILE_GROWTH = 1.08
 export TILE_ASPECT = 1.3
 export TILE_MARGIN = 1.08
+# the die area limit of the specification (um2)
+export TILE_DIE_AREA_MAX = 10400
 
 # pins, notch, groups and scan flops
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl

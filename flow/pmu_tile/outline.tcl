@@ -29,9 +29,19 @@ set margin $::env(TILE_MARGIN)
 set linear [expr {2 * $margin * ($aspect - 1)}]
 set height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $area / (0.75 * $utilization))) / (2 * $aspect)}]
 set rows [expr {2 * round($height / $row_height / 2)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {2 * round(($aspect * ($core_height + 2 * $margin) - 2 * $margin) / $site_width / 2)}]
-set core_width [expr {$sites * $site_width}]
+
+# The outline was frozen with the RTL, so a larger cell area never takes the
+# die past the specification's limit. Rows are taken off in pairs until it fits.
+while 1 {
+    set core_height [expr {$rows * $row_height}]
+    set sites [expr {2 * round(($aspect * ($core_height + 2 * $margin) - 2 * $margin) / $site_width / 2)}]
+    set core_width [expr {$sites * $site_width}]
+    set die_area [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}]
+    if {$die_area <= $::env(TILE_DIE_AREA_MAX)} {
+        break
+    }
+    incr rows -2
+}
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
