@@ -1,17 +1,17 @@
 name,figure,value
 pmu_tile,bench_packet_cycles,49
-pmu_tile,cell_area_um2,5013.86
+pmu_tile,cell_area_um2,5093
 pmu_tile,core_area_um2,9887.16
 pmu_tile,die_area_um2,10325.3
 pmu_tile,excepted_endpoints,0
 pmu_tile,exceptions,2
-pmu_tile,hold_slack_ns,0.004917
+pmu_tile,hold_slack_ns,0.008012
 pmu_tile,period_ns,0.666667
-pmu_tile,power_mw,15.8788
-pmu_tile,setup_slack_ns,0.025168
-pmu_tile,synth_cells,27684
-pmu_tile,timed_endpoints,30790
-pmu_tile,wire_length_um,138859
+pmu_tile,power_mw,8.38555
+pmu_tile,setup_slack_ns,0.0226
+pmu_tile,synth_cells,29016
+pmu_tile,timed_endpoints,31026
+pmu_tile,wire_length_um,157521
 pmu_top,bench_drain_cycles,392
 pmu_top,bench_skipped_snapshots,0
 pmu_top,bench_trigger_load_cycles,4
