@@ -69,11 +69,21 @@ ci-top-function:
 	signoff run signoff/pmu_top.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
 
 # the own checks, the metal-change scripts and the power breakdown on their
-# good and bad cases
+# good and bad cases, the counter count that the tile refuses, and the
+# formal proofs of the clock gates and the drain
 ci-selftest:
 	scripts/selftest_eco.sh
 	scripts/selftest_checks.sh
 	scripts/selftest_power.sh $(abspath $(CI))/power_selftest
+	$(MAKE) --no-print-directory counters-check
+	scripts/formal_proofs.sh $(abspath $(CI))/formal
+
+# proofs that each gate which replaces a hold is sufficient, and the
+# comparison of the tile's ring port with release 1.3, each with the wrong
+# variants that must fail
+.PHONY: formal
+formal:
+	scripts/formal_proofs.sh $(abspath build/formal)
 
 # once the tile's views exist, its sign-off checks run beside the top's flow
 .PHONY: ci-tile-layout ci-top-chain ci-top-layout
@@ -99,7 +109,8 @@ ci-top-layout:
 # sign-off of both levels from a clean build, with every own check; it goes on
 # past a failure and lists what failed at the end
 SIGNOFF_STEPS := tile-eco tile-views tile-checks tile-signoff top-eco top-checks top-signoff \
-	unit fourstate flat-timing skew scan-shift equiv-tile equiv-top equiv-tile-layout equiv-top-layout
+	unit fourstate flat-timing skew scan-shift equiv-tile equiv-top equiv-tile-layout equiv-top-layout \
+	counters-check formal
 
 signoff:
 	@failed=""; \
