@@ -26,7 +26,7 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # margins kept by every repair from here on, for the extraction at sign-off (ps)
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 16
 export HOLD_SLACK_MARGIN = 16
 
 # port registers brought to the mean arrival at SS, to within about half a
