@@ -15,16 +15,16 @@ pmu_tile,wire_length_um,157521
 pmu_top,bench_drain_cycles,392
 pmu_top,bench_skipped_snapshots,0
 pmu_top,bench_trigger_load_cycles,4
-pmu_top,cell_area_um2,3600.22
+pmu_top,cell_area_um2,3539.35
 pmu_top,core_area_um2,106673
 pmu_top,die_area_um2,107473
 pmu_top,excepted_endpoints,270
 pmu_top,exceptions,8
-pmu_top,hold_slack_ns,0.005777
+pmu_top,hold_slack_ns,0.01674
 pmu_top,max_delays_ns,2.6
 pmu_top,period_ns,0.666667
-pmu_top,power_mw,181.633
-pmu_top,setup_slack_ns,0.012793
-pmu_top,synth_cells,12794
-pmu_top,timed_endpoints,21890
-pmu_top,wire_length_um,287541
+pmu_top,power_mw,95.8331
+pmu_top,setup_slack_ns,0.016104
+pmu_top,synth_cells,12549
+pmu_top,timed_endpoints,21906
+pmu_top,wire_length_um,298717
