@@ -391,7 +391,8 @@ worked through before its RTL. A bench run is written as
      - formal proofs of the upper gate and both SRAM gates, each seen to fail on
        an enable without its load or port term; formal comparison of the ring
        port; the bench
-     - open
+     - proofs pass and each fails on its wrong enables, the comparison passes
+       (``make formal``); bench passes (release-14)
    * - P2
      - The drain by group cannot form a beat that spans two groups. At N = 88 a
        group holds 11 counters, so count beat 6 carries counter 10 of group 0
@@ -400,7 +401,7 @@ worked through before its RTL. A bench run is written as
      - N is a multiple of 16, held by an elaboration check in ``pmu_tile``.
      - ``make counters-check``: 56, 72 and 88 refused with the check's message,
        48, 64, 80 and 96 elaborate
-     - open
+     - passes: 56, 72 and 88 refused (``make counters-check``)
    * - P3
      - Gating the top's wide registers cannot save 2 to 4 mW. They take about
        1.48 uW each, so the 773 named registers save at most about 1.8 mW with
@@ -411,7 +412,8 @@ worked through before its RTL. A bench run is written as
      - The top's wide registers keep their load enables without a gate in
        release 1.4. The AXI write data register is never gated.
      - the bench's AXI checks; the power breakdown of the top by kind
-     - open
+     - the AXI checks pass in every run; the top's own cells take 9.704 mW
+       (Power of release 1.4)
    * - P4
      - The area added is not paid for by the area removed. The upper gates (26.6
        um2), their enables (8.4 um2) and the 64-bit select (36.4 um2) add about
@@ -421,7 +423,7 @@ worked through before its RTL. A bench run is written as
      - The specification states the net area and the utilization against the
        target, and area is recovered on paths with slack.
      - ``check_tile_floorplan`` at placement and at sign-off
-     - open
+     - missed: 68.8% in release 1.3's outline (release-14)
    * - P5
      - The power breakdown stops on the new gates, since it knows only the group
        gates and fails on a gate that matches no group.
@@ -429,7 +431,7 @@ worked through before its RTL. A bench run is written as
      - The breakdown's groups gain the upper gates, the accumulators' upper bits
        and the SRAM clock gates before the first measurement.
      - ``scripts/selftest_power.sh`` with a case for each new group
-     - open
+     - passes, 13 cases (``scripts/selftest_power.sh``)
    * - P6
      - The area table leaves out the shift terms, the select registers' next-
        state logic, the select-line buffers and the repeaters of the chain
@@ -440,7 +442,8 @@ worked through before its RTL. A bench run is written as
        band is still missed the counters of a pair share one upper gate (about
        17.5 um2 less).
      - ``check_tile_floorplan`` at placement and at sign-off
-     - open
+     - missed: 68.8%; the shared carry chain and sizing on paths with slack took
+       about 120 um2 off, the pair gates were not tried
    * - P7
      - At N = 16 each group has one chain stage, so the comparison of the ring
        port never exercises the stage counter or the order inside a group, and
@@ -452,7 +455,8 @@ worked through before its RTL. A bench run is written as
        is seen to fail on faulty selects.
      - formal comparison of the ring port and its faulty variants; the bench's
        whole drains at N = 96 against the model
-     - open
+     - open: the comparison runs at N = 16 only, since at N = 32 it did not end
+       within 78 minutes (step 56 of 77); the bench's whole drains at N = 96 pass
    * - P8
      - The combined estimates do not follow from the table (15.879 - 3.9 - 3.7 =
        8.3 mW a tile, 95 mW for the block, not 8.7 and 97), and the SRAM power
@@ -461,14 +465,14 @@ worked through before its RTL. A bench run is written as
      - The specification gives 8.3 and 95 mW, about 4.7 mW for each SRAM in the
        IR run, and marks the SRAM saving as resting on the typical-only view.
      - the sign-off power of both levels; the IR report
-     - open
+     - tile 8.386 mW, block 95.833 mW (release-14)
    * - P9
      - The rule that N is a multiple of 16 drops N = 56, 72 and 88, which the
        requirements' range of 48 to 112 allows.
      - low
      - The specification records the coarser step and its reason. N stays 96.
      - ``make counters-check``
-     - open
+     - passes (``make counters-check``)
 
 No fault was found in the drain of 392 beats at N = 96, the 104 records
 of a snapshot in the 128-record FIFO, the AXI writer's load of about a
