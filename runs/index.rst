@@ -470,6 +470,114 @@ core. A record of each run that decided something follows the table.
      - 5,014 and 3,600
      - 30,859 and 26,783
      - 67.8% (tile)
+   * - top-14-l1
+     - 332bf8a (top at revision 0x04), tiles of release 1.3
+     - pmu_top
+     - routed ECO, sign-off power: 28.585 mW without the tiles, 155.615 mW with them in the breakdown
+     - -24.9 (flow)
+     - -372.7 (flow)
+     - +8.2 (flow)
+     - 0
+     - 0
+     - 3,690
+     - 27,941
+     - not measured
+   * - tile-14-l2
+     - a16043e with 2d7620c's chain ends
+     - pmu_tile
+     - routed ECO, sign-off power and slack: 12.088 mW
+     - +19.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 5,144
+     - 33,583
+     - 67.0% of a 117.936 x 90.720 um die
+   * - tile-14-l3
+     - a8f8692 with 2d7620c's chain ends
+     - pmu_tile
+     - routed ECO, sign-off power and slack: 8.543 mW
+     - +24.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,166
+     - 33,727
+     - 67.3% of a 117.936 x 90.720 um die (69.8% in 115.884 x 89.100 um)
+   * - top-14a
+     - 9b2ffc9, tiles of tile-14-l3
+     - pmu_top
+     - routed ECO, sign-off slack and clocks
+     - +22.0
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - not measured
+     - 27,616
+     - not measured
+   * - top-14b
+     - cdc9ce0, tiles of tile-14-l3
+     - pmu_top
+     - routed ECO, sign-off slack
+     - +10.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - not measured
+     - 27,054
+     - not measured
+   * - tile-record-14
+     - d3b6833 (tile-14d)
+     - pmu_tile
+     - ``signoff run --record``: SIGNOFF PASS (27), 8.386 mW
+     - +22.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,093
+     - 32,395
+     - 68.8%
+   * - top-14c
+     - cdc9ce0, tiles of tile-record-14
+     - pmu_top
+     - routed ECO, sign-off slack
+     - -1.1
+     - -3.6
+     - +15.7
+     - 0
+     - 0
+     - not measured
+     - 29,563
+     - not measured
+   * - top-record-14
+     - 1eb470f (top-14d)
+     - pmu_top
+     - ``signoff run --record``: SIGNOFF FAIL on mutants alone (28 passed), 95.833 mW
+     - +16.1
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 3,539
+     - 25,834
+     - not measured
+   * - ci-14a
+     - 1eb470f
+     - both
+     - ``bash .ci/run`` on a clean checkout, beside the top's record run: failed on the top's mutants (76.7%) in 2,668 s
+     - tile +22.6, top +16.1
+     - 0
+     - tile +8.0, top +16.7
+     - 0
+     - 0
+     - 5,093 and 3,539
+     - 32,395 and 25,834
+     - 68.8% (tile)
 
 Records
 -------
@@ -493,3 +601,5 @@ Records
    power_baseline
    bench_13
    release_13
+   power_14
+   release_14
