@@ -501,11 +501,11 @@ column is missing, a row is not parsed or its parts do not add up, a cell
 cannot be classified, a register matches no group, the DEF or a block
 report is not the one that the run read, or the total misses ``power_mw``
 by more than 0.0005 mW. ``scripts/selftest_power.sh`` (``make
-power-selftest``) runs it on a small run folder in ``tests/cases/power/``
-and on eight damaged copies of it, and each fails as it should, for
-example::
+power-selftest``) runs it on small run folders in ``tests/cases/power/``
+and on damaged copies of them, and each fails as it should. From release
+1.4 on there are three good cases and ten damaged ones, for example::
 
-   ok    wrong_total fails: the breakdown adds up to 7.775000 mW, the sign-off's power_mw is 8.775000 mW
+   ok    wrong_total fails: the breakdown adds up to 8.290000 mW, the sign-off's power_mw is 9.290000 mW
    ok    no_group fails: register u_group0.g_slice[0].u_slice.mystery_q$_DFF_P_ (DFFHQNx1_ASAP7_75t_R) matches no register group
 
 On release 1.2's top without ``--block`` it stopped, as it should, with
