@@ -76,32 +76,34 @@ start_job() {
   run "$@" &
 }
 
-# longest first
-start_job drain_bmc drain.sby bmc 600 pass
-start_job drain_reach drain.sby reach 300 own_drain_reached
-start_job drain_group_early drain.sby bmc 420 ring_out_data_equal \
+# Longest first. Each time-out is three to five times the job's run time on
+# an idle machine, since CI runs the proofs beside the mutant builds, which
+# took the 444 s drain proof past 600 s.
+start_job drain_bmc drain.sby bmc 2400 pass
+start_job drain_reach drain.sby reach 1200 own_drain_reached
+start_job drain_group_early drain.sby bmc 1200 ring_out_data_equal \
   rtl/pmu_tile_ring.sv "end else if (shift && stage_q == STAGE_WIDTH'(STAGES - 1)) begin" "end else if (send_own && stage_q == STAGE_WIDTH'(STAGES - 1)) begin"
-start_job drain_group_late drain.sby bmc 420 ring_out_data_equal \
+start_job drain_group_late drain.sby bmc 1200 ring_out_data_equal \
   rtl/pmu_tile_ring.sv "stage_q == STAGE_WIDTH'(STAGES - 1)" "stage_q == STAGE_WIDTH'(STAGES)"
-start_job drain_every_group_shifts drain.sby bmc 420 ring_out_data_equal \
+start_job drain_every_group_shifts drain.sby bmc 1200 ring_out_data_equal \
   rtl/pmu_tile_ring.sv "assign group_shift = group_q & {GROUPS{shift}};" "assign group_shift = {GROUPS{shift}};"
 
-start_job upper_gate_prove upper_gate.sby prove 120 pass
-start_job upper_gate_cover upper_gate.sby cover 120 pass
-start_job upper_gate_no_load upper_gate.sby prove 120 upper_closed_hold \
+start_job upper_gate_prove upper_gate.sby prove 600 pass
+start_job upper_gate_cover upper_gate.sby cover 600 pass
+start_job upper_gate_no_load upper_gate.sby prove 600 upper_closed_hold \
   rtl/pmu_tile_slice.sv ".enable(carry | load_q | rst)" ".enable(carry | rst)"
-start_job upper_gate_no_reset upper_gate.sby prove 120 upper_closed_hold \
+start_job upper_gate_no_reset upper_gate.sby prove 600 upper_closed_hold \
   rtl/pmu_tile_slice.sv ".enable(carry | load_q | rst)" ".enable(carry | load_q)"
-start_job upper_gate_no_carry upper_gate.sby prove 120 upper_closed_hold \
+start_job upper_gate_no_carry upper_gate.sby prove 600 upper_closed_hold \
   rtl/pmu_tile_slice.sv ".enable(carry | load_q | rst)" ".enable(load_q | rst)"
-start_job upper_gate_carry_at_ff upper_gate.sby prove 120 upper_closed_hold \
+start_job upper_gate_carry_at_ff upper_gate.sby prove 600 upper_closed_hold \
   rtl/pmu_tile_slice.sv ".enable(carry | load_q | rst)" ".enable((&count[7:0]) | load_q | rst)"
 
-start_job sram_gates_prove record_ram.sby prove 180 pass
-start_job sram_gates_cover record_ram.sby cover 180 pass
-start_job sram_write_on_read_enable record_ram.sby prove 180 write_gate_memory \
+start_job sram_gates_prove record_ram.sby prove 900 pass
+start_job sram_gates_cover record_ram.sby cover 900 pass
+start_job sram_write_on_read_enable record_ram.sby prove 900 write_gate_memory \
   rtl/pmu_record_ram.sv ".enable(write_enable | ~rst_n)" ".enable(read_enable | ~rst_n)"
-start_job sram_read_without_read_enable record_ram.sby prove 180 read_gate_data \
+start_job sram_read_without_read_enable record_ram.sby prove 900 read_gate_data \
   rtl/pmu_record_ram.sv ".enable(read_enable | ~rst_n)" ".enable(~rst_n)"
 
 wait
