@@ -11,20 +11,22 @@ registers and their behaviour are defined in the interface manual
 (Specification). Timing figures of the last runs are collected in the
 timing report (Timing report).
 
-Release 1.3 carries the writer stop (Interface, Write errors) in its RTL
-and reads revision 0x04. Its top was laid out again from that RTL, with
-its spare cells placed afresh. The die, the pins, the bumps, the port
-budgets and the tile's outline and pins are those of release 1.2, and the
-tile is the tile of release 1.2, byte for byte. Release 1.2 brought the
-fill-level interrupt (Interface, Fill level), the revision field and the
-spare cells. Release 1.2.1 made the writer stop in metal on the top of
-release 1.2 and read revision 0x03.
+Release 1.4 lowers the power at the peak workload with clock gates on the
+record SRAMs' clocks and on the upper bits of each accumulator, and with a
+drain that clocks each group's shadows for its own beats only
+(Specification, Clock gates, Drain and Power). Its ports behave cycle for
+cycle as those of release 1.3, and it reads revision 0x05. Both levels
+were laid out again from the new RTL with their spare cells placed
+afresh. The die, the pins, the bumps, the port budgets and the tile's
+outline and pins are those of release 1.3. Release 1.3 brought the writer
+stop (Interface, Write errors) into the RTL, release 1.2 the fill-level
+interrupt (Interface, Fill level), the revision field and the spare
+cells.
 
 Positions are in um from the lower left corner of the level's outline.
-Figures of the layouts and of their timing are from run ``release-13``,
-``make signoff`` from a clean checkout of commit f712f37 and
-``signoff run --release`` of both levels. The tile's figures are those of
-run ``release-12``, whose layout it is.
+Figures of the layouts and of their timing are from run ``release-14``,
+``make signoff`` from a clean checkout of commit 79abb3a and
+``signoff run --release`` of both levels.
 
 Hand-off views
 --------------
@@ -101,11 +103,11 @@ from the lockup latch ``scan_lockup_tref`` into tile 0's scan input
 no path from an input pin or to an output pin reaches or leaves a
 ``tref_clk`` register except ``tref_rst_n`` into its synchronizer, whose
 exceptions name only ``-from`` and stay in the model (``make
-top-crossings`` on the layout of run ``release-13``). So no arc of the
+top-crossings`` on the layout of run ``release-14``). So no arc of the
 top's Liberty views and no pin of its LEF is affected, and an integrator who uses the
 models needs no constraint in their place. ``tref_rst_n`` appears with a
 setup arc against ``tref_clk`` and no hold arc. The models' minimum
-period of ``tref_clk`` (2,956 ps at SS in run ``release-13``) comes from
+period of ``tref_clk`` (3,015 ps at SS in run ``release-14``) comes from
 the time counter's carry chain within ``tref_clk``. Flat timing of the chip with the netlist
 and SPEF reads the handed-off constraints, which carry all four
 exceptions.
@@ -132,9 +134,9 @@ netlists of both levels as cells whose outputs are open.
      - 1.0%
    * - ``pmu_top``
      - 22
-     - 35
-     - 518
-     - 1.9%
+     - 37
+     - 530
+     - 2.1%
 
 A cluster ``C`` holds ``spare_C_KIND_I`` cells, where ``KIND`` is
 ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi21``, ``oai21``, ``aoi22``,
@@ -148,8 +150,8 @@ fanout. The DEF gives each spare's place.
 ID bits 7:0 come from the tie cells
 ``u_ahb_slave.u_revision.g_bit[i].u_high`` and ``u_low``, one pair for each
 bit, placed beside the gate that reads the bit. The bit's net is on the
-pair's ``TIEHIx1`` for a 1 and on its ``TIELOx1`` for a 0. Release 1.3
-reads 0x04. No spare cell of release 1.3 is in use, so every spare
+pair's ``TIEHIx1`` for a 1 and on its ``TIELOx1`` for a 0. Release 1.4
+reads 0x05. No spare cell of release 1.4 is in use, so every spare
 output is open and no register is off the scan chains but the spare
 flip-flops.
 
@@ -272,24 +274,24 @@ synchronous to ``clk``. The block has no clock output and no generated
 clock. Both clocks are timed with 20 ps of setup and 8 ps of hold
 uncertainty.
 
-.. list-table:: Mean clock arrival from the clock port, run release-13
-   :header-rows: 1
+The top's 3,563 ``clk`` registers are clocked 409.9 ps after the ``clk``
+port at SS and 254.7 ps at FF on average, and the port registers of each
+interface lie within 3 ps of that mean (``make top-port-arrivals``, run
+``release-14``). The counter flip-flops of the eight tiles are clocked 414
+to 454 ps after the ``clk`` port at SS, 39.6 ps apart at most.
 
-   * - Registers
-     - SS
-     - TT
-     - FF
-   * - top's own ``clk`` registers
-     - 417.7 ps
-     - 322.9 ps
-     - 269.0 ps
-   * - ``tref_clk`` registers
-     - 81.0 ps
-     - 59.9 ps
-     - 48.8 ps
+Clock gates
+~~~~~~~~~~~
 
-The counter flip-flops of the eight tiles are clocked 428 to 459 ps after
-the ``clk`` port at SS, 30.4 ps apart at most (run ``release-13``).
+The block gates its own clocks, and the integrator's tree drives ``clk``
+alone. Inside the top each record SRAM's write and read clock pins are
+behind clock gates (ICGx2_ASAP7), open on a push or a fetch and in reset,
+which are sinks of the top's register tree. Each tile has 112 gates: two
+for each counter group and one for bits 8 to 31 of each accumulator. The
+test enable of every gate is on ``scan_en``, so in shift every gate is
+open and every gated register shifts. A chip-level clock tree tool sees
+these gates as ends of the block's own tree behind ``clk``, and a scan or
+power tool finds them in the netlist as kit clock gate cells.
 
 Resets
 ~~~~~~
@@ -342,34 +344,29 @@ change and ``scan_out`` is sampled on the falling edge. Every flip-flop
 is an SDFHx*_ASAP7 whose QN output feeds the chain, so some chains invert
 their data (Output below).
 
-.. list-table:: Chains of run release-13
+.. list-table:: Chains of run release-14
    :header-rows: 1
 
    * - Chains
      - Flip-flops
-     - Tile chains in each
      - Output
-   * - 0 to 3, 8, 9
+   * - 0 to 6, 8, 9
+     - 4,054
+     - not inverted
+   * - 7
      - 4,050
-     - 4 of 955
      - not inverted
-   * - 4 to 7
-     - 4,046
-     - 4 of 954
-     - not inverted
-   * - 10, 11
-     - 4,049
-     - 4 of 955
+   * - 10 to 14
+     - 4,053
      - inverted
-   * - 12 to 15
-     - 4,045
-     - 4 of 954
+   * - 15
+     - 4,049
      - inverted
 
-Each chain strings four tile chains and about 230 of the top's own
-flip-flops, 64,762 in all, so a full load takes 4,050 shift cycles
-(40.50 us). The spare flip-flops of both levels (22 in each tile and 20 at
-the top) are on no chain. Chain 0 holds the 133 ``tref_clk`` flip-flops together,
+Each chain strings four tile chains of 956 or 955 flip-flops and about 230
+of the top's own flip-flops, 64,850 in all, so a full load takes 4,054
+shift cycles (40.54 us). The spare flip-flops of both levels (22 in each
+tile and 22 at the top) are on no chain. Chain 0 holds the 133 ``tref_clk`` flip-flops together,
 between two lockup latches (DLLx1_ASAP7), ``scan_lockup_clk`` ahead of
 them and ``scan_lockup_tref`` behind them. Each latch opens on the
 falling edge of the clock of the flip-flop ahead of it. No chain ends on
@@ -558,11 +555,11 @@ of 250 ps.
 Clock
 ~~~~~
 
-The tile has one clock pin, ``clk``, whose tree reaches 7,636
-flip-flops, most of them behind the 16 group clock gates, and the 22 spare
-flip-flops on its ungated part. The mean clock arrival at its registers,
-driven by a BUFx4_ASAP7_75t_R at the pin, is 175.9 ps at SS, 127.9 ps at
-TT and 102.4 ps at FF, with 9.0 ps of skew (run ``release-12``). The
+The tile has one clock pin, ``clk``, whose tree reaches 7,647
+flip-flops, most of them behind its 112 clock gates, and the 22 spare
+flip-flops on its ungated part. The mean clock arrival at its port
+registers, driven by a BUFx4_ASAP7_75t_R at the pin, is 178.0 ps at SS,
+129.5 ps at TT and 102.8 ps at FF (run ``release-14``). The
 Liberty views carry the insertion delay as minimum and maximum clock tree
 paths. The top clocks each tile pin at the mean
 arrival at its own registers less that delay, so that both levels' port
@@ -590,8 +587,8 @@ Scan
 ~~~~
 
 The tile has 8 chains from ``scan_in`` on the west edge to ``scan_out``
-on the east edge. Chains 0 to 3 hold 955 flip-flops and chains 4 to 7
-hold 954. Every clock gate's test enable is on ``scan_en``. The 22 spare
+on the east edge. Chains 0 to 6 hold 956 flip-flops and chain 7 holds
+955. Every clock gate's test enable is on ``scan_en``. The 22 spare
 flip-flops are on no chain.
 
 Estimates
@@ -605,7 +602,7 @@ estimates:
   top's Liberty views there, are estimates.
 * Each SRAM is counted in power and IR drop at the power of its
   typical-only view plus the 3 mW that the specification assumes, about
-  11.2 mW, which is not a figure of its model.
+  4.8 mW with its clock gates, which is not a figure of its model.
 * The top is timed on the tile's Liberty views, which leave out the
   paths inside the tiles. Flat timing of both levels' netlists and
   parasitics bears it out (Timing report).
