@@ -578,6 +578,30 @@ core. A record of each run that decided something follows the table.
      - 5,093 and 3,539
      - 32,395 and 25,834
      - 68.8% (tile)
+   * - release-14
+     - 79abb3a
+     - both
+     - ``make signoff`` from a clean checkout (tile PASS, top OPEN, formal timed out under load), ``--release`` of both (tile PASS, top FAIL on its mutants), ``make handoff`` twice
+     - tile +22.6, top +16.1
+     - 0
+     - tile +8.0, top +16.7
+     - 0
+     - 0
+     - 5,093 and 3,539
+     - 32,395 and 25,834
+     - 68.8% (tile)
+   * - ci-14d
+     - 073e76b
+     - both
+     - ``bash .ci/run`` on a clean checkout: passed in 3,128 s, over the 45 minutes allowed
+     - tile +22.6, top +16.1
+     - 0
+     - tile +8.0, top +16.7
+     - 0
+     - 0
+     - 5,093 and 3,539
+     - 32,395 and 25,834
+     - 68.8% (tile)
 
 Records
 -------

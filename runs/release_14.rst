@@ -243,3 +243,110 @@ model/ tb/``:
    @@ -48,7 +48,7 @@ package pmu_ref_pkg;
    -  localparam logic [7:0] ID_REVISION = 8'h04;
    +  localparam logic [7:0] ID_REVISION = 8'h05;
+
+DRC windows
+-----------
+
+The deck ran on the default draw of each level's windows in the record
+runs, and on the same GDS in two more draws (``signoff run --only drc
+--seed 2`` and ``--seed 3``, each with its own ``--out``). The release
+layouts' GDS are the same, byte for byte (tile ``81f5b876``, top
+``c28d81d8``). Windows are counted as distinct by the content of the clip
+that the deck read, with its dates zeroed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Windows of the die
+     - Each draw
+     - Covered by the three draws
+     - Markers judged
+   * - ``pmu_tile``
+     - 108
+     - 36
+     - 71
+     - 0 in every draw
+   * - ``pmu_top``
+     - 1,100
+     - 220
+     - 414
+     - 0 in every draw
+
+Markers of the rules that stock blocks break too are not judged (17,536
+to 19,153 in the tile, 561,029 to 566,389 at the top). About 62% of the
+top's windows and 34% of the tile's have not been read by the deck.
+
+Release run
+-----------
+
+Run ``release-14`` is a clean checkout of 79abb3a with its own build
+folder. ``make signoff`` ran beside the two DRC draws of the top and, from
+its top sign-off on, beside the ``--release`` runs of both levels, each
+with its own ``--out``, which were started early so that the release would
+end within the session. The machine's load reached 38 on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``
+     - SIGNOFF PASS ``pmu_tile`` (28), SIGNOFF OPEN ``pmu_top`` (29 passed,
+       mutants open); every own step passed but ``formal``, whose drain
+       comparison (444 s on an idle machine) ran past its 600 s time-out
+     - 5,792 s
+   * - ``make formal``, again on the same checkout
+     - the drain comparison ran past 600 s again, at a load of 23; the
+       other 11 lines passed
+     - 601 s
+   * - ``signoff run signoff/pmu_tile.toml --release --out build/release_tile``
+     - SIGNOFF PASS (28)
+     - 829 s
+   * - ``signoff run signoff/pmu_top.toml --release --out build/release_top``
+     - SIGNOFF FAIL (29 passed), the mutant check failing, since a release
+       run allows no pending row
+     - 4,054 s
+   * - ``make handoff RUN=release-14``, twice
+     - the first wrote both levels, the second: ``build/handoff already
+       holds these files``; the top's MANIFEST names its judging run as
+       SIGNOFF OPEN
+     -
+
+The time-outs of the proofs were widened to three to five times their idle
+run time in 073e76b, after the release commit, and CI run ``ci-14d`` ran
+them on that commit (CI below). The layouts of the run equal those of the
+record runs, byte for byte (tile DEF ``00f5bd02`` and GDS ``81f5b876``, top
+DEF ``1d50ae27`` and GDS ``c28d81d8``). The own checks of ``make signoff``:
+
+.. code-block:: text
+
+   FIGURE flat_setup_slack_func_SS_ps 19.39
+   FIGURE flat_hold_slack_func_FF_ps 9.09
+   FIGURE flat_setup_slack_shift_SS_ps 262.04
+   FIGURE flat_hold_slack_shift_FF_ps 9.09
+   flat timing: PASS
+   FIGURE skew_SS_ps 39.58
+   FIGURE skew_FF_ps 30.87
+   skew: PASS
+   scan-shift-top: SCAN PASS: 16 chains, 64850 flops
+   fourstate-top-layout: X PASS pmu_top, 595 cycles, 8 bursts, 104 write beats, drain 392 cycles
+   pmu_top layout: Verdict: EQUIVALENT (exit 0)
+   counters-check: N = 88 refused
+   MISS  drain_bmc timed out after 600 s
+   FORMAL FAIL
+
+CI
+--
+
+Run ``ci-14d`` is ``bash .ci/run`` on a clean checkout of 073e76b with an
+empty ``build/`` and an empty ``HOME``. It passed in 3,128 s (52.1 min),
+over the 45 minutes allowed; the top's ``--release`` run shared the
+machine for its first 20 minutes. The top's mutant check ended last, at
+3,126 s, with its open row; the formal proofs passed with the widened
+time-outs. Run ``ci-14a`` on 1eb470f failed on the top's mutants (76.7%)
+in 2,668 s beside the top's record run, before the pending row was
+written. Runs ``ci-14b`` and ``ci-14c`` on 79abb3a were stopped, the first
+after 50 minutes at a load of 22, the second once its drain proof had run
+past the 600 s time-out.

@@ -12,125 +12,169 @@ configures it over AHB-Lite. The block runs at 1.5 GHz on ASAP7 and is
 implemented with OpenROAD-flow-scripts, the tile hardened once and placed
 eight times.
 
-![Routed top of release 1.3: the west column with the SRAMs and the top's logic, and the eight tiles in two rows](doc/pmu_top.png)
+![Routed top of release 1.4: the west column with the SRAMs and the top's logic, and the eight tiles in two rows](doc/pmu_top.png)
 
 ## Status
 
-Release 1.3 is signed off. It is the next all-layer base of the top. The
-writer stop that release 1.2.1 made in metal is now in the RTL: a write
-response other than OKAY clears CTRL.WRITER_EN at the edge that sets
-IRQ_STATUS.AXI_ERR, and the writer issues no new burst until software sets
-WRITER_EN again (interface manual, Write errors). ID reads 0x504D5504. The
-top was laid out again from the merged RTL, with its spare cells placed
-afresh and the revision ties at 0x04. The tile's RTL did not change, and
-its layout is that of release 1.2, byte for byte (DEF f7ee8f68, GDS
-91f381df). The top's testbench now holds every case of releases 1.2 and
-1.2.1 in its twelve runs, with the random power-up of both resets back
-and review row R31 driven (`runs/bench_13.rst`). The power of both levels
-at the peak workload is broken down by kind and register group in
-`runs/power_baseline.rst`, the baseline for the next release.
+Release 1.4 lowers the power at the peak workload by 47% in the tile
+(8.386 mW against 15.879 mW) and in the block (95.833 mW against 181.633
+mW), with every port behaving cycle for cycle as in release 1.3 and the
+testbench of release 1.3 unchanged. Each record SRAM's write and read
+clocks are gated by its push and fetch, bits 8 to 31 of each accumulator
+have a clock gate of their own that opens on a carry out of the low byte,
+a load or reset, and each counter group drains its own shadow chain, so
+that a group's shadows are clocked for its own six beats only
+(Specification, Clock gates, Drain and Power). ID reads 0x504D5505. Both
+levels were laid out again from the new RTL with their spare cells placed
+afresh. The gates that replace a register's hold have formal proofs, and
+the drain by group a formal comparison of the tile's ring port with
+release 1.3 (`make formal`). What each change saved is in
+`runs/power_14.rst`. The tile is signed off. The top is not: it misses
+only the mutant bar, with the locked testbench, and `signoff/pending`
+lists it.
 
-In run `release-13`, `make signoff` from a clean checkout of commit
-f712f37 (with a3202b0, the top's recorded figures, taken in before the
-top's sign-off) rebuilt both levels from the RTL, gave SIGNOFF PASS for
-`pmu_tile` (28 checks) and `pmu_top` (30), and every own check passed
-(2,875 s). `signoff run --release` then gave SIGNOFF PASS for both
-(254 s and 2,147 s), and `make handoff RUN=release-13`
-handed off both levels (top GDS 68a35289, DEF 89aa12a8); the second call
-did nothing. `signoff/pending` is empty. The top's layout runs are in
-`runs/release_13.rst`.
+In run `release-14`, `make signoff` from a clean checkout of commit
+79abb3a rebuilt both levels from the RTL. It gave SIGNOFF PASS for
+`pmu_tile` (28 checks) and SIGNOFF OPEN for `pmu_top` (29 passed, its
+mutant check open), and every own check passed but the formal proofs,
+whose 444 s drain comparison ran past its 600 s time-out with the machine
+loaded by the release's other runs (5,792 s in all). `make formal` on the
+same checkout ran past it again at a load of 23, so the time-outs were
+widened in 073e76b, on which CI ran the proofs to FORMAL PASS. `signoff
+run --release` gave SIGNOFF PASS for the tile (829 s) and SIGNOFF FAIL for
+the top (4,054 s), since a release run allows no open item. `make handoff
+RUN=release-14` handed off both levels (top GDS c28d81d8, DEF 1d50ae27,
+judged SIGNOFF OPEN in its MANIFEST), and the second call did nothing. The
+layout runs are in `runs/release_14.rst`.
 
-Releases 1.0.1 and 1.1 are rebuilt from commit 57a7712, and releases 1.2
-and 1.2.1 from commit f8c54da (`make handoff TOP_RELEASE=1.2` there hands
-off the top of release 1.2).
+Release 1.3 is rebuilt from commit 0d478b4, releases 1.0.1 and 1.1 from
+commit 57a7712, and releases 1.2 and 1.2.1 from commit f8c54da.
 
 | Spare cells | Tile | Top |
 |---|---|---|
 | Full clusters (14 cells: 2 NAND2, 2 NOR2, 2 INV, 2 BUF, AOI21, OAI21, AOI22, XOR2, scan flip-flop, tie) | 22 | 22 |
-| Reach clusters (6 cells: NAND2, NOR2, INV, BUF, AOI21, tie) | 0 | 35 |
-| Spare cells | 308 (1.0% of the tile's placed cells) | 518 (1.9%) |
-| Farthest register from a spare | 13.5 um | 20.5 um |
-| Function's placed cells | 30,551 | 26,265 |
+| Reach clusters (6 cells: NAND2, NOR2, INV, BUF, AOI21, tie) | 0 | 37 |
+| Spare cells | 308 (1.0% of the tile's placed cells) | 530 (2.1%) |
+| Farthest register from a spare | 12.5 um | 20.7 um |
+| Function's placed cells | 32,087 | 25,304 |
 
-These points stand without failing a check:
+These points stand. Of them only the top's mutants fail a sign-off check,
+which `signoff/pending` lists:
 
-- Placed cells are 273,655 with the spares (270,673 of the function)
-  against the planned 310,000. The tile already has the most counters (96)
-  that the drain limit allows, and no logic was added to reach a size.
-- Four mutants of the top survive, none reachable from its pins within a
-  bench run: the 32-bit wrap of an accumulator (two), bit 26 of the drain
-  counter and the tile's busy path (`runs/top_mutants.rst`).
-- The DRC deck runs on a sample of each die's windows. Three draws on the
-  top of release 1.3 together read 407 of its 1,100 windows, and three on
-  the tile of release 1.2, which release 1.3 keeps, read 70 of its 108
-  (`runs/release_12.rst`). None found a judged marker.
+- The tile's cells fill 68.8% of its L-shaped core, over the band of 67.5
+  to 68.5% that the release keeps around the 68% target. The die stays at
+  release 1.3's outline, the largest within the specification's limit of
+  10,400 um2. The gates, their enables and the drain select added about
+  150 um2 after synthesis and repair. A shared carry chain in the counter
+  (67 um2 less after synthesis) and sizing on paths with slack after the
+  clock tree (about 50 um2 less) brought it from 69.8% to 68.8%. One gate
+  for each pair of counters, the review's remaining measure (review row
+  P6), would save about 17.5 um2 (0.24 points) and was not tried. The
+  own floorplan check holds 68% within 2 points and passes.
+- The formal comparison of the ring port with release 1.3 runs at N = 16,
+  where each group's chain has one stage, over 26 cycles from reset. It
+  covers a load and a whole drain with up to 5 cycles of stalls, but not
+  the stage counter of a group with several stages, which the testbench's
+  whole drains at N = 96 cover instead. An attempt at N = 32, with two
+  stages a group, over 38 cycles reached step 56 of 77 in 78 minutes and
+  was stopped, so it is not part of `make formal`.
+- The top's hold at FF is +16.7 ps. The port registers of each
+  interface are clocked at the mean arrival from which their budgets
+  count, to within 3 ps for each group (`make top-port-arrivals`). The 40
+  ps that release 1.3 read at its AHB data registers was not skew but the
+  5% early and late derates on the whole 255 to 275 ps of insertion at FF,
+  which no tree removes. The flow's repairs now keep 16 ps of hold and
+  setup, because the flow's two-corner session read those paths 8 to 9 ps
+  better than the sign-off does. The margin is thus paid by hold buffers
+  in the data paths, at global route and in the routed top's ECO, and not
+  by the tree, although the ECO's mending at a register's data pin was
+  not needed in the release layout (`runs/release_14.rst`).
+- The top is not signed off: 23 of its 30 drawn mutants are caught by
+  the testbench of release 1.3, which is locked for this release (76.7%
+  against 85%), so `signoff/pending` lists the top's mutant check and its
+  verdict is SIGNOFF OPEN. Five survivors lie in logic that this release
+  adds or rewrites and change nothing that a port shows within a bench
+  run: the counter's wrap flag set to 0 in reset and on a load, where it
+  is already 0, bit 23 of a count and bit 27 of a count at the drain
+  select, which no run reaches, and the SRAM write gate's reset term
+  inverted, which changes power only. Two are release 1.3's survivors
+  (the tile's busy path and bit 26 of the drain counter). The bench may
+  not change in this release, so no better test was written.
+- Three mutants of the tile survive in logic that this release adds, and
+  the tile still catches 90% of the general and 95% of the control
+  mutants: the wrap flag of one counter stuck at 0 and the reset condition
+  of another's wrap logic, since no bench run counts to 2^32, and one
+  upper gate's enable stuck at 1, which changes power only.
+- At the tile's peak workload a snapshot is taken about every 58 cycles,
+  so the upper gates never open for a carry there. At one trigger in 512
+  cycles they would open about once in 85 cycles more.
+- The SRAM saving rests on the SRAM's typical-only view, which charges a
+  fixed energy for each clock edge whatever its enables are, and the
+  sign-off adds the specified 3 mW to each SRAM, so the top's power and
+  drop are estimates.
+- Placed cells are 284,994 (8 x 32,395 + 25,834), of which 2,994 spares against the planned 310,000. The tile
+  already has the most counters (96) that the drain limit allows, and no
+  logic was added to reach a size.
+- The DRC deck runs on a sample of each die's windows. Three draws on each
+  level of release 1.4 together read 414 of the top's 1,100
+  windows and 71 of the tile's 108. None found a judged
+  marker.
+- CI takes 52.1 minutes (run `ci-14d`), over the 45 allowed, because the
+  top's mutant check takes 52 minutes on the new RTL.
 - The bench does not drive `rst_n` while bursts are outstanding with the
   memory side still running, which the interface manual forbids (review
   row R20).
 - The upper half of the fill-level compare can only see unread amounts
   below the buffer's size, so the bench drives it with a buffer of 4 GiB
-  less 512 bytes. With buffers of a few KiB it is reached only with levels
-  above the buffer.
-- The sign-off adds the specified 3 mW to each SRAM's own power of 8.2 mW
-  from its typical-only view, so the top's power and drop are estimates
-  that err on the high side.
-- The top's AHB data registers are clocked 40 ps after the mean arrival
-  that their port budget counts from at FF, and some of them are as tight
-  in setup at SS. The ECO mended their hold with buffers and faster cells
-  (`runs/release_13.rst`), which leaves the top's hold at +5.8 ps and flat
-  hold at +3.2 ps, against +8.4 and +4.7 ps in release 1.2.
-- CI takes 33.5 minutes (run `ci-13`), over the 30 aimed at, because the
-  sign-off command's compile of the top's mutant bench takes 29 minutes.
+  less 512 bytes.
 - A metal change through the spares is limited: a spare gate 25 um away
   costs about 95 ps at SS, a change can add only a few registers, and a
   spare flip-flop that a change uses is unscanned (Specification, Spare
-  cells). The two gates of release 1.2.1, 8 to 9 um away, took 40 ps from
-  a path with 41 ps (`runs/eco_stop.rst`).
+  cells).
 
 ## Targets and results
 
 Figures are from the sign-off command unless the run is an own check. Run
-`release-13` is `make signoff` from a clean checkout of f712f37 and
-`signoff run --release` of `pmu_tile` and `pmu_top` on its layouts. The
-tile's layout is that of release 1.2, so its layout figures are those of
-run `release-12` and again of `release-13`.
+`release-14` is `make signoff` from a clean checkout of 79abb3a and
+`signoff run --release` of `pmu_tile` and `pmu_top` on its layouts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C | 1.5 GHz, slack at least 0 | tile +25.2 ps, top +12.8 ps (both modes) | release-13 |
-| Hold at FF | slack at least 0 | tile +4.9 ps, top +5.8 ps | release-13 |
-| Flat timing across the levels | slack at least 0 | setup +13.6 ps (func SS), hold +3.2 ps (FF), shift +299.3 and +3.2 ps | release-13 (`make flat-timing`) |
-| Uncertainty | 20 ps setup, 8 ps hold | held by the sdc check at every level | release-13 |
-| Lane input delay | 300 ps | met at the tile, at the top and flat | release-13 |
-| AHB-Lite and AXI4 port delays | 360 ps and 330 ps | met | release-13 |
-| Skew over all counter flops of the eight tiles | at most 120 ps | 30.4 ps at SS, 39.3 ps at FF | release-13 (`make skew`) |
-| SLVT share | at most 25% | tile 5.4%, top 11.3% | `check_slvt` on the final DEFs, release-13 |
-| Tile utilization | 68% of the L-shaped core | 67.8% with the spares | `check_tile_floorplan`, release-13 |
-| Die area | tile at most 10,400 um2, top at most 108,100 um2 | 10,325 um2 (115.88 x 89.10 um), 107,473 um2 (543.78 x 197.64 um) | release-13 |
-| Top channels | at most 12 um | 10.8 um | `check_top_floorplan`, release-13 |
-| Static IR drop at peak | tile 0.6%, top 1.8% | tile 0.395%, top 1.482% | release-13 |
-| Static IR drop of both levels at 1.25 times peak | 3% per rail | VDD 2.346%, VSS 2.281% (estimate) | release-13, `doc/ir_report.rst` |
+| Tile power at `test=peak` | at most 10.3 mW (release 1.3: 15.879 mW) | 8.386 mW | release-14 |
+| Block power at `test=workload` | at most 118.0 mW (release 1.3: 181.633 mW) | 95.833 mW (estimate) | release-14 |
+| Clock, setup at SS 0.63 V 100 C | 1.5 GHz, slack at least 0 | tile +22.6 ps, top +16.1 ps (both modes) | release-14 |
+| Hold at FF | slack at least 0, and at least +8 ps at the top | tile +8.0 ps, top +16.7 ps | release-14 |
+| Flat timing across the levels | slack at least 0 | setup +19.4 ps (func SS), hold +9.1 ps (FF), shift +262.0 and +9.1 ps | release-14 (`make flat-timing`) |
+| Uncertainty | 20 ps setup, 8 ps hold | held by the sdc check at every level | release-14 |
+| Lane input delay | 300 ps | met at the tile, at the top and flat | release-14 |
+| AHB-Lite and AXI4 port delays | 360 ps and 330 ps | met, with each port group clocked within 3 ps of the mean arrival | release-14, `make top-port-arrivals` |
+| Skew over all counter flops of the eight tiles, those behind the new gates included | at most 120 ps | 39.6 ps at SS, 30.9 ps at FF | release-14 (`make skew`) |
+| SLVT share | at most 25% | tile 6.8%, top 12.8% | `check_slvt` on the final DEFs, release-14 |
+| Tile utilization | 68% of the L-shaped core (67.5 to 68.5%) | 68.8% with the spares, missed (Status) | `check_tile_floorplan`, release-14 |
+| Die area | tile at most 10,400 um2, top at most 108,100 um2 | 10,325 um2 (115.88 x 89.10 um), 107,473 um2 (543.78 x 197.64 um) | release-14 |
+| Top channels | at most 12 um | 10.8 um | `check_top_floorplan`, release-14 |
+| Static IR drop at peak | tile 0.6%, top 1.8% | tile 0.266%, top 0.723% | release-14 |
+| Static IR drop of both levels at 1.25 times peak | 3% per rail | VDD 1.229%, VSS 1.224% (estimate) | release-14, `doc/ir_report.rst` |
 | Trigger to shadow load | at most 4 cycles, equal in every tile | 4 in every tile | bench `workload` |
 | Drain of one snapshot | at most 400 cycles | 392 | bench `workload` |
 | Trigger every 512 cycles at peak | no skipped snapshot | 0 skipped | bench `workload` |
-| Placed cells | about 310,000 | 273,655 (8 x 30,859 + 26,783), of which 2,982 spares | release-13 |
-| Mutants caught | 85% general, 70% control | tile 90% and 90%, top 86.7% and 90% | release-13 |
-| Coverage | 90% of lines and branches | tile 97.4% and 97.6%, top 99.35% and 98.94% | release-13 |
-| Scan and reset | every chain shifts, no unknown output after reset | 8 + 16 chains shift (64,762 flip-flops at the top), four-state runs pass on every netlist | release-13 (`make scan-shift fourstate`) |
-| Spare cells | about 1% of each level, a register within about 25 um of one | tile 1.0%, top 1.9%; farthest register 13.5 and 20.5 um | `check_*_floorplan`, release-13 |
-| Revision | ID bits 7:0 from tie cells | 0x04 | `check_top_floorplan`, bench `registers`, release-13 |
-| Writer stop | WRITER_EN 0 from edge b+3 after an error in cycle b | as the manual states, in the cases of bench run `reset_both+writer` and every run's check of `awvalid` | release-13 |
+| Ports cycle for cycle as in release 1.3 | the bench of release 1.3 unchanged, the drain by group equal at the ring port | every run of the locked bench passes; the ring port equals release 1.3's at N = 16 over 26 cycles | release-14, `make formal` |
+| Clock gates that replace a hold | a formal proof each, seen to fail on a wrong enable | upper gate and both SRAM gates proven, 9 wrong variants fail | `make formal`, release-14 |
+| N a multiple of 16 | elaboration stops at N = 88 | 56, 72 and 88 refused, 48 to 96 elaborate | `make counters-check`, release-14 |
+| Placed cells | about 310,000 | 284,994 (8 x 32,395 + 25,834), of which 2,994 spares | release-14 |
+| Mutants caught | 85% general, 70% control | tile 90% and 95%, top 76.7% and 90% (pending, Status) | release-14 |
+| Coverage | 90% of lines and branches | tile 97.6% and 97.8%, top 99.37% and 98.97% | release-14 |
+| Scan and reset | every chain shifts, no unknown output after reset | 8 + 16 chains shift (64,850 flip-flops at the top), four-state runs pass on every netlist | release-14 (`make scan-shift fourstate`) |
+| Spare cells | about 1% of each level, a register within about 25 um of one | tile 1.0%, top 2.1%; farthest register 12.5 and 20.7 um | `check_*_floorplan`, release-14 |
+| Revision | ID bits 7:0 from tie cells | 0x05 | `check_top_floorplan`, bench `registers`, release-14 |
 
 The tile has 96 counters, the largest count that the drain limit allows,
-and places 30,551 cells of its function against the planned 36,000; the
-top's own logic synthesizes to 12,794 cells against the planned 22,000 and
-places 26,265 with its buffers. No logic was added to reach a size. Power
-at the peak workload is 15.9 mW for a tile and 181.6 mW for the whole
-block, an estimate, since the SRAMs have a typical view only and each
-counts at its own power plus the 3 mW that the specification assumes. The
-IR drop of both levels together at 1.25 times peak power, and the timing
-of each mode and corner, are in `doc/ir_report.rst` and
-`doc/timing_report.rst`.
+and places 32,087 cells of its function against the planned
+36,000. No logic was added to reach a size. The block's power is an
+estimate, since the SRAMs have a typical view only and each counts at its
+own power plus the 3 mW that the specification assumes. The IR drop of
+both levels together at 1.25 times peak power, and the timing of each mode
+and corner, are in `doc/ir_report.rst` and `doc/timing_report.rst`.
 
 ## Build and test
 
@@ -139,24 +183,36 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (design, bench, coverage
-and mutants) of both levels beside the layout chain and the self-tests of
-the own checks, the metal-change scripts and the power breakdown. The
+and mutants) of both levels beside the layout chain, the self-tests of the
+own checks, the metal-change scripts and the power breakdown, the counter
+count check and the formal proofs. The
 layout chain runs the counter wrap test and the four-state reset check,
 the flow of both levels through detailed routing and the ECO, the own
 floorplan, spare, chain, SLVT and scan checks, the early constraint
 checks, the sign-off layout and timing checks (a miss fails unless
 `signoff/pending` lists it), the equivalence of the last netlists with the
 RTL and the four-state runs of the routed netlists. The function parts run
-at 5 threads each and each layout step at 6. In run `ci-13`, `bash
-.ci/run` on a clean checkout of commit 85f15e2 with `build/` empty and
-an empty `HOME` passed in 2,009 s (33.5 min) with nothing else running,
-over the 30 minutes aimed at. The top's mutant check is the last part to
-end: the sign-off command compiles its mutant bench for 29 minutes, and
-seven threads in place of five did not shorten it (run `ci-13b`, 2,093 s).
+at 5 threads each and each layout step at 6. 
+In run `ci-14d`, `bash .ci/run` on a clean checkout of commit 073e76b with
+`build/` empty and an empty `HOME` passed in 3,128 s (52.1 min), over the
+45 minutes that release 1.4 allows. The release's `--release` run of the
+top shared the machine for its first 20 minutes. The top's mutant check is
+the last part to end (3,126 s), since the sign-off command builds and runs
+the top's mutant benches on the new RTL, and the formal proofs passed
+beside it. Runs `ci-14a` (1eb470f, failed on the top's mutants before they
+were listed as pending), `ci-14b` and `ci-14c` (79abb3a, stopped, the
+second after the drain proof's time-out) ran beside the record and release
+runs.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the whole
 sign-off of each and every own check (flat timing, counter skew, scan
-shift, four-state reset, equivalence), and lists what failed. `make
+shift, four-state reset, equivalence, counter count, formal proofs), and
+lists what failed. `make formal` proves that each clock gate that replaces
+a register's hold is sufficient and compares the tile's ring port with
+release 1.3, and shows each proof failing on its wrong variants. `make
+counters-check` shows the tile refusing N = 56, 72 and 88. `make
+top-port-arrivals` reports the clock arrival at each interface's port
+registers on the routed top. `make
 handoff RUN=NAME` copies the signed-off GDS, DEF and netlist of both
 levels into `build/handoff`, with LEF, Liberty at three corners, SPEF and
 the SDC of each mode, and a list of each file and the run that judged it.
@@ -183,8 +239,8 @@ The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools that
 `tools/README.rst` names, with their versions and the step each one runs.
 It also uses OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD,
-KLayout, Verilator, Python 3 and, for `make model`, the Debian package
-`rumur`.
+KLayout, Verilator, Python 3, SymbiYosys with Yosys, yosys-abc and Z3
+for `make formal` and, for `make model`, the Debian package `rumur`.
 
 ## Contents
 
