@@ -148,8 +148,8 @@ reason = "lockup latches between the clk and tref_clk flops of one scan chain"
 [power]
 workload = "test=workload"
 
-# power target of release 1.4 at the peak workload, 35% below release 1.3's
-# 181.633 mW
+# power target of release 1.4 in the bench's workload run (test=workload),
+# 35% below release 1.3's 181.633 mW in that run
 [[goal]]
 figure = "power_mw"
 max = 118.0
