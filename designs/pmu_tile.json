@@ -41,7 +41,9 @@
       "+test=config",
       "+test=ring",
       "+test=reset",
-      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=upper",
+      "+test=drain"
     ],
     "timescale": "1ns/1ps"
   },

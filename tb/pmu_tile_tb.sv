@@ -68,6 +68,9 @@ module pmu_tile_tb;
   // an own packet pending this long must win the next packet boundary
   localparam int PENDING_LIMIT = 8;
 
+  // chain stages of a group, one count beat each
+  localparam int STAGES = GROUP_SIZE / 2;
+
   string test_name;
   int unsigned seed;
   real period_ns;
@@ -134,6 +137,27 @@ module pmu_tile_tb;
   int up_returned;
   int up_send_chance;
 
+  // low-byte carries at an increment of 3, by the low byte before the add (0xFD to 0xFF)
+  int carry_hits [3];
+  int load_carry_hits [3];
+  int reset_carry_hits [3];
+  int before_carry_hits [3];
+  int after_carry_hits [3];
+  bit load_now;
+  logic [7:0] low_before [COUNTERS];
+  int load_lane [COUNTERS];
+  bit carried [COUNTERS];
+  int last_take_edge;
+
+  // credits on ring_out returned to a plan, and the stalls seen before own beats
+  bit credit_plan;
+  int plan_bank;
+  int plan_returned;
+  int plan_next;
+  int plan_stall [PACKET_BEATS];
+  int stall_hits [PACKET_BEATS];
+  int own_beat_cycle;
+
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -183,6 +207,26 @@ module pmu_tile_tb;
     up_sent = 0;
     up_returned = 0;
     up_send_chance = 100;
+    for (int i = 0; i < 3; i++) begin
+      carry_hits[i] = 0;
+      load_carry_hits[i] = 0;
+      reset_carry_hits[i] = 0;
+      before_carry_hits[i] = 0;
+      after_carry_hits[i] = 0;
+    end
+    load_now = 1'b0;
+    for (int c = 0; c < COUNTERS; c++)
+      carried[c] = 1'b0;
+    last_take_edge = -100;
+    credit_plan = 1'b0;
+    plan_bank = PACKET_BEATS;
+    plan_returned = 0;
+    plan_next = 0;
+    for (int b = 0; b < PACKET_BEATS; b++) begin
+      plan_stall[b] = 0;
+      stall_hits[b] = 0;
+    end
+    own_beat_cycle = 0;
     for (int i = 0; i < 4; i++) begin
       rdata_expect[i] = '0;
       rdata_status[i] = 1'b0;
@@ -269,6 +313,7 @@ module pmu_tile_tb;
       reset_hold--;
       rst_n <= 1'b0;
       if (agents_ready) begin
+        note_reset();
         reset_agents();
         judge_from = 1 << 30;
       end
@@ -422,9 +467,16 @@ module pmu_tile_tb;
           if (own_done_cycle > cycle - 2)
             return;
           trig <= 1'b1;
+          note_load();
           own_expected.push_back(model.load());
           own_load_edge.push_back(cycle + 3);
           takes++;
+          last_take_edge = cycle;
+          if (credit_plan) begin
+            plan_bank = RING_DEPTH - rx_received + rx_returned;
+            plan_returned = 0;
+            plan_next = cycle + 4 + plan_stall[plan_bank];
+          end
         end
       end
     endcase
@@ -437,8 +489,52 @@ module pmu_tile_tb;
     for (int i = 0; i < LANES; i++)
       lanes[2*i +: 2] = source.event_value[i];
     ev_inc <= lanes;
+    note_carries(lanes);
     model.count(lanes);
   endtask
+
+  // lane that a counter adds from under the model's configuration, or -1
+  function automatic int counting_lane(int c);
+    int g = group_of(c);
+    if (!model.tile_enable || !model.group_enable[g])
+      return -1;
+    return GROUP_LANES * g + int'(model.select[c]);
+  endfunction
+
+  // a load meets the increment of the cycle in which trig is driven
+  function automatic void note_load();
+    for (int c = 0; c < COUNTERS; c++) begin
+      logic [31:0] value = 32'(model.total[c] - model.base[c]);
+      low_before[c] = value[7:0];
+      load_lane[c] = counting_lane(c);
+      if (value[7:0] >= 8'hFD)
+        before_carry_hits[value[7:0] - 8'hFD]++;
+      if (value[7:0] <= 8'h02 && value[31:8] != '0)
+        after_carry_hits[value[7:0]]++;
+    end
+    load_now = 1'b1;
+  endfunction
+
+  // the tile's reset stage takes one edge, so the reset meets the increment of the cycle before rst_n falls
+  function automatic void note_reset();
+    for (int c = 0; c < COUNTERS; c++)
+      if (carried[c])
+        reset_carry_hits[low_before[c] - 8'hFD]++;
+  endfunction
+
+  function automatic void note_carries(logic [255:0] lanes);
+    for (int c = 0; c < COUNTERS; c++) begin
+      int lane = load_now ? load_lane[c] : counting_lane(c);
+      if (!load_now)
+        low_before[c] = 8'(model.total[c] - model.base[c]);
+      carried[c] = lane >= 0 && lanes[2*lane +: 2] == 2'd3 && low_before[c] >= 8'hFD;
+      if (carried[c] && load_now)
+        load_carry_hits[low_before[c] - 8'hFD]++;
+      else if (carried[c])
+        carry_hits[low_before[c] - 8'hFD]++;
+    end
+    load_now = 1'b0;
+  endfunction
 
   // ring_out: every beat needs a credit and belongs to the packet in progress
   task automatic check_ring_out();
@@ -488,6 +584,11 @@ module pmu_tile_tb;
                      current_index, ring_out_data, current_packet[current_index]));
     if (ring_out_last !== (current_index == PACKET_BEATS - 1))
       fail($sformatf("ring_out_last %b on beat %0d", ring_out_last, current_index));
+    if (current_kind == OWN) begin
+      if (current_index != 0 && beat_cycle - own_beat_cycle > 1)
+        stall_hits[current_index]++;
+      own_beat_cycle = beat_cycle;
+    end
     current_index++;
     if (current_index == PACKET_BEATS) begin
       int length = beat_cycle - current_start + 1;
@@ -516,10 +617,20 @@ module pmu_tile_tb;
     rx_pulse_last = 1'b0;
     if (rx_stall || rx_ready_cycle.size() == 0 || rx_ready_cycle[0] > cycle)
       return;
+    // Under a plan the tile holds no spare credit, so each credit pays for one known own beat, and a credit
+    // held back stalls the packet before that beat. Credits beyond the packet wait for the next one.
+    if (credit_plan && (plan_bank + plan_returned >= PACKET_BEATS || cycle < plan_next))
+      return;
     void'(rx_ready_cycle.pop_front());
     ring_out_credit <= 1'b1;
     rx_returned++;
     rx_pulse_last = 1'b1;
+    if (credit_plan) begin
+      plan_returned++;
+      plan_next = cycle + 1;
+      if (plan_bank + plan_returned < PACKET_BEATS)
+        plan_next += plan_stall[plan_bank + plan_returned];
+    end
   endtask
 
   task automatic check_ring_in_credit();
@@ -603,6 +714,37 @@ module pmu_tile_tb;
     trigger_kind.push_back(kind);
     while (trigger_kind.size() != 0)
       @(negedge clk);
+  endtask
+
+  // a take driven at the given edge, which must find the tile idle
+  task automatic take_at(int edge_number);
+    while (cycle < edge_number - 1)
+      @(negedge clk);
+    trigger(TAKE);
+    if (last_take_edge != edge_number)
+      fail($sformatf("take driven at edge %0d, planned for edge %0d", last_take_edge, edge_number));
+  endtask
+
+  // rst_n driven low from the given edge on
+  task automatic reset_at(int edge_number, int length);
+    while (cycle < edge_number - 1)
+      @(negedge clk);
+    if (cycle != edge_number - 1)
+      fail($sformatf("reset planned for edge %0d, too late", edge_number));
+    reset_hold = length;
+    @(negedge clk);
+    while (!agents_ready)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_own_packets();
+    int guard = 0;
+    while (own_expected.size() != 0 && guard < 5000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= 5000)
+      fail("own packets still due");
   endtask
 
   task automatic wait_drained();
@@ -893,6 +1035,101 @@ module pmu_tile_tb;
     config_done();
   endtask
 
+  task automatic run_upper();
+    int lengths [11] = '{84, 85, 86, 169, 170, 171, 254, 255, 256, 257, 600};
+    int reset_lengths [3] = '{85, 170, 255};
+    int start;
+    apply_reset(8);
+    enable_tile();
+
+    // counter j of each group adds 3 for j below 8, 1 or 2 for j up to 11, every cycle
+    for (int lane = 0; lane < LANES; lane++)
+      case (lane % GROUP_LANES)
+        8, 9: source.set_rate(lane, 16, 2'd1);
+        10, 11: source.set_rate(lane, 16, 2'd2);
+        12, 13, 14, 15: source.set_rate(lane, 0, 2'd0);
+        default: source.set_rate(lane, 16, 2'd3);
+      endcase
+
+    // snapshots of 3 L counts on either side of each carry, those of 0xFF, 0x1FE and 0x2FD taken as the low byte carries
+    take_at(cycle + 2);
+    start = last_take_edge;
+    foreach (lengths[i]) begin
+      take_at(start + lengths[i]);
+      start = last_take_edge;
+    end
+
+    // reset as the low byte carries, then counting from 0 across a carry
+    foreach (reset_lengths[i]) begin
+      reset_at(start + reset_lengths[i] + 1, 8);
+      enable_tile();
+      wait_cycles(90 + 5 * i);
+      trigger(TAKE);
+      start = last_take_edge;
+    end
+    wait_drained();
+
+    $display("upper bits: carries from 0xFD, 0xFE, 0xFF: %0d %0d %0d, at a load %0d %0d %0d, at a reset %0d %0d %0d",
+             carry_hits[0], carry_hits[1], carry_hits[2], load_carry_hits[0], load_carry_hits[1], load_carry_hits[2],
+             reset_carry_hits[0], reset_carry_hits[1], reset_carry_hits[2]);
+    $display("upper bits: snapshots before a carry %0d %0d %0d, after one %0d %0d %0d",
+             before_carry_hits[0], before_carry_hits[1], before_carry_hits[2],
+             after_carry_hits[0], after_carry_hits[1], after_carry_hits[2]);
+    for (int i = 0; i < 3; i++)
+      if (carry_hits[i] < 3 || load_carry_hits[i] == 0 || reset_carry_hits[i] == 0 || before_carry_hits[i] == 0 ||
+          after_carry_hits[i] == 0)
+        fail($sformatf("carries from 0x%h not all seen", 8'hFD + 8'(i)));
+  endtask
+
+  task automatic run_drain();
+    int least = 1 << 30;
+    apply_reset(8);
+    enable_tile();
+    random_selects();
+    source.set_profile(0, LANES, 12, 2'd0);
+
+    // the first packet spends the tile's credits, and the last four come back only for the next packet
+    credit_plan = 1'b1;
+    wait_cycles(60);
+    trigger(TAKE);
+    wait_own_packets();
+
+    // one stall in four beats, from 1 to 5 cycles, so that every stage of every group waits once
+    for (int r = 0; r < 4; r++) begin
+      for (int b = 0; b < PACKET_BEATS; b++)
+        plan_stall[b] = (b % 4 == r) ? 1 + (b * 7 + r) % 5 : 0;
+      wait_cycles(20 + source.below(30));
+      trigger(TAKE);
+      wait_own_packets();
+    end
+
+    // long stalls at the group boundaries, on the last stage of a group and the first of the next
+    for (int b = 0; b < PACKET_BEATS; b++)
+      plan_stall[b] = (b % STAGES == 0 || b % STAGES == 1) ? 9 : 0;
+    wait_cycles(30);
+    trigger(TAKE);
+    wait_own_packets();
+
+    // a stall before every beat
+    for (int b = 0; b < PACKET_BEATS; b++)
+      plan_stall[b] = 1 + b % 2;
+    wait_cycles(30);
+    trigger(TAKE);
+    wait_own_packets();
+
+    credit_plan = 1'b0;
+    wait_drained();
+    for (int b = 1; b < PACKET_BEATS; b++)
+      if (stall_hits[b] < least)
+        least = stall_hits[b];
+    $display("drain: stalls before every count beat, at least %0d each, %0d at the boundary of groups 0 and 1",
+             least, stall_hits[STAGES + 1]);
+    for (int b = 1; b < PACKET_BEATS; b++)
+      if (stall_hits[b] < 2 + int'(b % STAGES <= 1))
+        fail($sformatf("%0d stalls before count beat %0d (group %0d, stage %0d)", stall_hits[b], b,
+                       (b - 1) / STAGES, (b - 1) % STAGES));
+  endtask
+
   initial begin
     @(negedge clk);
     while (!agents_ready)
@@ -904,6 +1141,8 @@ module pmu_tile_tb;
       "config": run_config();
       "ring": run_ring();
       "reset": run_reset();
+      "upper": run_upper();
+      "drain": run_drain();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(6);
