@@ -78,9 +78,10 @@ ci-selftest:
 	$(MAKE) --no-print-directory counters-check
 	scripts/formal_proofs.sh $(abspath $(CI))/formal
 
-# proofs that each gate which replaces a hold is sufficient, and the
-# comparison of the tile's ring port with release 1.3, each with the wrong
-# variants that must fail
+# proofs that each gate which replaces a hold is sufficient, the
+# comparison of the tile's ring port with release 1.3, and the proofs that
+# three of the top's surviving mutants equal their module as written, each
+# with the wrong variants that must fail
 .PHONY: formal
 formal:
 	scripts/formal_proofs.sh $(abspath build/formal)

@@ -17,6 +17,7 @@ done
 mkdir -p "$work" || { echo "MISS  cannot create $work"; echo "FORMAL FAIL"; exit 1; }
 
 # run NAME SBY TASK SECONDS EXPECT [FILE OLD NEW]
+# run NAME SBY TASK SECONDS EXPECT --mutant FILE MODULE OLD NEW
 # EXPECT is pass, or the label of the assertion that the variant must fail.
 run() {
   local name=$1 sby_file=$2 task=$3 seconds=$4 expect=$5
@@ -30,7 +31,23 @@ run() {
   cp -r "$root/rtl" "$root/model" "$tree/"
   cp -r "$formal" "$tree/tests/cases/"
 
-  if [ $# -gt 5 ]; then
+  if [ $# -gt 5 ] && [ "$6" = --mutant ]; then
+    # a renamed copy of the module with one change, beside the module as written
+    if ! python3 - "$tree/$7" "$8" "$9" "${10}" "$tree/tests/cases/formal/mutant.sv" <<'PY'
+import sys
+path, module, old, new, copy = sys.argv[1:6]
+text = open(path).read()
+header = "module " + module + " "
+if text.count(header) != 1 or text.count(old) != 1:
+    sys.exit(1)
+text = text.replace(header, "module " + module + "_mutant ").replace(old, new)
+open(copy, "w").write(text)
+PY
+    then
+      echo "MISS  $name mutant copy of $8 not made from $7" > "$result"
+      return
+    fi
+  elif [ $# -gt 5 ]; then
     if ! python3 - "$tree/$6" "$7" "$8" <<'PY'
 import sys
 path, old, new = sys.argv[1:4]
@@ -106,6 +123,23 @@ start_job sram_write_on_read_enable record_ram.sby prove 900 write_gate_memory \
 start_job sram_read_without_read_enable record_ram.sby prove 900 read_gate_data \
   rtl/pmu_record_ram.sv ".enable(read_enable | ~rst_n)" ".enable(~rst_n)"
 
+# survivors of the top's mutant check that change nothing, each proved equal
+# to the module as written, and a change of the same value that must fail
+load_value=$'      low_byte <= 8\'(inc);\n      wrap <= 1\'b0;'
+reset_value=$'      low_byte <= \'0;\n      wrap <= 1\'b0;'
+start_job mutant_wrap_load counter_equal.sby prove 300 pass \
+  --mutant rtl/pmu_counter.sv pmu_counter "$load_value" "$load_value"
+start_job mutant_wrap_load_set counter_equal.sby prove 300 wrap_equal \
+  --mutant rtl/pmu_counter.sv pmu_counter "$load_value" "${load_value/1\'b0/1\'b1}"
+start_job mutant_wrap_reset counter_equal.sby prove 300 pass \
+  --mutant rtl/pmu_counter.sv pmu_counter "$reset_value" "$reset_value"
+start_job mutant_wrap_reset_set counter_equal.sby prove 300 wrap_equal \
+  --mutant rtl/pmu_counter.sv pmu_counter "$reset_value" "${reset_value/1\'b0/1\'b1}"
+start_job mutant_write_reset record_ram_equal.sby prove 900 pass \
+  --mutant rtl/pmu_record_ram.sv pmu_record_ram ".enable(write_enable | ~rst_n)" ".enable(write_enable | rst_n)"
+start_job mutant_write_on_read record_ram_equal.sby prove 900 memory_equal \
+  --mutant rtl/pmu_record_ram.sv pmu_record_ram ".enable(write_enable | ~rst_n)" ".enable(read_enable | ~rst_n)"
+
 wait
 
 # one line for each proof and each variant
@@ -154,6 +188,12 @@ report_reach() {
   fi
 }
 
+report mutant_wrap_load mutant_wrap_load_equal pass
+report mutant_wrap_load_set mutant_wrap_load_equal wrap_on_load_set
+report mutant_wrap_reset mutant_wrap_reset_equal pass
+report mutant_wrap_reset_set mutant_wrap_reset_equal wrap_in_reset_set
+report mutant_write_reset mutant_write_gate_reset_equal pass
+report mutant_write_on_read mutant_write_gate_reset_equal write_on_read_enable
 report_reach
 report drain_group_early drain_by_group_26_cycles group_early
 report drain_group_late drain_by_group_26_cycles group_late
