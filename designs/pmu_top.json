@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_clk",
-      "+test=reset_tref",
+      "+test=reset_tref+fifo",
       "+test=reset_both",
       "+test=skip",
       "+test=axi",

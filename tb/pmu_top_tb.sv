@@ -424,6 +424,19 @@ module pmu_top_tb;
   logic [256:0] w_held;
   bit b_waiting;
 
+  // record FIFO as seen at the ports: pushes placed from each take's trigger, beats from the W channel
+  localparam int RECORD_BEATS = 4;
+  localparam int NEAR_EMPTY = 2;
+  localparam int NEAR_FULL = 4;
+  int push_delay;
+  int push_cycles [$];
+  bit fifo_timeline;
+  int records_waiting;
+  int waiting_least;
+  int waiting_most;
+  int tref_first_cycle;
+  int fifo_hits [string];
+
   initial begin
     errors = 0;
     cycle = 0;
@@ -520,6 +533,12 @@ module pmu_top_tb;
     stale_errors = 0;
     release_after_meet = 1'b0;
     meet_lead = 0;
+    push_delay = -1;
+    fifo_timeline = 1'b0;
+    waiting_least = NEVER;
+    waiting_most = -1;
+    tref_first_cycle = NEVER;
+    fifo_hits.delete();
   endtask
 
   // the model, the bus agents and the snapshot bookkeeping follow rst_n
@@ -612,6 +631,7 @@ module pmu_top_tb;
       ahb_sample();
       axi_sample();
     end
+    track_fifo();
     check_irq();
     step_fill();
     drive_reset();
@@ -1418,6 +1438,62 @@ module pmu_top_tb;
     else if (error_every > 0 && source.below(error_every) == 0)
       response_code_now = 2'b10;
   endtask
+
+  // pushes and beats of the cycle that ends at this edge, while the bench follows the FIFO
+  task automatic track_fifo();
+    int c = cycle - 1;
+    bit push = 1'b0;
+    bit beat;
+    if (in_reset) begin
+      push_cycles.delete();
+      records_waiting = 0;
+      return;
+    end
+    if (!fifo_timeline)
+      return;
+    beat = (axi_wvalid === 1'b1 && axi_wready === 1'b1);
+    while (push_cycles.size() != 0 && push_cycles[0] <= c)
+      if (push_cycles.pop_front() == c)
+        push = 1'b1;
+    if (push && c == tref_first_cycle)
+      fifo_hit("push in the first cycle after tref_rst_n");
+    if (push && beat) begin
+      fifo_hit("push and beat in one cycle");
+      if (records_waiting <= NEAR_EMPTY)
+        fifo_hit("push and beat with the FIFO near empty");
+      if (records_waiting >= FIFO_RECORDS - NEAR_FULL)
+        fifo_hit("push and beat with the FIFO near full");
+      if (c == tref_first_cycle)
+        fifo_hit("push and beat in the first cycle after tref_rst_n");
+      if (records_waiting < waiting_least)
+        waiting_least = records_waiting;
+      if (records_waiting > waiting_most)
+        waiting_most = records_waiting;
+    end
+    records_waiting += int'(push) - int'(beat);
+    if (records_waiting < 0)
+      fail("bench: a record written before the FIFO can hold it, so a push is placed late");
+    if (records_waiting > FIFO_RECORDS)
+      fail("bench: more records pushed than the FIFO holds, so the ring has stalled");
+  endtask
+
+  function automatic void fifo_hit(string name);
+    fifo_hits[name] = fifo_hits.exists(name) ? fifo_hits[name] + 1 : 1;
+  endfunction
+
+  // with nothing stalling the ring, a record enters the FIFO a fixed time after the last beat that it holds
+  function automatic void schedule_pushes(int trigger_cycle);
+    for (int j = 0; j < SNAPSHOT_RECORDS; j++)
+      push_cycles.push_back(trigger_cycle + push_delay + PACKET_BEATS * (j / TILE_RECORDS) +
+                            RECORD_BEATS * (j % TILE_RECORDS));
+  endfunction
+
+  function automatic bit push_due(int c);
+    foreach (push_cycles[i])
+      if (push_cycles[i] == c)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // records, checked in the order they are written
   task automatic check_record(logic [255:0] record);
@@ -3391,6 +3467,191 @@ module pmu_top_tb;
     check_counts();
   endtask
 
+  // record FIFO pushes against beats and resets
+  task automatic wait_rise(int rises);
+    int guard = 0;
+    while (aw_rises == rises && guard < 1000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (guard >= 1000)
+      fail("no burst after the take");
+  endtask
+
+  // RD_PTR holds the first burst after a take to a few records. Its address rises five edges after the last of
+  // them entered the FIFO, because the writer counts the FIFO three cycles before its decision.
+  task automatic measure_push_delay(int held);
+    int rises;
+    int delay;
+    int boundary = (BUFFER_ALIGN - int'(issue_ptr % BUFFER_ALIGN)) / RECORD_BYTES;
+    int length = (held < boundary) ? held : boundary;
+    reg_write(REG_RD_PTR, 32'((issue_ptr + (held + 1) * RECORD_BYTES) % buffer_size));
+    rises = aw_rises;
+    trigger_pin();
+    if (fifo_timeline)
+      schedule_pushes(last_trigger_cycle);
+    wait_rise(rises);
+    if (!writer_reference.may_decide(aw_rise_edge - 2))
+      fail($sformatf("bench: the writer could not decide in cycle %0d", aw_rise_edge - 2));
+    delay = aw_rise_edge - 5 - RECORD_BEATS * (length - 1) - last_trigger_cycle;
+    if (push_delay >= 0 && delay != push_delay)
+      fail($sformatf("record %0d entered the FIFO %0d cycles after its trigger, %0d expected", length - 1,
+                     delay + RECORD_BEATS * (length - 1), push_delay + RECORD_BEATS * (length - 1)));
+    push_delay = delay;
+    consume();
+  endtask
+
+  // tref_rst_n is released just before a cycle in which a record enters the FIFO and a beat leaves it
+  task automatic tref_release_at_push();
+    int guard = 0;
+    trigger_pin();
+    schedule_pushes(last_trigger_cycle);
+
+    // asserted after the decision edge, so that the take's timestamp belongs to the time before the reset
+    wait_cycles(2);
+    set_tref_reset(1'b1);
+    #(4.0 * tref_period_ns);
+    @(negedge clk);
+    while (!(push_due(cycle + 1) && axi_wvalid === 1'b1 && axi_wready === 1'b1 && axi_wlast === 1'b0) &&
+           guard < 600) begin
+      @(negedge clk);
+      guard++;
+    end
+    set_tref_reset(1'b0);
+    tref_first_cycle = cycle + 1;
+  endtask
+
+  // The writer stops for a whole snapshot and starts again while the next one brings the FIFO to a few
+  // records below full, which the ring must not reach or the pushes would leave their places.
+  task automatic fill_then_restart();
+    int guard = 0;
+    reg_write(REG_CTRL, 32'h1);
+    trigger_pin();
+    schedule_pushes(last_trigger_cycle);
+    wait_status(STATUS_IN_FLIGHT, 1'b0);
+    trigger_pin();
+    schedule_pushes(last_trigger_cycle);
+    while (records_waiting <= FIFO_RECORDS - NEAR_FULL && guard < 1000) begin
+      @(negedge clk);
+      guard++;
+    end
+    reg_write(REG_CTRL, 32'h5);
+  endtask
+
+  // rst_n in mid-traffic, then the earliest take that the bench drives: CTRL written in the first cycle after the
+  // release, and trig_in four cycles after that write ends, as close as the bench lets a trigger follow CTRL
+  task automatic earliest_after_reset(bit with_tref);
+    logic [39:0] base = {8'h3C, 23'(source.next_word()), 9'b0};
+    int written = records_written;
+    int guard = 0;
+    int control;
+    int take;
+    int rises;
+    trigger_pin();
+    schedule_pushes(last_trigger_cycle);
+    wait_cycles(2);
+    if (with_tref)
+      set_tref_reset(1'b1);
+    while (records_written < written + 20 && guard < 1000) begin
+      @(negedge clk);
+      guard++;
+    end
+    reset_hold = 8;
+    while (!in_reset)
+      @(negedge clk);
+
+    // the first burst is held to one record, so that the first record leaves as early as it can
+    control = ahb_push(1'b1, REG_CTRL, 32'h5, 3'd2, 1'b1);
+    void'(ahb_push(1'b1, REG_BUF_BASE_LO, base[31:0], 3'd2, 1'b1));
+    void'(ahb_push(1'b1, REG_BUF_BASE_HI, 32'(base[39:32]), 3'd2, 1'b1));
+    void'(ahb_push(1'b1, REG_BUF_SIZE, 32'd32768, 3'd2, 1'b1));
+    void'(ahb_push(1'b1, REG_RD_PTR, 32'(2 * RECORD_BYTES), 3'd2, 1'b1));
+    for (int t = 0; t < TILES; t++)
+      void'(ahb_push(1'b1, tile_address(t, CFG_TILE_CTRL), 32'h1, 3'd2, 1'b1));
+    while (in_reset)
+      @(negedge clk);
+    if (address_start != release_edge)
+      fail($sformatf("first transfer after reset started in cycle %0d, reset ended at edge %0d", address_start,
+                     release_edge));
+    ahb_wait(control);
+    while (cycle < ctrl_changed + 3)
+      @(negedge clk);
+    rises = aw_rises;
+    trigger_request = 1'b1;
+    @(negedge clk);
+    take = last_trigger_cycle;
+    if (take != release_edge + 6)
+      fail($sformatf("bench: take in cycle %0d, reset ended at edge %0d", take, release_edge));
+    schedule_pushes(take);
+
+    // tref_rst_n ends just before the cycle of the first push
+    if (with_tref) begin
+      while (cycle < take + push_delay - 1)
+        @(negedge clk);
+      if ($realtime - tref_assert_time < 4.0 * tref_period_ns)
+        fail("bench: tref_rst_n held for less than four cycles");
+      set_tref_reset(1'b0);
+      tref_first_cycle = cycle + 1;
+    end
+    wait_rise(rises);
+    if (aw_rise_edge != take + push_delay + 5)
+      fail($sformatf("first burst after reset rose at edge %0d, take in cycle %0d, %0d expected", aw_rise_edge, take,
+                     take + push_delay + 5));
+    else if (with_tref && tref_first_cycle == take + push_delay)
+      fifo_hit("first record after rst_n and tref_rst_n at the earliest");
+    else if (!with_tref)
+      fifo_hit("first record after rst_n at the earliest");
+    ahb_wait(ahb_next_tag - 1);
+    consume();
+  endtask
+
+  task automatic run_fifo();
+    string required [$] = '{"push and beat in one cycle", "push and beat with the FIFO near empty",
+                            "push and beat with the FIFO near full", "push in the first cycle after tref_rst_n",
+                            "push and beat in the first cycle after tref_rst_n",
+                            "first record after rst_n at the earliest",
+                            "first record after rst_n and tref_rst_n at the earliest"};
+    software_reads = 1'b0;
+    start(32768);
+    source.set_profile(0, TILES * LANES, 12, 2'd0);
+    snapshot_round(20);
+    wait_quiet();
+    consume();
+
+    // The trigger to the first push, then a first burst of three records. Its last beat meets the fifth push
+    // with two records waiting, the fewest that the writer's decision rule allows at a push.
+    measure_push_delay(1);
+    wait_quiet();
+    consume();
+    fifo_timeline = 1'b1;
+    measure_push_delay(3);
+    wait_quiet();
+    consume();
+    for (int n = 0; n < 3 && !fifo_hits.exists("push and beat in the first cycle after tref_rst_n"); n++) begin
+      tref_release_at_push();
+      wait_quiet();
+      consume();
+    end
+    fill_then_restart();
+    wait_quiet();
+    consume();
+
+    // rst_n alone, and with tref_rst_n released at the first push
+    earliest_after_reset(1'b0);
+    wait_quiet();
+    consume();
+    earliest_after_reset(1'b1);
+    wait_quiet();
+    check_counts();
+    foreach (fifo_hits[name])
+      $display("  %s: %0d", name, fifo_hits[name]);
+    $display("  records waiting at a push with a beat: %0d to %0d, trigger to first push %0d cycles", waiting_least,
+             waiting_most, push_delay);
+    foreach (required[i])
+      if (!fifo_hits.exists(required[i]))
+        fail({"never reached: ", required[i]});
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": run_workload();
@@ -3410,6 +3671,7 @@ module pmu_top_tb;
       "writer_restart": run_writer_restart();
       "writer_resets": run_writer_resets();
       "writer_stale": run_writer_stale();
+      "fifo": run_fifo();
       default: fail({"unknown test ", name});
     endcase
   endtask
