@@ -453,10 +453,14 @@ worked through before its RTL. A bench run is written as
      - The comparison runs at an N with more than one stage a group, with the
        lanes, the configuration port, triggers, credits and ring input free, and
        is seen to fail on faulty selects.
-     - formal comparison of the ring port and its faulty variants; the bench's
-       whole drains at N = 96 against the model
+     - formal comparison of the ring port and its faulty variants; the tile
+       bench's ``drain`` run, whole drains at N = 96 against the model with
+       credit stalls before every count beat
      - open: the comparison runs at N = 16 only, since at N = 32 it did not end
-       within 78 minutes (step 56 of 77); the bench's whole drains at N = 96 pass
+       within 78 minutes (step 56 of 77); the ``drain`` run stalls every stage
+       of every group at least twice and every group boundary three times,
+       passes, and fails on a stage counter or group register that advances
+       during a stall (release 1.4.1)
    * - P8
      - The combined estimates do not follow from the table (15.879 - 3.9 - 3.7 =
        8.3 mW a tile, 95 mW for the block, not 8.7 and 97), and the SRAM power

@@ -602,6 +602,66 @@ core. A record of each run that decided something follows the table.
      - 5,093 and 3,539
      - 32,395 and 25,834
      - 68.8% (tile)
+   * - layout-141
+     - 3e4664a
+     - both
+     - ``make tile-eco tile-views tile-checks top-eco top-checks`` from a clean checkout in 573 s: tile DEF 00f5bd02 and GDS 81f5b876, top DEF 1d50ae27 and GDS c28d81d8, as in release-14
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - bench-141-tile
+     - 16e0463
+     - pmu_tile
+     - ``signoff run --only design,bench,coverage``: PASS with the runs ``upper`` and ``drain``, nine runs in 0.21 s; ``--only mutants``: 90% and 95%
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - bench-141-top
+     - afb5ec6
+     - pmu_top
+     - ``signoff run --only design,bench,coverage``: PASS with the case ``fifo`` after ``reset_tref``, twelve runs in 12.8 s, 99.37% of lines and 98.97% of branches
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - mutants-p10
+     - ef9a464, patience 10
+     - pmu_top
+     - ``signoff run --only mutants`` at patience 10 in 1,693 s: 76.7% and 90% as at patience 3, every proof still stopped at its 20 s CPU limit
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - gatesim-141
+     - 51cf2aa (tile), d92535c (top), layouts of layout-141
+     - both
+     - ``signoff run --only gatesim``: PASS at both levels with the new runs (tile with power, 8.386 mW; top 24 of 24 items in 1,517 s)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 Records
 -------
@@ -627,3 +687,4 @@ Records
    release_13
    power_14
    release_14
+   bench_141
