@@ -50,23 +50,30 @@ model:
 # may excuse, and the equivalence of the last netlists. The function checks
 # of both levels and the layout chain run side by side, each at a fixed
 # thread count: five for each function run and six for each layout step.
+# The top's mutant check runs on its own, since within one run it waits for
+# the bench check's build before it builds its own.
 CI := build/ci
 CI_THREADS := 5
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+SIGNOFF_TOP_FUNCTION := lock,design,bench,coverage
 SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,sdc,constrained,exceptions
 
-.PHONY: ci-tile-function ci-top-function ci-layout ci-selftest
+.PHONY: ci-tile-function ci-top-function ci-top-mutants ci-layout ci-selftest
 ci: tools-present
 	@mkdir -p $(CI)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-tile-function ci-top-function ci-layout ci-selftest; \
+	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-tile-function ci-top-function ci-top-mutants \
+		ci-layout ci-selftest; \
 	status=$$?; echo "ci: $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-tile-function:
 	signoff run signoff/pmu_tile.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/tile_function
 
 ci-top-function:
-	signoff run signoff/pmu_top.toml -j $(CI_THREADS) --only $(SIGNOFF_FUNCTION) --out $(CI)/top_function
+	signoff run signoff/pmu_top.toml -j $(CI_THREADS) --only $(SIGNOFF_TOP_FUNCTION) --out $(CI)/top_function
+
+ci-top-mutants:
+	signoff run signoff/pmu_top.toml -j $(CI_THREADS) --only mutants --out $(CI)/top_mutants
 
 # the own checks, the metal-change scripts and the power breakdown on their
 # good and bad cases, the counter count that the tile refuses, and the
