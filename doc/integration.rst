@@ -23,10 +23,16 @@ stop (Interface, Write errors) into the RTL, release 1.2 the fill-level
 interrupt (Interface, Fill level), the revision field and the spare
 cells.
 
+Release 1.4.1 changes only the testbench, so its layouts and views are
+those of release 1.4, byte for byte, and run ``release-141`` hands them
+off.
+
 Positions are in um from the lower left corner of the level's outline.
 Figures of the layouts and of their timing are from run ``release-14``,
 ``make signoff`` from a clean checkout of commit 79abb3a and
-``signoff run --release`` of both levels.
+``signoff run --release`` of both levels. Run ``release-141``, the same
+from a clean checkout of 2e7c0ee, rebuilt the same layouts and gave the
+same figures.
 
 Hand-off views
 --------------

@@ -662,6 +662,54 @@ core. A record of each run that decided something follows the table.
      - not measured
      - not measured
      - not measured
+   * - release-141
+     - 2e7c0ee
+     - both
+     - ``make signoff`` from a clean checkout in 5,236 s, every step passed, layouts as in release-14 (tile PASS, top OPEN on its ``tool:`` row), ``--release`` of both (tile PASS, top FAIL on its mutants), ``make handoff`` twice, and twice more on bf5b8e2
+     - tile +22.6, top +16.1
+     - 0
+     - tile +8.0, top +16.7
+     - 0
+     - 0
+     - 5,093 and 3,539
+     - 32,395 and 25,834
+     - 68.8% (tile)
+   * - ci-141
+     - 776a3dc
+     - both
+     - ``bash .ci/run`` on a clean checkout beside release-141: passed in 3,613 s, over the 60 minutes allowed, with the top's mutant check ending last
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ci-141b
+     - 776a3dc
+     - both
+     - the same beside release-141's ``--release`` run of the top, stopped after 37 minutes, when the top's mutant build had just begun behind the bench check's build
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ci-141c
+     - c3b6234
+     - both
+     - ``bash .ci/run`` on a clean checkout with the top's mutant check in a run of its own, nothing else running: passed in 1,936 s
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 Records
 -------
@@ -688,3 +736,4 @@ Records
    power_14
    release_14
    bench_141
+   release_141

@@ -16,39 +16,72 @@ eight times.
 
 ## Status
 
-Release 1.4 lowers the power at the peak workload by 47% in the tile
-(8.386 mW against 15.879 mW) and in the block (95.833 mW against 181.633
-mW), with every port behaving cycle for cycle as in release 1.3 and the
-testbench of release 1.3 unchanged. Each record SRAM's write and read
-clocks are gated by its push and fetch, bits 8 to 31 of each accumulator
-have a clock gate of their own that opens on a carry out of the low byte,
-a load or reset, and each counter group drains its own shadow chain, so
-that a group's shadows are clocked for its own six beats only
-(Specification, Clock gates, Drain and Power). ID reads 0x504D5505. Both
-levels were laid out again from the new RTL with their spare cells placed
-afresh. The gates that replace a register's hold have formal proofs, and
-the drain by group a formal comparison of the tile's ring port with
-release 1.3 (`make formal`). What each change saved is in
-`runs/power_14.rst`. The tile is signed off. The top is not: it misses
-only the mutant bar, with the locked testbench, and `signoff/pending`
-lists it.
+Release 1.4.1 adds testbench cases for the logic of release 1.4 and
+changes nothing that a layout is built from. The tile's testbench has a
+run that counts 3 a cycle across carries of the low byte at 0xFD, 0xFE and
+0xFF, with a load and a reset each meeting a carry, and a run that stalls
+the drain by group with credits held back at every chain stage and group
+boundary. The top's testbench chains a FIFO case after `reset_tref`, which
+meets a push with a W beat, also near empty and near full, pushes in the
+first cycle after `tref_rst_n` is released and writes the first record
+after `rst_n` from the earliest take that the bench drives. Every run and
+check of release 1.3's testbench stays, and the top's twelve runs took
+13.3 s in run `release-141`, of the 40 s allowed (`runs/bench_141.rst`).
+The RTL, model, constraints, flow, floorplan and ECO scripts are those of
+release 1.4, so both levels rebuild to release 1.4's layouts byte for byte
+(tile DEF 00f5bd02, GDS 81f5b876, top DEF 1d50ae27, GDS c28d81d8) and ID
+still reads 0x504D5505.
 
-In run `release-14`, `make signoff` from a clean checkout of commit
-79abb3a rebuilt both levels from the RTL. It gave SIGNOFF PASS for
-`pmu_tile` (28 checks) and SIGNOFF OPEN for `pmu_top` (29 passed, its
-mutant check open), and every own check passed but the formal proofs,
-whose 444 s drain comparison ran past its 600 s time-out with the machine
-loaded by the release's other runs (5,792 s in all). `make formal` on the
-same checkout ran past it again at a load of 23, so the time-outs were
-widened in 073e76b, on which CI ran the proofs to FORMAL PASS. `signoff
-run --release` gave SIGNOFF PASS for the tile (829 s) and SIGNOFF FAIL for
-the top (4,054 s), since a release run allows no open item. `make handoff
-RUN=release-14` handed off both levels (top GDS c28d81d8, DEF 1d50ae27,
-judged SIGNOFF OPEN in its MANIFEST), and the second call did nothing. The
-layout runs are in `runs/release_14.rst`.
+The tile is signed off. The top is not: its mutant check catches 23 of the
+30 drawn mutants, where 26 are needed, and the new cases catch none of the
+seven survivors. Three of them change nothing, namely the counter's wrap
+flag set to 0 on a load and in reset, where it is already 0, and the SRAM
+write gate's reset term inverted, which changes only the gate's enable.
+The check replaces such a mutant when its proof shows it, but on the
+flattened top every one of its proofs stops at a 20 s CPU limit before it
+prints a result, at a patience of 3 and again at 10 (run `mutants-p10`).
+The sign-off command thus cannot serve this check at the top's size, and
+`signoff/pending` lists the row with a reason that starts with `tool:`.
+`make formal` stands in with an equivalence proof of each of the three
+mutated modules against the module as written, each seen to fail on a
+change of the same value that does alter an output. The other four
+survivors need 2.8 to 67 million cycles at the peak rate, against the
+190,000 that the bench's time leaves (bits 23 and 27 of a count and bit 26
+of the drain cycle counter), or are redundant at the top (tile 3's busy
+flag, which no take can meet). The top therefore stays SIGNOFF OPEN, and
+its `--release` run fails.
 
-Release 1.3 is rebuilt from commit 0d478b4, releases 1.0.1 and 1.1 from
-commit 57a7712, and releases 1.2 and 1.2.1 from commit f8c54da.
+In run `release-141`, `make signoff` from a clean checkout of commit
+2e7c0ee with `build/` empty rebuilt both levels to the layouts above. It
+gave SIGNOFF PASS for `pmu_tile` (28 checks) and SIGNOFF OPEN for
+`pmu_top` (29 passed, its mutant check open), and every own check passed,
+formal included (5,236 s in all). `signoff run --release` gave SIGNOFF
+PASS for the tile (314 s) and SIGNOFF FAIL for the top (3,710 s), on its
+mutant check alone, since a release run allows no open item. `make handoff
+RUN=release-141` handed off both levels, and the second call did nothing.
+The top's MANIFEST still named release 1.3, which bf5b8e2 corrected, and
+two more calls on that commit rewrote only the MANIFESTs and then did
+nothing. The runs are in `runs/release_141.rst`.
+
+Release 1.4's figures below stand with run `release-14`, which built the
+same layouts. Release 1.4 lowers the power at the peak workload by 47% in
+the tile (8.386 mW against 15.879 mW) and in the block (95.833 mW against
+181.633 mW), with every port behaving cycle for cycle as in release 1.3.
+Each record SRAM's write and read clocks are gated by its push and fetch,
+bits 8 to 31 of each accumulator have a clock gate of their own that opens
+on a carry out of the low byte, a load or reset, and each counter group
+drains its own shadow chain, so that a group's shadows are clocked for its
+own six beats only (Specification, Clock gates, Drain and Power). The
+gates that replace a register's hold have formal proofs, and the drain by
+group a formal comparison of the tile's ring port with release 1.3 (`make
+formal`). What each change saved is in `runs/power_14.rst`, and the layout
+runs are in `runs/release_14.rst`. In run `release-14`, `make signoff`
+from a clean checkout of commit 79abb3a gave the same verdicts, and its
+formal proofs ran past their time-outs under load, which 073e76b widened.
+
+Release 1.4.1 was built from commit 2e7c0ee, and release 1.4 with its
+testbench is rebuilt from commit 79abb3a. Release 1.3 is rebuilt from commit 0d478b4, releases 1.0.1 and
+1.1 from commit 57a7712, and releases 1.2 and 1.2.1 from commit f8c54da.
 
 | Spare cells | Tile | Top |
 |---|---|---|
@@ -74,10 +107,11 @@ which `signoff/pending` lists:
 - The formal comparison of the ring port with release 1.3 runs at N = 16,
   where each group's chain has one stage, over 26 cycles from reset. It
   covers a load and a whole drain with up to 5 cycles of stalls, but not
-  the stage counter of a group with several stages, which the testbench's
-  whole drains at N = 96 cover instead. An attempt at N = 32, with two
-  stages a group, over 38 cycles reached step 56 of 77 in 78 minutes and
-  was stopped, so it is not part of `make formal`.
+  the stage counter of a group with several stages. The tile bench's
+  `drain` run covers that at N = 96, with a stall before every count beat
+  of every group. An attempt at N = 32, with two stages a group, over 38
+  cycles reached step 56 of 77 in 78 minutes and was stopped, so it is not
+  part of `make formal`.
 - The top's hold at FF is +16.7 ps. The port registers of each
   interface are clocked at the mean arrival from which their budgets
   count, to within 3 ps for each group (`make top-port-arrivals`). The 40
@@ -89,22 +123,23 @@ which `signoff/pending` lists:
   in the data paths, at global route and in the routed top's ECO, and not
   by the tree, although the ECO's mending at a register's data pin was
   not needed in the release layout (`runs/release_14.rst`).
-- The top is not signed off: 23 of its 30 drawn mutants are caught by
-  the testbench of release 1.3, which is locked for this release (76.7%
-  against 85%), so `signoff/pending` lists the top's mutant check and its
-  verdict is SIGNOFF OPEN. Five survivors lie in logic that this release
-  adds or rewrites and change nothing that a port shows within a bench
-  run: the counter's wrap flag set to 0 in reset and on a load, where it
-  is already 0, bit 23 of a count and bit 27 of a count at the drain
-  select, which no run reaches, and the SRAM write gate's reset term
-  inverted, which changes power only. Two are release 1.3's survivors
-  (the tile's busy path and bit 26 of the drain counter). The bench may
-  not change in this release, so no better test was written.
-- Three mutants of the tile survive in logic that this release adds, and
-  the tile still catches 90% of the general and 95% of the control
-  mutants: the wrap flag of one counter stuck at 0 and the reset condition
-  of another's wrap logic, since no bench run counts to 2^32, and one
-  upper gate's enable stuck at 1, which changes power only.
+- The top is not signed off, on its mutant check alone, with the `tool:`
+  row described above. Each survivor's reason, the control draw's two
+  survivors (18 of 20 caught) and the proofs' limits are worked out in
+  `runs/bench_141.rst`.
+- Three mutants of the tile survive, and the tile catches 90% of the
+  general and 95% of the control mutants. The wrap flag of one counter
+  stuck at 0 and the reset condition of another's wrap flag show only
+  after 2^32 counts, 1.4 billion cycles at the peak rate, and one upper
+  gate's enable stuck at 1 changes only the gate's enable.
+- The new cases have limits. After `rst_n` the bench triggers four cycles
+  later than the specification allows, because it keeps its rule of no
+  trigger within 4 cycles of a CTRL write. A fetch from the FIFO is seen
+  at the ports as a W beat, not as the SRAM read. The case of a reset
+  meeting a carry cannot fail on a fault of the upper gate, since reset
+  lasts 8 cycles. An existing check of the top's bench can fail falsely
+  on a take decided just after `tref_rst_n` is asserted, which the new
+  case avoids and `reset_tref` may meet on another seed.
 - At the tile's peak workload a snapshot is taken about every 58 cycles,
   so the upper gates never open for a carry there. At one trigger in 512
   cycles they would open about once in 85 cycles more.
@@ -119,8 +154,8 @@ which `signoff/pending` lists:
   level of release 1.4 together read 414 of the top's 1,100
   windows and 71 of the tile's 108. None found a judged
   marker.
-- CI takes 52.1 minutes (run `ci-14d`), over the 45 allowed, because the
-  top's mutant check takes 52 minutes on the new RTL.
+- CI takes 32.3 minutes (run `ci-141c`), within the 60 allowed. The
+  top's mutant check, now a sign-off run of its own, ends last (1,932 s).
 - The bench does not drive `rst_n` while bursts are outstanding with the
   memory side still running, which the interface manual forbids (review
   row R20).
@@ -136,7 +171,10 @@ which `signoff/pending` lists:
 
 Figures are from the sign-off command unless the run is an own check. Run
 `release-14` is `make signoff` from a clean checkout of 79abb3a and
-`signoff run --release` of `pmu_tile` and `pmu_top` on its layouts.
+`signoff run --release` of `pmu_tile` and `pmu_top` on its layouts. Run
+`release-141` is the same from a clean checkout of 2e7c0ee, which rebuilt the
+same layouts with the testbench of release 1.4.1, and gave the same
+figures for every row that names `release-14`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -159,11 +197,12 @@ Figures are from the sign-off command unless the run is an own check. Run
 | Drain of one snapshot | at most 400 cycles | 392 | bench `workload` |
 | Trigger every 512 cycles at peak | no skipped snapshot | 0 skipped | bench `workload` |
 | Ports cycle for cycle as in release 1.3 | the bench of release 1.3 unchanged, the drain by group equal at the ring port | every run of the locked bench passes; the ring port equals release 1.3's at N = 16 over 26 cycles | release-14, `make formal` |
-| Clock gates that replace a hold | a formal proof each, seen to fail on a wrong enable | upper gate and both SRAM gates proven, 9 wrong variants fail | `make formal`, release-14 |
+| Cases for release 1.4's logic | upper bits across carries, the drain by group under stalls, the SRAM gates after each reset and with a push and a fetch together | the tile's `upper` and `drain` runs and the top's `fifo` case pass on the RTL and on every netlist, and each check fails on a fault | release-141, `runs/bench_141.rst` |
+| Clock gates that replace a hold | a formal proof each, seen to fail on a wrong enable | upper gate and both SRAM gates proven, 9 wrong variants fail | `make formal`, release-141 |
 | N a multiple of 16 | elaboration stops at N = 88 | 56, 72 and 88 refused, 48 to 96 elaborate | `make counters-check`, release-14 |
 | Placed cells | about 310,000 | 284,994 (8 x 32,395 + 25,834), of which 2,994 spares | release-14 |
-| Mutants caught | 85% general, 70% control | tile 90% and 95%, top 76.7% and 90% (pending, Status) | release-14 |
-| Coverage | 90% of lines and branches | tile 97.6% and 97.8%, top 99.37% and 98.97% | release-14 |
+| Mutants caught | 85% general, 70% control | tile 90% and 95%, top 76.7% and 90% (pending with a `tool:` reason, Status) | release-141 |
+| Coverage | 90% of lines and branches | tile 97.6% and 97.8%, top 99.37% and 98.97% | release-141 |
 | Scan and reset | every chain shifts, no unknown output after reset | 8 + 16 chains shift (64,850 flip-flops at the top), four-state runs pass on every netlist | release-14 (`make scan-shift fourstate`) |
 | Spare cells | about 1% of each level, a register within about 25 um of one | tile 1.0%, top 2.1%; farthest register 12.5 and 20.7 um | `check_*_floorplan`, release-14 |
 | Revision | ID bits 7:0 from tie cells | 0x05 | `check_top_floorplan`, bench `registers`, release-14 |
@@ -183,7 +222,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (design, bench, coverage
-and mutants) of both levels beside the layout chain, the self-tests of the
+and mutants) of both levels, the top's mutant check in a run of its own,
+beside the layout chain, the self-tests of the
 own checks, the metal-change scripts and the power breakdown, the counter
 count check and the formal proofs. The
 layout chain runs the counter wrap test and the four-state reset check,
@@ -193,23 +233,22 @@ checks, the sign-off layout and timing checks (a miss fails unless
 `signoff/pending` lists it), the equivalence of the last netlists with the
 RTL and the four-state runs of the routed netlists. The function parts run
 at 5 threads each and each layout step at 6. 
-In run `ci-14d`, `bash .ci/run` on a clean checkout of commit 073e76b with
-`build/` empty and an empty `HOME` passed in 3,128 s (52.1 min), over the
-45 minutes that release 1.4 allows. The release's `--release` run of the
-top shared the machine for its first 20 minutes. The top's mutant check is
-the last part to end (3,126 s), since the sign-off command builds and runs
-the top's mutant benches on the new RTL, and the formal proofs passed
-beside it. Runs `ci-14a` (1eb470f, failed on the top's mutants before they
-were listed as pending), `ci-14b` and `ci-14c` (79abb3a, stopped, the
-second after the drain proof's time-out) ran beside the record and release
-runs.
+In run `ci-141c`, `bash .ci/run` on a clean checkout of commit c3b6234
+with `build/` empty and an empty `HOME` passed in 1,936 s (32.3 min), with
+nothing else running. The top's mutant check ended last (1,932 s) and the
+formal proofs passed beside it. Run `ci-141` (776a3dc), with the top's
+mutant check in one run with its bench check, took 3,613 s beside the
+release runs: there the mutant check built its bench only after the bench
+check's build had ended, so c3b6234 gives it a run of its own.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the whole
 sign-off of each and every own check (flat timing, counter skew, scan
 shift, four-state reset, equivalence, counter count, formal proofs), and
 lists what failed. `make formal` proves that each clock gate that replaces
-a register's hold is sufficient and compares the tile's ring port with
-release 1.3, and shows each proof failing on its wrong variants. `make
+a register's hold is sufficient, compares the tile's ring port with
+release 1.3, and proves the three top mutants that change nothing equal
+to their module as written, and shows each proof failing on its wrong
+variants. `make
 counters-check` shows the tile refusing N = 56, 72 and 88. `make
 top-port-arrivals` reports the clock arrival at each interface's port
 registers on the routed top. `make
