@@ -122,7 +122,8 @@ select.
 
 Every counter is a 32-bit accumulator that wraps at 2^32. An event in cycle
 c is counted under the configuration (lane select, group enable, tile
-enable) that the tile holds at edge c+2. A counter adds the increment of
+enable) that the tile holds in cycle c+1, so a write at the tile's pins in
+cycle w applies to the events of cycle w on. A counter adds the increment of
 its lane only while its group is enabled and the tile is enabled, and adds
 0 otherwise.
 
@@ -153,6 +154,11 @@ accepts a beat at the edge that ends the cycle in which the beat is on tile
 a, IN_FLIGHT is 0 from edge a+1 on. A trigger in the cycle that ends with
 edge a+1 is therefore still a skip, and one in the next cycle is a take.
 
+With nothing stalling the ring, for a take in cycle t tile 7's header is
+accepted at edge t+6 and tile 0's last beat at edge t+397, so IN_FLIGHT is
+0 from edge t+398. A trigger in cycle t+397 is therefore a skip, and one
+in cycle t+398 a take.
+
 At a tile's own pins, ``trig`` high in cycle u loads the shadows at edge
 u+3 and reports the events of cycles up to u-1 at the tile's
 ``ev_inc``. ``trig_skip`` high in cycle u counts one skip. Both high counts
@@ -167,8 +173,9 @@ Each tile holds a skip count (8 bits, saturating at 255) and an overflow
 flag. Both are copied into the header of the snapshot at its load edge and
 cleared on that same edge. The header therefore reports:
 
-* skip count: the skips counted after the previous load edge, up to and
-  including the cycle before this load edge;
+* skip count: the triggers that were skipped after the previous take and
+  before this one. At the tile's pins these are the skips in the cycles
+  after the previous take's ``trig`` cycle and before this take's;
 * overflow: 1 if any accumulator of the tile wrapped in an add at an edge
   after the previous load edge and before this load edge.
 
@@ -179,7 +186,10 @@ Ring packets
 ------------
 
 After a load each tile sends one packet of N/2 + 1 beats: one header beat,
-then N/2 count beats. ``last`` is 1 on the final count beat only.
+then N/2 count beats. ``last`` is 1 on the final count beat only. For
+``trig`` in cycle u, the header beat is on ``ring_out`` in cycle u+4 when
+the node is at a packet boundary and holds a credit, and the count beats
+follow as credits allow.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -255,14 +265,20 @@ Count record r (1 to N/8) holds count beats 4r-3 to 4r in bits 63:0,
 127:64, 191:128 and 255:192, so bits 32i+31:32i hold counter 8r-8+i.
 
 The timestamp is the value of the time counter as seen in the ``clk``
-domain at the take's decision edge. The time counter counts ``tref_clk``
-edges from 0 after ``tref_rst_n`` is released. It reaches the ``clk``
+domain at the take's decision edge. The time counter is 0 up to and
+including the third ``tref_clk`` rising edge after ``tref_rst_n`` rises
+(the fourth, for a release just before an edge), and adds 1 at each later
+rising edge. It reaches the ``clk``
 domain through a two-stage synchronizer, so a timestamp lies between the
 counter value 3 ``tref_clk`` cycles before the decision edge and the value
 at it. Between two resets of the time reference, timestamps of successive
 valid records never decrease.
-Timestamp valid is 0 when the time reference is in reset or has not been
-counting since its reset for at least two ``tref_clk`` edges.
+Timestamp valid is STATUS.TIME_VALID at the take's decision edge, the
+same in all eight header records of the snapshot. TIME_VALID is 0 when the
+time reference is in reset or has not been counting since its reset for at
+least two ``tref_clk`` edges. It falls about four ``clk`` cycles after the
+third ``tref_clk`` rising edge at which ``tref_rst_n`` is low, so a take
+decided before then carries the count from before the reset, marked valid.
 
 Record FIFO and memory buffer
 -----------------------------
@@ -279,7 +295,8 @@ The writer only issues INCR bursts of 32-byte beats (``awsize`` 5,
 ``awcache`` is 0011, ``awprot`` is 000, ``wstrb`` is all ones and
 ``bready`` is always 1. Up to 4 bursts may be outstanding. Write data
 follows the order of the addresses, and a burst's data may start before
-its address is accepted.
+its address is accepted, at the earliest in the cycle after its
+``awvalid`` rises.
 WR_PTR advances by the burst's size at edge b+3 for a write response in
 cycle b (``bvalid`` 1 in that cycle). A response other than OKAY sets
 IRQ_STATUS.AXI_ERR and counts in AXI_ERR_COUNT. In release 1.2 the writer
@@ -542,13 +559,23 @@ wait states in every cycle after reset. A tile window write reaches the tile
 two edges after its data phase.
 
 A write of 1 to an IRQ_STATUS bit clears the bit at the edge that ends
-the write's data phase. Bits 31:4 of IRQ_STATUS and IRQ_ENABLE read 0 and
-ignore writes. When hardware sets an IRQ_STATUS bit in the same
+the write's data phase. Register bits that no row of the tables below
+names read 0 and ignore writes, and TRIGGER reads 0. When hardware sets an IRQ_STATUS bit in the same
 cycle in which software clears it, the bit stays set. ``irq`` comes from a
 register, and it is 1 in cycle c+1 when an IRQ_STATUS bit and the same
-IRQ_ENABLE bit are both 1 in cycle c. The timer gives its first trigger
-INTERVAL cycles after TIMER_EN is set, and an INTERVAL below 2 gives a
-trigger in every cycle. A write to BUF_SIZE with its data phase in cycle d
+IRQ_ENABLE bit are both 1 in cycle c.
+
+The timer starts only when TIMER_EN changes from 0 to 1, and a CTRL write
+that leaves TIMER_EN at 1 does not restart it. With s the first cycle in
+which TIMER_EN is 1, the timer's triggers fall in cycles s + INTERVAL,
+s + 2 INTERVAL and so on, and an INTERVAL below 2 counts as 1. Each period
+uses the INTERVAL held in the cycle before the trigger that starts it, and
+the first period the one held in cycle s-1, so a new INTERVAL applies from
+the next timer trigger on. A timer trigger falls in cycle c only if
+TIMER_EN was 1 in cycle c-1, so one can fall in the first cycle in which
+TIMER_EN is 0.
+
+A write to BUF_SIZE with its data phase in cycle d
 clears WR_PTR and RD_PTR at edge d+1. A response in cycle d-2 or later to
 a burst whose ``awvalid`` rose at edge d+1 or earlier is not added to
 WR_PTR, so software must clear WRITER_EN and wait for idle before it
@@ -585,14 +612,21 @@ changes the buffer.
      - INTERVAL
      - RW
      - 0
-     - timer period in ``clk`` cycles; the timer gives a trigger every
-       INTERVAL cycles while TIMER_EN is 1
+     - timer period in ``clk`` cycles, below 2 counted as 1; when each
+       period starts and which value it uses is given above the table
    * - 0x010
      - STATUS
      - RO
      -
      - bit 0 IN_FLIGHT, 1 TIME_VALID, 2 FIFO_EMPTY, 3 FIFO_FULL,
-       4 BUF_FULL (the next record has no room), 5 TILES_READY
+       4 BUF_FULL, 5 TILES_READY. FIFO_EMPTY and FIFO_FULL count the
+       records in the FIFO, including those that a decided burst holds,
+       and not the one or two records that the writer has taken out for
+       the W channel. BUF_FULL is 1 when the record after the last decided
+       burst has no room, from the second edge after the decision on, and
+       has no meaning while BUF_SIZE is 0. TILES_READY is 1 from the
+       second cycle after ``rst_n`` is sampled high, so every read after
+       reset returns 1
    * - 0x014
      - IRQ_STATUS
      - RW1C
@@ -609,17 +643,20 @@ changes the buffer.
      - SNAP_COUNT
      - RO
      - 0
-     - takes since reset
+     - takes since reset; a take of a trigger in cycle t counts from
+       edge t+2
    * - 0x020
      - SKIP_COUNT
      - RO
      - 0
-     - skipped triggers since reset, saturating
+     - skipped triggers since reset, saturating; a skip of a trigger in
+       cycle t counts from edge t+2
    * - 0x024
      - LAST_DRAIN
      - RO
      - 0
-     - drain cycles of the last completed snapshot, counted as above
+     - drain cycles of the last completed snapshot, counted as above;
+       a snapshot's figure is taken at the edge at which IN_FLIGHT falls
    * - 0x028
      - BUF_BASE_LO
      - RW
@@ -669,8 +706,9 @@ changes the buffer.
      - unread bytes in the memory buffer that set IRQ_STATUS.FILL, bits
        4:0 read 0; 0 turns FILL off
 
-The tile window starts at 0x1000. Register a (0 to 63) of tile t is at
-0x1000 + 0x100 t + 4a, and reaches the tile as ``cfg_addr`` = a.
+The tile window is 0x1000 to 0x17FF. Register a (0 to 63) of tile t is at
+0x1000 + 0x100 t + 4a, and reaches the tile as ``cfg_addr`` = a. From
+0x1800 up an address is outside the map.
 
 .. list-table:: Tile registers
    :header-rows: 1
@@ -705,7 +743,8 @@ The tile window starts at 0x1000. Register a (0 to 63) of tile t is at
      - RO
      - 0
      - bits 15:0 sequence number of the next snapshot, 23:16 skip count,
-       24 overflow flag, 25 draining
+       24 overflow flag, 25 draining; the skip count counts a skip at the
+       pins in cycle u from edge u+2
 
 TILE_EN stops only the increments. A disabled tile still takes triggers,
 sends its packet, which reports only what was counted while the tile was
@@ -713,8 +752,9 @@ enabled, and forwards ring traffic, so every snapshot has eight packets.
 
 At a tile's pins, a write is ``cfg_sel`` and ``cfg_wr`` high in one cycle
 with ``cfg_addr`` and ``cfg_wdata``, taken at the next edge. A read is
-``cfg_sel`` high with ``cfg_wr`` low. ``cfg_rdata`` then holds the
-register in the next cycle, and 0 in every cycle that follows no read.
+``cfg_sel`` high with ``cfg_wr`` low. ``cfg_rdata`` then holds, in the
+next cycle, the value that the register had in the read cycle, and 0 in
+every cycle that follows no read.
 
 A tile register write reaches the tile within 3 cycles of the end of its
 AHB data phase. The order between such a write and events or triggers in
@@ -738,11 +778,18 @@ together with the reset of the AXI interconnect, or while no burst is
 outstanding, because the writer forgets its bursts and a late response
 would be taken as one to a new burst.
 
+At a tile's own pins ``rst_n`` must stay low for at least 8 cycles, and the
+ring nodes on both sides must be reset with it, as in the top, because the
+tile's credit counter restarts at ``RING_DEPTH``. The tile takes
+configuration accesses and triggers from the first cycle after ``rst_n``
+is sampled high.
+
 ``tref_rst_n`` is asynchronous. It must stay low for at least 4
 ``tref_clk`` cycles while ``tref_clk`` runs. It restarts the time counter
 from 0. The time valid flag falls one ``tref_clk`` cycle before the counter
-is cleared, and rises two cycles after the counter restarts. Records in the
-meantime have timestamp valid 0. Nothing in the ``clk`` domain is reset.
+is cleared, and rises two cycles after the counter restarts. A take
+decided while STATUS.TIME_VALID is 0 has timestamp valid 0 (Records).
+Nothing in the ``clk`` domain is reset.
 After power-up, TIME_VALID and the timestamps are defined only once
 ``tref_rst_n`` has been low for 3 ``tref_clk`` cycles and the synchronizer
 has passed that state on (about 4 ``clk`` cycles more).

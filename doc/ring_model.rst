@@ -163,7 +163,9 @@ left open, or a rule whose removal the checker showed to be unsafe.
    count beat leaves its output register into the downstream node's buffer.
    A take whose load edge falls within that time, that edge included, is a
    skip. Any later end of draining is also safe at the top, because the
-   receiver accepts that beat later still.
+   receiver accepts that beat later still. The tile uses a later end: a
+   take at its pins in any cycle up to and including the cycle in which
+   its last count beat is on ``ring_out`` is a skip.
 #. At a packet boundary the own packet goes first, also when upstream beats
    are waiting in the input buffer. Once a packet has started, the node
    sends only beats of that packet until its ``last`` beat. An own beat

@@ -242,9 +242,10 @@ on the same edge and send their own packets first, the receiver sees tile
 #. The credit counter adds a returned credit and subtracts a sent beat on
    the same edge when both occur. A pulse sampled on ``ring_out_credit``
    at edge e can pay for a beat sent at edge e+1.
-#. The tile is draining from its load edge until the edge on which its
-   last count beat leaves the output register. A take whose load edge
-   falls in that time, that edge included, is a skip.
+#. The tile is draining from its load edge until its last count beat has
+   been on ``ring_out``. A take at its pins in any cycle up to and
+   including the cycle in which that beat is on ``ring_out`` is a skip,
+   and nothing is loaded.
 
 With these rules the credit round trip of a hop is 4 cycles, equal to the
 buffer depth (see Ring credits below). The rules, the in-flight rules of
@@ -802,7 +803,8 @@ would allow, because a beat that spans two groups would need a second
 
 With the shadows loaded at edge t+4 and two registers from a tile's
 output to the receiver's buffer, the last beat of a snapshot is accepted
-about 400 cycles after its trigger. The in-flight flag has then cleared
+about 400 cycles after its trigger (Interface, Snapshots, gives the
+edges). The in-flight flag has then cleared
 before the next trigger of a 512-cycle interval, with more than 100
 cycles to spare.
 
