@@ -1,5 +1,5 @@
 # mode: func or shift as the timing run names it, or flow for the layout steps,
-# which time func with scan_en free
+# which time the functional and shift paths together at the fast clock
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -61,15 +61,18 @@ set_false_path -hold -from [get_ports tref_rst_n]
 
 # scan enable
 # scan_en is held at 0 in normal operation and at 1 while the tester shifts, so
-# each mode times only its own paths. The flow leaves it free, which gives it a
-# buffer tree and times both the shift and the functional paths at the fast clock.
+# each mode times only its own paths. The flow holds it at neither value, so
+# that it times the shift and the functional paths at the fast clock.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 } else {
-    # the flow only: scan_en is constant in both signed-off modes, so its own
-    # paths into the tiles' clock gates and scan muxes are never timed at 1.5 GHz
+    # The paths from scan_en itself, through the top's buffer tree to its own
+    # scan flip-flops and clock gates and to the tiles' scan_en pins, are
+    # timed in no mode. One period of the fast clock cannot hold that tree
+    # across the die followed by each tile's own tree, and the enable is
+    # constant in both signed-off modes. The tree is built for slew alone.
     set_false_path -from [get_ports scan_en]
 }
 
@@ -116,9 +119,8 @@ set_input_delay {*}$outside -min 0 [get_ports trig_in]
 # scan
 # The tester drives scan_in and samples scan_out in shift alone, and keeps
 # 400 ps of the period outside. In func and in the flow nothing samples these
-# ports, and a nominal 100 ps outside keeps their paths short. scan_en is
-# constant in func and shift, so only the flow times it, and it gets the whole
-# period for its buffer tree.
+# ports, and a nominal 100 ps outside keeps their paths short. scan_en takes an
+# input delay like every input, although no mode times its paths.
 set scan_outside [expr {$mode eq "shift" ? 400 : 100}]
 set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$outside -max $scan_outside $scan_inputs

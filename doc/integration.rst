@@ -92,8 +92,10 @@ the reference pin of each port budget from a helper of the sign-off
 command. The handed-off constraints are written with both resolved, so
 they read in any timer together with the netlist and the SPEF. Their
 reference pin is the port register whose clock arrival at SS is nearest
-the mean. The views are written in the flow's mode, which times ``func``
-with ``scan_en`` free, so the models also carry the scan arcs.
+the mean. The views are written in the flow's mode, which times the
+functional and shift paths together at the fast clock, so the models also
+carry the scan arcs. The top's models have no arc on ``scan_en``, because
+no mode times its paths (Port budgets).
 
 For flat timing the top's netlist is linked with ``pmu_tile.v`` and each
 level's SPEF is read, the tile's once for each instance.
@@ -252,7 +254,11 @@ clock edge at the port registers.
 Inputs are timed as driven by a BUFx4_ASAP7_75t_R and outputs with a
 10 fF load, with a maximum transition of 250 ps. ``tref_rst_n`` has a
 maximum delay of 2 ns to its synchronizer and no budget, and ``scan_en``
-is static in both modes.
+is static in both modes. No mode times the paths from ``scan_en``, so the
+constraints do not bound the delay of the top's enable network, from the
+port through its buffer tree to the top's scan flip-flops and clock gates
+and to the tiles' ``scan_en`` pins. The tree is built for slew alone. Each
+tile's flow times the tile's own tree within a period from its pin.
 
 Clocks
 ~~~~~~
