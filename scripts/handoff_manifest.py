@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
-RELEASE = "1.4.1"
+RELEASE = "1.4.2"
 BUILD_INPUTS = ("rtl", "constraints", "flow", "tools", "scripts", "model")
 
 
