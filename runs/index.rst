@@ -710,6 +710,78 @@ core. A record of each run that decided something follows the table.
      - not measured
      - not measured
      - not measured
+   * - scan-en-period
+     - b951e9a, the flow-mode false path from ``scan_en`` removed
+     - pmu_top
+     - ``make top-place``: ``u_tile4/scan_en`` missed by 212.1 ps at SS on estimated wires, since the tile's view needs the enable 388.0 ps ahead of its clock pin
+     - -315.1 (flow)
+     - -1,618.4 (flow)
+     - -0.8 (flow)
+     - not recorded
+     - not routed
+     - 2,644
+     - 26,363
+     - not measured
+   * - scan-en-bound
+     - b951e9a, a 4.6 ns maximum delay from ``scan_en`` in place of the false path
+     - pmu_top
+     - routed ECO, GDS; ``signoff run --only timing,layout,logic``: setup -9.1 ps, hold -2.1 ps and 10 slew pins over; the enable's bound met by +2,196.5 ps at SS
+     - -9.1
+     - -26.8 (flow)
+     - -2.1
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - not measured
+   * - scan-en-synth
+     - b951e9a, the bound of scan-en-bound with the false path kept for synthesis
+     - pmu_top
+     - routed ECO, GDS; own timing: setup -4.9 ps at SS, 1 slew pin over; the enable's bound met by +2,703.4 ps at SS
+     - -4.9
+     - -2.9 (flow)
+     - +15.0
+     - 0
+     - 0
+     - 3,756
+     - 28,762
+     - not measured
+   * - layout-142
+     - 16be85c
+     - pmu_top
+     - ``make top-eco`` with the false path kept and its comments rewritten: DEF 1d50ae27 and GDS c28d81d8, as in release-14
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - release-142
+     - d8de963
+     - both
+     - ``make signoff`` from a clean checkout in 4,589 s, every step passed, layouts as in release-14 (tile PASS, top OPEN on its ``tool:`` row), ``--release`` of both (tile PASS in 309 s, top FAIL on its mutants in 3,041 s), ``make handoff`` twice
+     - tile +22.6, top +16.1
+     - 0
+     - tile +8.0, top +16.7
+     - 0
+     - 0
+     - 5,093 and 3,539
+     - 32,395 and 25,834
+     - 68.8% (tile)
+   * - ci-142
+     - d8de963
+     - both
+     - ``bash .ci/run`` on a clean checkout beside release-142: passed in 1,934 s, the top's mutant check open on its ``tool:`` row after 1,932 s
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 Records
 -------
@@ -737,3 +809,4 @@ Records
    release_14
    bench_141
    release_141
+   release_142
