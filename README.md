@@ -16,8 +16,30 @@ eight times.
 
 ## Status
 
-Release 1.4.1 adds testbench cases for the logic of release 1.4 and
-changes nothing that a layout is built from. The tile's testbench has a
+Release 1.4.2 changes documents and comments alone. The interface manual
+and the specification now give, in the sentence or table where a reader
+looks for it, each port-level fact that they had left open or stated
+wrongly: the tile's drain rule for a take at its pins (Specification, Ring
+node, rule 6), the timer's start and period, the edges at which the
+status bits, counters, LAST_DRAIN and the tile's skip field change, the
+exact in-flight edges, the header's latency at the tile, the time
+counter's offset after `tref_rst_n` and what timestamp valid holds, the
+first W beat of a burst, the tile's own reset, and the register map's
+unnamed bits and tile window. The top's constraints keep the flow mode's
+false path from `scan_en`, and their comments and the integration notes
+now say what it does: no mode times the top's enable network, from the
+port through its buffer tree to the top's scan flip-flops and clock gates
+and the tiles' `scan_en` pins, and the top's timing models carry no arc
+on `scan_en`. Timing that tree in the flow was tried first. One period
+cannot hold it, and with a 4.6 ns bound the two new top layouts met the
+bound by more than 2 ns but missed setup on port paths by 4.9 and 9.1 ps
+(`runs/release_142.rst`). The constraints' meaning, the RTL and the
+flow are release 1.4's, so both levels rebuild to release 1.4's layouts
+byte for byte (tile DEF 00f5bd02, GDS 81f5b876, top DEF 1d50ae27, GDS
+c28d81d8) and ID still reads 0x504D5505.
+
+Release 1.4.1 added testbench cases for the logic of release 1.4 and
+changed nothing that a layout is built from. The tile's testbench has a
 run that counts 3 a cycle across carries of the low byte at 0xFD, 0xFE and
 0xFF, with a load and a reset each meeting a carry, and a run that stalls
 the drain by group with credits held back at every chain stage and group
@@ -27,10 +49,6 @@ first cycle after `tref_rst_n` is released and writes the first record
 after `rst_n` from the earliest take that the bench drives. Every run and
 check of release 1.3's testbench stays, and the top's twelve runs took
 13.3 s in run `release-141`, of the 40 s allowed (`runs/bench_141.rst`).
-The RTL, model, constraints, flow, floorplan and ECO scripts are those of
-release 1.4, so both levels rebuild to release 1.4's layouts byte for byte
-(tile DEF 00f5bd02, GDS 81f5b876, top DEF 1d50ae27, GDS c28d81d8) and ID
-still reads 0x504D5505.
 
 The tile is signed off. The top is not: its mutant check catches 23 of the
 30 drawn mutants, where 26 are needed, and the new cases catch none of the
@@ -39,7 +57,8 @@ flag set to 0 on a load and in reset, where it is already 0, and the SRAM
 write gate's reset term inverted, which changes only the gate's enable.
 The check replaces such a mutant when its proof shows it, but on the
 flattened top every one of its proofs stops at a 20 s CPU limit before it
-prints a result, at a patience of 3 and again at 10 (run `mutants-p10`).
+prints a result, at a patience of 3 and again at 10 (run `mutants-p10`),
+and runs `release-142` and `ci-142` found the same.
 The sign-off command thus cannot serve this check at the top's size, and
 `signoff/pending` lists the row with a reason that starts with `tool:`.
 `make formal` stands in with an equivalence proof of each of the three
@@ -51,17 +70,16 @@ of the drain cycle counter), or are redundant at the top (tile 3's busy
 flag, which no take can meet). The top therefore stays SIGNOFF OPEN, and
 its `--release` run fails.
 
-In run `release-141`, `make signoff` from a clean checkout of commit
-2e7c0ee with `build/` empty rebuilt both levels to the layouts above. It
+In run `release-142`, `make signoff` from a clean checkout of commit
+d8de963 with `build/` empty rebuilt both levels to the layouts above. It
 gave SIGNOFF PASS for `pmu_tile` (28 checks) and SIGNOFF OPEN for
 `pmu_top` (29 passed, its mutant check open), and every own check passed,
-formal included (5,236 s in all). `signoff run --release` gave SIGNOFF
-PASS for the tile (314 s) and SIGNOFF FAIL for the top (3,710 s), on its
-mutant check alone, since a release run allows no open item. `make handoff
-RUN=release-141` handed off both levels, and the second call did nothing.
-The top's MANIFEST still named release 1.3, which bf5b8e2 corrected, and
-two more calls on that commit rewrote only the MANIFESTs and then did
-nothing. The runs are in `runs/release_141.rst`.
+formal included (4,589 s in all). `signoff run --release` gave SIGNOFF
+PASS for the tile (309 s) and SIGNOFF FAIL for the top (3,041 s), on its
+mutant check alone, since a release run allows no open item. `make
+handoff RUN=release-142` handed off both levels as release 1.4.2, and the second
+call did nothing. Its figures equal those of runs `release-14` and
+`release-141` (`runs/release_142.rst`).
 
 Release 1.4's figures below stand with run `release-14`, which built the
 same layouts. Release 1.4 lowers the power at the peak workload by 47% in
@@ -79,8 +97,9 @@ runs are in `runs/release_14.rst`. In run `release-14`, `make signoff`
 from a clean checkout of commit 79abb3a gave the same verdicts, and its
 formal proofs ran past their time-outs under load, which 073e76b widened.
 
-Release 1.4.1 was built from commit 2e7c0ee, and release 1.4 with its
-testbench is rebuilt from commit 79abb3a. Release 1.3 is rebuilt from commit 0d478b4, releases 1.0.1 and
+Release 1.4.2 was built from commit d8de963, release 1.4.1 from commit
+2e7c0ee, and release 1.4 with its testbench is rebuilt from commit
+79abb3a. Release 1.3 is rebuilt from commit 0d478b4, releases 1.0.1 and
 1.1 from commit 57a7712, and releases 1.2 and 1.2.1 from commit f8c54da.
 
 | Spare cells | Tile | Top |
@@ -123,6 +142,13 @@ which `signoff/pending` lists:
   in the data paths, at global route and in the routed top's ECO, and not
   by the tree, although the ECO's mending at a register's data pin was
   not needed in the release layout (`runs/release_14.rst`).
+- No mode times the top's scan enable network, so the constraints do not
+  bound its delay from the `scan_en` port to the top's scan flip-flops and
+  clock gates and to the tiles' pins. Each tile's flow times its own tree
+  within a period. A bound of 4.6 ns, half the shift period less the 400
+  ps kept outside, held by more than 2 ns in two trial layouts, which
+  missed setup on port paths by 9.1 and 4.9 ps (runs `scan-en-bound` and
+  `scan-en-synth`, `runs/release_142.rst`).
 - The top is not signed off, on its mutant check alone, with the `tool:`
   row described above. Each survivor's reason, the control draw's two
   survivors (18 of 20 caught) and the proofs' limits are worked out in
@@ -154,8 +180,9 @@ which `signoff/pending` lists:
   level of release 1.4 together read 414 of the top's 1,100
   windows and 71 of the tile's 108. None found a judged
   marker.
-- CI takes 32.3 minutes (run `ci-141c`), within the 60 allowed. The
-  top's mutant check, now a sign-off run of its own, ends last (1,932 s).
+- CI takes 32.2 minutes (run `ci-142`, beside `make signoff`), within the
+  60 allowed. The top's mutant check, a sign-off run of its own, ends last
+  (1,932 s).
 - The bench does not drive `rst_n` while bursts are outstanding with the
   memory side still running, which the interface manual forbids (review
   row R20).
@@ -173,8 +200,9 @@ Figures are from the sign-off command unless the run is an own check. Run
 `release-14` is `make signoff` from a clean checkout of 79abb3a and
 `signoff run --release` of `pmu_tile` and `pmu_top` on its layouts. Run
 `release-141` is the same from a clean checkout of 2e7c0ee, which rebuilt the
-same layouts with the testbench of release 1.4.1, and gave the same
-figures for every row that names `release-14`.
+same layouts with the testbench of release 1.4.1, and run `release-142`
+the same from a clean checkout of d8de963. Both gave the same figures for
+every row that names `release-14`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -201,8 +229,8 @@ figures for every row that names `release-14`.
 | Clock gates that replace a hold | a formal proof each, seen to fail on a wrong enable | upper gate and both SRAM gates proven, 9 wrong variants fail | `make formal`, release-141 |
 | N a multiple of 16 | elaboration stops at N = 88 | 56, 72 and 88 refused, 48 to 96 elaborate | `make counters-check`, release-14 |
 | Placed cells | about 310,000 | 284,994 (8 x 32,395 + 25,834), of which 2,994 spares | release-14 |
-| Mutants caught | 85% general, 70% control | tile 90% and 95%, top 76.7% and 90% (pending with a `tool:` reason, Status) | release-141 |
-| Coverage | 90% of lines and branches | tile 97.6% and 97.8%, top 99.37% and 98.97% | release-141 |
+| Mutants caught | 85% general, 70% control | tile 90% and 95%, top 76.7% and 90% (pending with a `tool:` reason, Status) | release-142 |
+| Coverage | 90% of lines and branches | tile 97.6% and 97.8%, top 99.37% and 98.97% | release-142 |
 | Scan and reset | every chain shifts, no unknown output after reset | 8 + 16 chains shift (64,850 flip-flops at the top), four-state runs pass on every netlist | release-14 (`make scan-shift fourstate`) |
 | Spare cells | about 1% of each level, a register within about 25 um of one | tile 1.0%, top 2.1%; farthest register 12.5 and 20.7 um | `check_*_floorplan`, release-14 |
 | Revision | ID bits 7:0 from tie cells | 0x05 | `check_top_floorplan`, bench `registers`, release-14 |
@@ -232,14 +260,11 @@ floorplan, spare, chain, SLVT and scan checks, the early constraint
 checks, the sign-off layout and timing checks (a miss fails unless
 `signoff/pending` lists it), the equivalence of the last netlists with the
 RTL and the four-state runs of the routed netlists. The function parts run
-at 5 threads each and each layout step at 6. 
-In run `ci-141c`, `bash .ci/run` on a clean checkout of commit c3b6234
-with `build/` empty and an empty `HOME` passed in 1,936 s (32.3 min), with
-nothing else running. The top's mutant check ended last (1,932 s) and the
-formal proofs passed beside it. Run `ci-141` (776a3dc), with the top's
-mutant check in one run with its bench check, took 3,613 s beside the
-release runs: there the mutant check built its bench only after the bench
-check's build had ended, so c3b6234 gives it a run of its own.
+at 5 threads each and each layout step at 6.
+In run `ci-142`, `bash .ci/run` on a clean checkout of commit d8de963
+with `build/` empty and an empty `HOME` passed in 1,934 s (32.2 min),
+beside `make signoff` of run `release-142`. The top's mutant check ended
+last (1,932 s), as in run `ci-141c` (c3b6234) with nothing else running.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the whole
 sign-off of each and every own check (flat timing, counter skew, scan
